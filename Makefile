@@ -144,11 +144,17 @@ check-floorplan: $(RESULTS)/3_place.odb
 
 # The clock checks of the routed design: skew of core_clk and the slew on every clock-tree pin, each corner
 # in a session of its own.
-check-clocks: $(REPORTS)/final_summary.txt
+.PHONY: check-skew check-slew
+check-clocks: check-skew check-slew
+
+check-skew: $(REPORTS)/final_summary.txt
 	$(ORFS_ROUTE) vars >/dev/null
 	. $(WORK)/objects/asap7/rds_scanner/$(VARIANT)/vars.sh && \
 		RDS_ODB=$(RESULTS)/6_final.odb RDS_SPEF=$(RESULTS)/6_final.spef RDS_SDC=flow/rds_scanner.sdc \
 		openroad -no_init -threads $(NUM_CORES) -exit scripts/clock_skew.tcl
+
+check-slew: $(REPORTS)/final_summary.txt
+	$(ORFS_ROUTE) vars >/dev/null
 	. $(WORK)/objects/asap7/rds_scanner/$(VARIANT)/vars.sh && \
 		RDS_ODB=$(RESULTS)/6_final.odb RDS_SPEF=$(RESULTS)/6_final.spef RDS_SDC=flow/rds_scanner.sdc \
 		openroad -no_init -threads $(NUM_CORES) -exit scripts/clock_slew.tcl
@@ -216,3 +222,39 @@ utilization:
 # The IR-drop feed points of the bump sites, written from the placed database's M9 straps.
 bumps: $(RESULTS)/3_place.odb
 	RDS_ODB=$< RDS_SOURCES=signoff/rds_scanner.bumps.toml $(OPENROAD) scripts/bump_sources.tcl
+
+# SIGN-OFF RUN
+# One command rebuilds every result from the committed files: the flow to GDS, the project's own checks on the
+# final layout and a whole sign-off run in both modes. A project check that fails counts as open when
+# signoff/pending lists its key, as the sign-off run counts its own rows; any other failure fails the target.
+# RECORD=--record renews runs/signoff.csv.
+FINAL_ODB = $(RESULTS)/6_final.odb
+FINAL_NETLIST = $(RESULTS)/6_final.v
+FINAL_CHECKS = skew:check-skew clock_slew:check-slew utilization:utilization slvt_share:slvt-share \
+	scan_shift:scan-shift four_state:four-state idle_power:idle-power
+RECORD ?=
+
+.PHONY: signoff final-checks
+
+$(FINAL_NETLIST): $(REPORTS)/final_summary.txt
+	printf 'read_db %s\nwrite_verilog %s\n' $(FINAL_ODB) $@ > $(WORK)/write_final_netlist.tcl
+	$(CHECK_OPENROAD) $(WORK)/write_final_netlist.tcl
+
+final-checks: $(REPORTS)/final_summary.txt $(FINAL_NETLIST)
+	@mkdir -p $(REPORTS)/final_checks
+	@failed=0; \
+	for entry in $(FINAL_CHECKS); do \
+		key=$${entry%%:*}; target=$${entry#*:}; \
+		if $(MAKE) --no-print-directory $$target CHECK_ODB=$(FINAL_ODB) CHECK_SPEF=$(RESULTS)/6_final.spef \
+			NETLIST=$(FINAL_NETLIST) > $(REPORTS)/final_checks/$$key.log 2>&1; then \
+			echo "PASS  $$key"; \
+		elif grep -q "^$$key " signoff/pending; then \
+			echo "OPEN  $$key (listed in signoff/pending)"; \
+		else \
+			echo "FAIL  $$key, see $(REPORTS)/final_checks/$$key.log"; failed=1; \
+		fi; \
+	done; \
+	test $$failed -eq 0
+
+signoff: final-checks
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(RECORD) --out build/signoff/rds_scanner

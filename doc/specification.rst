@@ -379,6 +379,13 @@ test enable of every gate. With the ports quiet and the sweeper parked only the 
 config_sync's synchronisers, the ring node and leakage are running. The SRAM clock pins hang on their lane's
 gated branch.
 
+No input port reaches a unit gate's enable. A gate near the root of the tree is clocked some 300 ps ahead
+of its flops at SS, which leaves a port's budget no time to cross the gate's setup. The two units that take
+requests from ports therefore keep their first stage on the free core_clk: the skid buffers of event_intake
+(the west gate opens when a head entry is filled) and the request skid buffer of dma_engine (the bulk gate
+opens when the request head is filled). Their data registers load only on a taken request, so synthesis
+gates them finely, and the cycle behaviour is that of a gated first stage.
+
 Scan
 ~~~~
 

@@ -49,10 +49,43 @@ proc size_of {inst} {
     return [list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]]
 }
 
-proc place_sram {inst x y orientation} {
+# The SRAMs' signal pins are M4 shapes on their west or east edge. The router reaches them only when each pin's
+# centre lies on an M4 track, which the row grid alone does not give: the M4 pitch (0.048 um) and the row
+# height (0.27 um) meet every 2.16 um. A macro whose pins are off track moves by whole rows, north or south as
+# its caller says, until they are on track.
+set m4_tracks [[ord::get_db_block] findTrackGrid [[[ord::get_db] getTech] findLayer M4]]
+set m4_track_ys [$m4_tracks getGridY]
+set m4_track_origin [lindex $m4_track_ys 0]
+set m4_track_pitch [expr {[lindex $m4_track_ys 1] - [lindex $m4_track_ys 0]}]
+
+proc pins_off_track {inst} {
+    global m4_track_origin m4_track_pitch
+    set off 0
+    foreach iterm [$inst getITerms] {
+        if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set box [$iterm getBBox]
+        set centre [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {($centre - $m4_track_origin) % $m4_track_pitch != 0} {
+            incr off
+        }
+    }
+    return $off
+}
+
+proc place_sram {inst x y orientation {direction -1}} {
     upvar dbu dbu
+    global row_height
     $inst setOrient $orientation
-    $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    set row [expr {round($row_height * $dbu)}]
+    set y_dbu [expr {round($y * $dbu)}]
+    for {set step 0} {$step < 8} {incr step} {
+        $inst setLocation [expr {round($x * $dbu)}] [expr {$y_dbu + $direction * $step * $row}]
+        if {[pins_off_track $inst] == 0} {
+            break
+        }
+    }
     $inst setPlacementStatus FIRM
 }
 
@@ -66,18 +99,29 @@ set epoch_west_offset [on_grid [expr {$epoch_east_offset - $epoch_channel - $epo
 set epoch_east_x [expr {$core_left + $epoch_east_offset}]
 set epoch_west_x [expr {$core_left + $epoch_west_offset}]
 set corner_pairs [expr {[dict size $epoch_rams] / 4}]
+# A stacked pair starts from the snapped place of the pair before it, so that a track snap never makes two
+# SRAMs overlap.
+set north_y [expr {$core_bottom + [on_grid [expr {$core_top - $core_bottom - $epoch_height}] $row_height]}]
+set south_y $core_bottom
 for {set store 0} {$store < [dict size $epoch_rams]} {incr store} {
     set pair [expr {$store / 2}]
     if {$pair < $corner_pairs} {
-        set top [on_grid [expr {$core_top - $core_bottom - $epoch_height}] $row_height]
-        set y [expr {$core_bottom + [on_grid [expr {$top - $pair * $epoch_height}] $row_height]}]
+        set y [expr {$core_bottom + [on_grid [expr {$north_y - $core_bottom}] $row_height]}]
+        set direction -1
     } else {
-        set y [expr {$core_bottom + [up_grid [expr {($pair - $corner_pairs) * $epoch_height}] $row_height]}]
+        set y [expr {$core_bottom + [up_grid [expr {$south_y - $core_bottom}] $row_height]}]
+        set direction 1
     }
     if {$store % 2 == 0} {
-        place_sram [dict get $epoch_rams $store] $epoch_west_x $y MY
+        place_sram [dict get $epoch_rams $store] $epoch_west_x $y MY $direction
     } else {
-        place_sram [dict get $epoch_rams $store] $epoch_east_x $y R0
+        place_sram [dict get $epoch_rams $store] $epoch_east_x $y R0 $direction
+        set placed_y [expr {double([lindex [[dict get $epoch_rams $store] getLocation] 1]) / $dbu}]
+        if {$pair < $corner_pairs} {
+            set north_y [expr {$placed_y - $epoch_height}]
+        } else {
+            set south_y [expr {$placed_y + $epoch_height}]
+        }
     }
 }
 
@@ -113,6 +157,19 @@ for {set bank 0} {$bank < $banks} {incr bank} {
     set row [expr {$bank % $rows}]
     set y [expr {$core_bottom + [on_grid [expr {$core_top - $core_bottom - $count_height - $row * ($count_height + $row_gap)}] $row_height]}]
     place_sram [dict get $count_rams $bank] [lindex $column_x $column] $y [expr {$column % 2 == 0 ? "MY" : "R0"}]
+}
+
+# An SRAM still off track after eight rows, or pushed out of the core, stops the floorplan.
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] && [set off [pins_off_track $inst]] != 0} {
+        error "macros.tcl: [$inst getName] has $off signal pins off the M4 track grid"
+    }
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        if {[$box yMin] < [$core yMin] || [$box yMax] > [$core yMax]} {
+            error "macros.tcl: [$inst getName] leaves the core after its track snap"
+        }
+    }
 }
 
 puts [format "Macros: west strip %.2f, lane channels %.2f, back gaps %.2f, row gaps %.2f, epoch channel %.2f um" \

@@ -10,6 +10,7 @@ module dma_engine #(
   localparam int EPOCH_WIDTH = 8 * SLOTS * BANKS / STORES
 ) (
   input  logic                   clk,
+  input  logic                   free_clk,      // ungated core clock of the request skid buffer
   input  logic                   rst_n,
   input  logic                   dma_req_valid,
   input  logic                   dma_req_write,
@@ -46,6 +47,8 @@ module dma_engine #(
   localparam logic [3:0] CREDITS = 4'd8;
 
   // REQUEST SKID BUFFER
+  // It runs on the free clock, so that dma_req_valid reaches no clock gate's enable. Its pops come from the
+  // gated side's grants, which stand only while the head is filled, and then the gate is open.
   // The store decode is made on the way in and kept with the entry as {write, counts, epochs, addr, wdata}.
   localparam int ENTRY_BITS = 3 + 12 + 64;
 
@@ -72,7 +75,7 @@ module dma_engine #(
   assign kept_filled = request_pop ? request_filled[1] : request_filled[0];
   assign request_count_next = 2'(kept_filled) + 2'(request_pop ? 1'b0 : request_filled[1]) + 2'(request_push);
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (!rst_n) begin
       request_filled[0] <= 1'b0;
       request_filled[1] <= 1'b0;
@@ -84,7 +87,7 @@ module dma_engine #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     if (request_pop && request_filled[1]) begin
       request_entry[0] <= request_entry[1];
     end else if (!kept_filled && request_push) begin
@@ -252,7 +255,7 @@ module dma_engine #(
     end
   end
 
-  assign active = dma_req_valid | ~request_ready | request_filled[0] | (|tag_valid) | response_valid;
+  assign active = ~request_ready | request_filled[0] | (|tag_valid) | response_valid;
 
   // CHECKS
   always @(posedge clk) begin

@@ -1,4 +1,5 @@
-// Two-entry skid buffers of the five west event ports.
+// Two-entry skid buffers of the five west event ports. They run on the free core clock, so that no port's
+// valid reaches a clock gate's enable: the west gate opens from the head entries alone (active).
 module event_intake (
   input  logic            clk,
   input  logic            rst_n,
@@ -32,11 +33,13 @@ module event_intake (
     logic [WIDTH-1:0] head_entry;
     logic [WIDTH-1:0] skid_entry;
     logic             advance;
+    logic             head_load;
     logic             head_next;
     logic             skid_next;
 
     // ENTRY STATE
     assign advance = head_pop[p] | ~head_valid[p];
+    assign head_load = advance & (skid_valid[p] | take[p]);   // an idle port loads nothing
     assign head_next = skid_valid[p] | take[p] | (head_valid[p] & ~head_pop[p]);
     assign skid_next = ~head_pop[p] & (skid_valid[p] | (take[p] & head_valid[p]));
 
@@ -57,7 +60,7 @@ module event_intake (
       if (take[p]) begin
         skid_entry <= port_data[24*p +: WIDTH];
       end
-      if (advance) begin
+      if (head_load) begin
         head_entry <= skid_valid[p] ? skid_entry : port_data[24*p +: WIDTH];
       end
     end
@@ -69,8 +72,9 @@ module event_intake (
     end
   end
 
-  // Ports that hold an entry or can still change ready
-  assign active = (|take) | (|head_valid) | (|(ready_q ^ {PORTS{configured}}));
+  // The arbiter has work while a head entry is filled; taking an event and changing ready need only this
+  // unit's own clock.
+  assign active = |head_valid;
 
   // CHECKS
   always @(posedge clk) begin

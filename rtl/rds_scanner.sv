@@ -178,7 +178,7 @@ module rds_scanner #(
   logic [5*24-1:0] head_data;
 
   event_intake u_event_intake (
-    .clk        (west_clk),
+    .clk        (core_clk),
     .rst_n      (core_reset_n),
     .port_valid ({pe_event_valid, rd_event3_valid, rd_event2_valid, rd_event1_valid, rd_event0_valid}),
     .port_data  ({pe_event_data, rd_event3_data, rd_event2_data, rd_event1_data, rd_event0_data}),
@@ -430,6 +430,7 @@ module rds_scanner #(
     .BANKS (BANKS)
   ) u_dma_engine (
     .clk               (dma_clk),
+    .free_clk          (core_clk),
     .rst_n             (core_reset_n),
     .dma_req_valid     (dma_req_valid),
     .dma_req_write     (dma_req_write),
