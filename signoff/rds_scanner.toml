@@ -52,8 +52,8 @@ reason = "asynchronous reset pins, each into its own two-flop reset_sync"
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_config_sync.config_request", "u_config_sync.config_acknowledge", "configured",
-        "u_config_sync.status_request", "u_config_sync.status_acknowledge", "u_ring_reset.second_stage"]
-reason = "handshake toggles, the configured level and the ring's synchronised reset, each through a sync_2ff"
+        "u_config_sync.status_request", "u_config_sync.status_acknowledge", "ring_reset_n"]
+reason = "handshake toggles, the configured level and the ring's synchronised reset (the second stage of u_ring_reset, named after its net), each through a sync_2ff"
 
 [[crossing]]
 scheme = "qualified"
@@ -71,3 +71,9 @@ what = "unread_input"
 names = ["pe_event_data[15]", "pe_event_data[16]", "pe_event_data[17]", "pe_event_data[18]", "pe_event_data[19]",
          "pe_event_data[20]", "pe_event_data[21]", "pe_event_data[22]", "pe_event_data[23]"]
 reason = "bits 23 to 15 of a program or erase event are ignored, as the interface specification gives"
+
+[[allow]]
+what = "constant_output"
+names = ["refresh_data[25]", "refresh_data[26]", "refresh_data[27]", "refresh_data[28]", "refresh_data[29]",
+         "refresh_data[30]", "refresh_data[31]"]
+reason = "bits 31 to 25 of a refresh request are zero, as the interface specification gives"
