@@ -204,7 +204,7 @@ CHECK_FLOORPLAN_ODB ?= $(dir $(CHECK_ODB))2_1_floorplan.odb
 CHECK_SYNTH_ODB ?= $(dir $(CHECK_ODB))1_synth.odb
 CHECK_OPENROAD = openroad -no_init -threads 3 -exit
 
-.PHONY: four-state scan-shift slvt-share utilization bumps
+.PHONY: four-state scan-shift slvt-share utilization bumps idle-power
 
 four-state:
 	FLOW_HOME=$(FLOW_HOME) NETLIST="$(NETLIST)" scripts/four_state.sh
@@ -218,6 +218,13 @@ slvt-share:
 utilization:
 	RDS_ODB=$(CHECK_ODB) RDS_FLOORPLAN_ODB=$(CHECK_FLOORPLAN_ODB) RDS_SYNTH_ODB=$(CHECK_SYNTH_ODB) \
 		$(CHECK_OPENROAD) scripts/utilization.tcl
+
+# Idle standard-cell power against full load, from the workload's two windows on the netlist. CHECK_SPEF is
+# the parasitics beside CHECK_ODB unless given, and CHECK_SPEF=none runs a placed database without them.
+CHECK_SPEF ?=
+
+idle-power:
+	FLOW_HOME=$(FLOW_HOME) ODB=$(CHECK_ODB) SPEF="$(CHECK_SPEF)" NETLIST="$(NETLIST)" scripts/idle_power.sh
 
 # The IR-drop feed points of the bump sites, written from the placed database's M9 straps.
 bumps: $(RESULTS)/3_place.odb
