@@ -131,12 +131,20 @@ $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
 	$(ORFS_ROUTE) do-finish do-gds
 
+# The final figures in sign-off's two modes, each in a session of its own.
 $(REPORTS)/final_summary.txt: $(RESULTS)/6_final.gds
 	$(ORFS_ROUTE) vars >/dev/null
 	. $(WORK)/objects/asap7/rds_scanner/$(VARIANT)/vars.sh && \
 		RDS_ODB=$(RESULTS)/6_final.odb RDS_SPEF=$(RESULTS)/6_final.spef RDS_SDC=flow/rds_scanner.sdc \
-		RDS_SUMMARY=$@ $(OPENROAD) flow/final_report.tcl
-	cat $@
+		SIGNOFF_MODE=shift RDS_SUMMARY=$(REPORTS)/final_summary_shift.txt $(OPENROAD) flow/final_report.tcl
+	. $(WORK)/objects/asap7/rds_scanner/$(VARIANT)/vars.sh && \
+		RDS_ODB=$(RESULTS)/6_final.odb RDS_SPEF=$(RESULTS)/6_final.spef RDS_SDC=flow/rds_scanner.sdc \
+		SIGNOFF_MODE=func RDS_SUMMARY=$@ $(OPENROAD) flow/final_report.tcl
+	cat $(REPORTS)/final_summary_shift.txt $@
+
+# The routed layout's picture for the run records.
+$(REPORTS)/final.png: $(REPORTS)/final_summary.txt flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen RDS_ODB=$(RESULTS)/6_final.odb RDS_PICTURE=$@ $(OPENROAD) flow/final_picture.tcl
 
 # CHECKS
 check-floorplan: $(RESULTS)/3_place.odb
@@ -176,7 +184,7 @@ PLACED = $(RESULTS)/3_place.odb
 .PHONY: bench early ci model
 
 bench:
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 early: $(REPORTS)/place_summary.txt
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --early $(PLACED) --out build/signoff/early
@@ -247,7 +255,7 @@ $(FINAL_NETLIST): $(REPORTS)/final_summary.txt
 	printf 'read_db %s\nwrite_verilog %s\n' $(FINAL_ODB) $@ > $(WORK)/write_final_netlist.tcl
 	$(CHECK_OPENROAD) $(WORK)/write_final_netlist.tcl
 
-final-checks: $(REPORTS)/final_summary.txt $(FINAL_NETLIST)
+final-checks: $(REPORTS)/final_summary.txt $(REPORTS)/final.png $(FINAL_NETLIST)
 	@mkdir -p $(REPORTS)/final_checks
 	@failed=0; \
 	for entry in $(FINAL_CHECKS); do \

@@ -43,7 +43,8 @@ foreach inst [$block getInsts] {
 }
 
 set summary [open $::env(RDS_SUMMARY) w]
-puts $summary "final, [clock format [clock seconds] -gmt 1 -format {%Y-%m-%d %H:%M UTC}], parasitics [file tail $::env(RDS_SPEF)]"
+set mode [expr {[info exists ::env(SIGNOFF_MODE)] ? $::env(SIGNOFF_MODE) : "flow"}]
+puts $summary "final, [clock format [clock seconds] -gmt 1 -format {%Y-%m-%d %H:%M UTC}], mode $mode, parasitics [file tail $::env(RDS_SPEF)]"
 foreach line $timing_lines {
     puts $summary $line
 }
