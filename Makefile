@@ -24,7 +24,7 @@ ORFS_ROUTE = $(subst flow/config.mk,flow/route.mk,$(ORFS))
 
 SYNTH_INPUTS = $(RTL) flow/config.mk flow/rds_scanner.sdc flow/synth.tcl
 FLOORPLAN_INPUTS = flow/config.mk flow/rds_scanner.sdc flow/floorplan.tcl flow/pins.tcl flow/scan_swap.tcl \
-	flow/macros.tcl flow/pdn.tcl flow/pdn_checks.tcl
+	flow/macros.tcl flow/pdn.tcl flow/pdn_checks.tcl flow/port_names.tcl
 PLACE_INPUTS = flow/config.mk flow/rds_scanner.sdc flow/constraints.tcl flow/scan_stitch.tcl flow/supplies.tcl
 REPORT_INPUTS = flow/place_report.tcl flow/rds_scanner.sdc
 CTS_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/clock_tree.tcl flow/clock_repair.tcl \
@@ -244,15 +244,17 @@ bumps: $(RESULTS)/3_place.odb
 # signoff/pending lists its key, as the sign-off run counts its own rows; any other failure fails the target.
 # RECORD=--record renews runs/signoff.csv.
 FINAL_ODB = $(RESULTS)/6_final.odb
-FINAL_NETLIST = $(RESULTS)/6_final.v
+FINAL_NETLIST = $(RESULTS)/6_final_logic.v
 FINAL_CHECKS = skew:check-skew clock_slew:check-slew utilization:utilization slvt_share:slvt-share \
 	scan_shift:scan-shift four_state:four-state idle_power:idle-power
 RECORD ?=
 
 .PHONY: signoff final-checks
 
+# The final netlist for simulation, without fill, decap and tap cells, which have no function.
 $(FINAL_NETLIST): $(REPORTS)/final_summary.txt
-	printf 'read_db %s\nwrite_verilog %s\n' $(FINAL_ODB) $@ > $(WORK)/write_final_netlist.tcl
+	printf 'read_db %s\nwrite_verilog -remove_cells {FILLER* DECAP* TAPCELL*} %s\n' $(FINAL_ODB) $@ \
+		> $(WORK)/write_final_netlist.tcl
 	$(CHECK_OPENROAD) $(WORK)/write_final_netlist.tcl
 
 final-checks: $(REPORTS)/final_summary.txt $(REPORTS)/final.png $(FINAL_NETLIST)

@@ -62,3 +62,5 @@ foreach inst [$block getInsts] {
 }
 
 puts "Scan swap: [llength $flops] flops to SDFHx1_ASAP7_75t_R, $joined clock gates joined to scan_en"
+
+source [file join [file dirname [info script]] port_names.tcl]
