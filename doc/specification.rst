@@ -445,6 +445,27 @@ utilisation of the synthesised cells and the macros, which take 17,205 um2 (16 x
 The first floorplan trial confirms each channel from global-route overflow and the pin-access map, as the
 run records give.
 
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at commit fb1bc69, the RTL of run route-b16-1. Its synthesis at BANKS = 16 gives the
+outline below. A later RTL change needs a reason from a report, a review or a failing test, and is listed
+in the run records.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - standard cells after synthesis
+     - 54,701 (11,115 flops, 243 clock gates), 7,495.5 um2
+   * - SRAMs
+     - 21, 17,204.9 um2
+   * - core at 53% utilisation, 3:2
+     - 176.04 x 266.22 um (46,865 um2, 52.7%)
+   * - die, with a 2.16 um margin for the pins
+     - 180.36 x 270.54 um
+
 Timing budgets
 --------------
 

@@ -99,6 +99,25 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 0
      - not routed
      - 9,336
+   * - route-b16-1
+     - RTL of commit fb1bc69 (frozen), flow of commit d99e75d, synthesis to detailed route
+     - detailed route, 0 markers, then the stage stopped in its summary hook and wrote no database
+     - +9.7 at global route
+     - 0
+     - +14.7
+     - 0
+     - 0 router markers (lost)
+     - 9,932
+   * - route-b16-2
+     - route-b16-1's global route, flow of commit bd2c3ca, 14 threads
+     - GDS and a whole sign-off run
+     - -0.7 (sign-off, func, one clock-gate enable)
+     - -0.7
+     - met (sign-off, both modes)
+     - 0
+     - 0 router markers; deck: M6.W.2 376, V7.M7.EN.1 79
+     - 9,932 (69,554 cells)
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
-cts_b16.rst (the first clock trees).
+cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off
+run).

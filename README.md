@@ -8,47 +8,63 @@ port, and a patrol sweeper scores every block from its count and program age. A 
 clock holds the configuration, and a bulk port reads and writes the stores for power-loss checkpoints. It is
 one flat hardened block in ASAP7 at 900 MHz with 21 SRAMs.
 
-![Placed design, run place-b16-4](runs/placed_banks16.png)
+![Routed design, run route-b16-2](runs/routed_banks16.png)
 
-The design is **not signed off**. This is the trial netlist: full-size RTL with its bench, constraints and
-the flow through placement. The clock tree is built and globally routed (runs/cts_b16.rst) with setup 46.7 ps
-short at five clock-gate enables. Detailed routing stopped at SRAM pins that the floorplan leaves off the M4
-tracks, so there is no routed database, GDS or whole sign-off run yet.
+The design is **not signed off**. The first full pass is done: the RTL is frozen (commit fb1bc69), and run
+route-b16-2 goes from synthesis to a routed, filled GDS with no router marker. A whole sign-off run in both
+modes (runs/signoff_b16.rst) leaves these open: setup 0.7 ps short at one clock gate, 9 pins over the slew
+limit, the intake's clock-pin slew, two DRC rules broken by the grid's M5 to M8 via stacks, and power and IR
+drop, which stopped on the parasitics of 89 output ports (both pass once those ports' registers are
+renamed, which the flow now does). The project's skew check reads 132 ps at SS against 80. Each stands in
+signoff/pending with its cause and fix.
 
 ## Targets
 
-Layout figures come from run place-b16-4 (commit 84673b7, CI from a clean clone) and bench figures from the
-latest commit, unless a run says otherwise. Runs are listed in runs/runs.rst.
+Layout figures come from run route-b16-2 (RTL of commit fb1bc69, flow of commit bd2c3ca) and its sign-off run,
+and bench figures from the latest commit, unless a run says otherwise. Runs are listed in runs/runs.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
 | events per cycle, four ports to distinct banks | at least 4.0 | 4.0 | bench `test=workload` |
 | events per cycle, one bank, distinct words | at least 0.5 | 0.5 | bench `test=workload` |
 | read event to refresh request on a crossing | at most 8 cycles | 7 | bench `test=workload` |
-| bench on the RTL | every run passes | 12 of 12 runs | `make bench` |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 18 of 20 | `make bench` |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `signoff run --only coverage` |
-| core_clk 1.111 ns, setup at SS with OCV | slack not negative | +16.3 ps placed (+86.2 ps between registers), ideal clocks (estimate); -46.7 ps after the clock tree and global route, at five clock-gate enables | place-b16-4, cts-b16-3 |
-| size | about 50,000 cells | 54,087 synthesised at BANKS = 16 (53,305 at the first synthesis) | place-b16-4 |
-| outline | 3:2, long edges west and east | 179.82 x 269.73 um | place-b16-4 |
-| starting utilization | 53% | 52.9% at floorplan, 55.3% placed | place-b16-4 |
-| signal layers | M1 to M7 | M2 to M7 routed layers (M1 holds pins and rails) | place-b16-4 |
-| SLVT share | at most 32% | 0.0% placed | place-b16-4 |
-| core_clk skew | at most 80 ps | 62.2 ps at SS on placement estimates after the tree, not yet routed | cts-b16-3 |
-| idle over full-load standard-cell power | at most 15% | not measured | |
-| static IR drop | at most 2.5% a rail | not measured | |
-| hold at SS and FF | slack not negative | +27.6 and +15.0 ps after global route (estimate) | cts-b16-3 |
-| DRC and LVS | clean | not routed yet | |
+| bench on the RTL and both netlists | every run passes | 12 of 12 runs; gate-level runs pass on the synthesised and final netlists | `make bench`, sign-off gatesim |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | `make bench` |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make bench` |
+| core_clk 1.111 ns, setup at SS with OCV | slack not negative | -0.7 ps at one clock-gate enable (one endpoint) | sign-off, route-b16-2 |
+| hold at SS and FF | slack not negative | met in both modes at every corner | sign-off, route-b16-2 |
+| size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,554 routed | route-b16-2 |
+| outline | 3:2, long edges west and east | die 180.36 x 270.54 um, core 176.04 x 266.22 um | route-b16-2 |
+| starting utilization | 53% | 52.7% (57.9% routed, without fill) | `make utilization`, route-b16-2 |
+| signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 for the grid | sign-off routing |
+| SLVT share | at most 32% | 0.47% (327 cells) | `make slvt-share`, route-b16-2 |
+| core_clk skew | at most 80 ps | 132.2 ps at SS, 100.7 at TT, 81.6 at FF (missed) | `make check-skew`, route-b16-2 |
+| idle over full-load standard-cell power | at most 15% | 6.3% (0.972 of 15.407 mW at TT) | `make idle-power`, route-b16-2 |
+| static IR drop | at most 2.5% a rail | 2.24% (15.7 mV) at 98.2 mW, on a copy of the final database with the 89 output registers renamed; the whole run stopped on those ports' parasitics | sign-off `--only power,ir`, route-b16-2 |
+| DRC and LVS | clean | LVS clean; DRC: M6.W.2 (376) and V7.M7.EN.1 (79) at the grid's via stacks | sign-off, route-b16-2 |
 | retry ECO | both revisions signed off | not started | |
 
 Open items stand in signoff/pending with their figures.
 
+## RTL freeze
+
+The RTL is frozen at commit fb1bc69. Its synthesis at BANKS = 16 (run route-b16-2) gives 54,701 standard cells
+of 7,495.5 um2 and 21 SRAMs of 17,204.9 um2, so 53% utilization at 3:2 gives a core of 176.04 x 266.22 um
+(52.7%) and a die of 180.36 x 270.54 um. A later RTL change needs a reason from a report, a review or a
+failing test. Coverage runs in CI from the freeze on.
+
 ## Known weaknesses
 
-- Two control mutants survive, and neither changes an output. `taken_toggle` inverted in config_sync feeds
-  both sides of the sweep-start compare, so the inversions cancel. `op_move` stuck at 1 as the load enable of
-  a count lane's data register only loads that register in cycles where its valid bit is low. The tool's proof
-  ran out of time on both, so they stay survivors.
+- One control mutant survives and changes no output: `taken_toggle` inverted in config_sync feeds both sides
+  of the sweep-start compare, so the inversions cancel. The tool's proof ran out of time on it. An earlier
+  draw also left `op_move` stuck at 1 in a count lane, which only loads the data register while its valid
+  bit is low.
+- The clock tree is levelled on placement estimates, so skew grows once wires are routed (61 ps at
+  placement, 132 ps routed, at SS). The intake's free-clock registers share one long leaf net.
+- The grid's M5 to M8 via stacks leave M6 and M7 pads wider than the deck allows.
+- An output register keeps its port bit's name through synthesis, which makes the parasitics of those port
+  nets unreadable. flow/port_names.tcl renames them at the floorplan; that change has not yet been through a
+  whole flow run.
 - The bench takes an order as free only if every op is granted within 96 cycles of its acceptance, judges a
   merged op around a bulk write or a reset port by port, and checks crossings strictly only between quiet
   points with no erase, bulk write, reset or threshold change. Exact queue order is checked only in drains
@@ -71,13 +87,14 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench and mutants by `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
-| `make bench` | `signoff run signoff/rds_scanner.toml --only lock,design,bench,mutants` |
+| `make ci` | the test command: bench, coverage and mutants by `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
+| `make bench` | `signoff run signoff/rds_scanner.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun when its inputs' content changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make route`, `make final` | clock tree, global and detailed routing, fill and GDS (detailed routing starts only when the global route's checks pass) |
 | `make check-clocks` | core_clk skew and clock-pin slew at every corner on the routed design |
-| `make four-state`, `make scan-shift`, `make slvt-share`, `make utilization` | the project's own checks (`CHECK_ODB` or `NETLIST` name the design to check) |
+| `make four-state`, `make scan-shift`, `make slvt-share`, `make utilization`, `make idle-power` | the project's own checks (`CHECK_ODB`, `CHECK_SPEF` or `NETLIST` name the design to check) |
+| `make signoff` | the flow to GDS, the project's checks on the final layout (`make final-checks`) and a whole `signoff run` in both modes; `RECORD=--record` renews runs/signoff.csv |
 | `make bumps` | writes the IR-drop feed points of the bump sites into signoff/rds_scanner.bumps.toml |
 | `make model` | the Murphi model of the count lane's ordering rules (needs rumur; not in CI) |
 
