@@ -18,7 +18,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 10.8 -offset 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 # The deck's via spacing on V6 and V8 is wider than pdngen's default arrays, so the stacks get explicit cut pitches.
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078}
+# A full-width stack under a 1.6 um M8 strap leaves M6 pads taller than the deck's 640 nm and V7 cuts flush with
+# their M7 pad, so a stack takes at most eight rows (0.600 um pads, 11 nm of V7 enclosure).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch {0.078 0.078} -max_rows 8
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # SRAM GRID
