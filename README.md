@@ -61,7 +61,8 @@ failing test. Coverage runs in CI from the freeze on.
   bit is low.
 - The clock tree is levelled on placement estimates, so skew grows once wires are routed (61 ps at
   placement, 132 ps routed, at SS). The intake's free-clock registers share one long leaf net.
-- The grid's M5 to M8 via stacks leave M6 and M7 pads wider than the deck allows.
+- The grid's M5 to M8 via stacks left M6 pads taller than the deck allows in route-b16-2. They now take at
+  most eight rows (0.600 um pads), which the deck has not yet judged and which adds some IR drop.
 - An output register keeps its port bit's name through synthesis, which makes the parasitics of those port
   nets unreadable. flow/port_names.tcl renames them at the floorplan; that change has not yet been through a
   whole flow run.
