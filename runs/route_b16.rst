@@ -170,4 +170,6 @@ Clock tree after routing
   59 ps ahead of the flops' mean.
 
 Not run here: an ECO on the routed database, which would take the last setup and slew misses and the clock
-levelling. The figures that rest on the SRAMs' typical-only views are estimates.
+levelling. A trial of the levelling ECO on a copy of route-b16-2 (1,909 leaf buffers chosen from the
+extracted arrivals, then an incremental route) was stopped in its first routing iteration for lack of time,
+and gave no figure. The figures that rest on the SRAMs' typical-only views are estimates.
