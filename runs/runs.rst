@@ -117,6 +117,15 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 0
      - 0 router markers; deck: M6.W.2 376, V7.M7.EN.1 79
      - 9,932 (69,554 cells)
+   * - route-b16-3
+     - commit 712f510 (output registers renamed, grid stacks of eight rows), ``make signoff NUM_CORES=8``
+     - global route; stopped in detailed routing at the end of the working session
+     - +10.6 at global route (+9.1 after the tree)
+     - 0
+     - +15.0
+     - 0
+     - not routed
+     - 9,911 (69,491 cells)
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off
