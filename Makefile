@@ -32,8 +32,9 @@ CTS_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/clock_tree.t
 GRT_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.tcl flow/route_check.tcl \
 	flow/stage_figures.tcl
 ROUTE_INPUTS = flow/config.mk flow/route.mk flow/route_figures.tcl
-FINAL_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.tcl flow/final_setup.tcl \
-	flow/final_report.tcl
+ECO_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.tcl flow/via_resistance.tcl flow/eco.tcl
+FINAL_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.tcl flow/via_resistance.tcl \
+	flow/final_setup.tcl flow/final_report.tcl
 
 # A stage runs again when the content of its inputs changes. Each stamp holds the inputs' hashes and settings,
 # and is rewritten only when they differ, so make's dates follow content.
@@ -118,11 +119,32 @@ $(REPORTS)/grt_summary.txt: $(RESULTS)/5_1_grt.odb
 $(STAMPS)/route.sha: $(REPORTS)/grt_summary.txt FORCE
 	$(call stamp,$@,,$(ROUTE_INPUTS) $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc)
 
-$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
-	RDS_SUMMARY=$(REPORTS)/route_summary.txt $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
+	RDS_SUMMARY=$(REPORTS)/route_summary.txt $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell
 
-$(REPORTS)/route_summary.txt: $(RESULTS)/5_route.odb
+$(REPORTS)/route_summary.txt: $(RESULTS)/5_3_fillcell.odb
 	cat $@
+
+# ECO ON THE ROUTED DATABASE
+# Two sessions, each routing its own changes: the clock leaves are levelled and the slow clock pins buffered at
+# the slow corner, then slew, setup and hold are repaired at both corners.
+$(STAMPS)/eco.sha: $(REPORTS)/route_summary.txt FORCE
+	$(call stamp,$@,,$(ECO_INPUTS) $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc)
+
+define eco_session
+	$(ORFS_ROUTE) vars >/dev/null
+	. $(WORK)/objects/asap7/rds_scanner/$(VARIANT)/vars.sh && RDS_SDC=$(abspath flow/rds_scanner.sdc) \
+		RDS_ECO_STEP=$(1) RDS_ECO_INPUT=$(2) RDS_ECO_OUTPUT=$(3) $(OPENROAD) flow/eco.tcl \
+		> $(REPORTS)/eco_$(1).log 2>&1 || { tail -n 30 $(REPORTS)/eco_$(1).log; exit 1; }
+	grep '^eco' $(REPORTS)/eco_$(1).log
+endef
+
+$(RESULTS)/5_4_eco_clock.odb: $(STAMPS)/eco.sha
+	$(call eco_session,clock,$(RESULTS)/5_3_fillcell.odb,$@)
+
+$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_clock.odb
+	$(call eco_session,repair,$<,$@)
+	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 # FILL, FINAL REPORT AND GDS
 $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
@@ -192,7 +214,7 @@ early: $(REPORTS)/place_summary.txt
 # The checks run in this order and each must pass; the last line counts them for the CI log.
 ci:
 	@passed=0; failed=0; \
-	for step in bench place early check-floorplan; do \
+	for step in bench place early check-floorplan check-views-cases; do \
 		echo "=== $$step"; \
 		if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
 		if [ $$failed -ne 0 ]; then break; fi; \
@@ -273,5 +295,96 @@ final-checks: $(REPORTS)/final_summary.txt $(REPORTS)/final.png $(FINAL_NETLIST)
 	done; \
 	test $$failed -eq 0
 
+# The sign-off run's jobs each load the whole layout, so their count is kept below NUM_CORES to bound memory.
+SIGNOFF_JOBS ?= 6
+
 signoff: final-checks
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) $(RECORD) --out build/signoff/rds_scanner
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/rds_scanner
+
+# HAND-OFF VIEWS
+# The views of the final layout for chip integration. VIEWS_RESULTS can name the results of a kept run, whose
+# views are then written without the flow, and VIEWS_VARS the flow variables of another build.
+VIEWS = $(WORK)/views
+VIEWS_RUN = $(WORK)/views_run
+VIEWS_RESULTS ?= $(RESULTS)
+FLOW_VARS = $(WORK)/objects/asap7/rds_scanner/$(VARIANT)/vars.sh
+VIEWS_VARS ?= $(FLOW_VARS)
+VIEWS_OPENROAD = openroad -no_init -threads 2 -exit
+VIEWS_FINAL = $(VIEWS_RESULTS)/6_final.gds
+VIEWS_ODB = $(VIEWS_RESULTS)/6_final.odb
+VIEWS_SPEF = $(VIEWS_RESULTS)/6_final.spef
+VIEW_FILES = $(addprefix $(VIEWS)/rds_scanner,.lef .v _pins.csv .sdc .spef .gds _SS.lib _TT.lib _FF.lib)
+
+# Cell libraries of each corner, by their name in the flow variables
+CORNER_LIBS_SS = WC_NLDM_LIB_FILES
+CORNER_LIBS_TT = TC_NLDM_LIB_FILES
+CORNER_LIBS_FF = BC_NLDM_LIB_FILES
+
+.PHONY: views check-views check-views-cases
+
+views: $(VIEW_FILES)
+
+$(FLOW_VARS): flow/config.mk flow/route.mk
+	$(ORFS_ROUTE) vars >/dev/null
+
+# The netlist leaves out the fill, decap and tap cells, which have no function, and the supply ports, which the
+# abstract gives as the M9 straps.
+$(VIEWS)/rds_scanner.lef $(VIEWS)/rds_scanner.v $(VIEWS)/rds_scanner_pins.csv &: $(VIEWS_FINAL) flow/views_layout.tcl
+	@mkdir -p $(VIEWS) $(VIEWS_RUN)
+	RDS_ODB=$(VIEWS_ODB) RDS_VIEWS=$(VIEWS) $(VIEWS_OPENROAD) flow/views_layout.tcl > $(VIEWS_RUN)/layout.log 2>&1 \
+		|| { tail -n 20 $(VIEWS_RUN)/layout.log; exit 1; }
+
+# The constraints as handed over are those of the func mode, written out with their reference pins resolved.
+$(VIEWS)/rds_scanner.sdc: $(VIEWS_FINAL) flow/rds_scanner.sdc flow/views_timing.tcl | $(VIEWS_VARS)
+	@mkdir -p $(VIEWS) $(VIEWS_RUN)
+	. $(VIEWS_VARS) && RDS_LIBS="$$WC_NLDM_LIB_FILES $$ADDITIONAL_LIBS" SIGNOFF_MODE=func \
+		RDS_ODB=$(VIEWS_ODB) RDS_SPEF=$(VIEWS_SPEF) RDS_SDC=flow/rds_scanner.sdc RDS_HANDOFF_SDC=$@ \
+		$(VIEWS_OPENROAD) flow/views_timing.tcl > $(VIEWS_RUN)/sdc.log 2>&1 || { tail -n 20 $(VIEWS_RUN)/sdc.log; exit 1; }
+
+# write_timing_model counts the input ports' driving cell into every arc, so the models are written from a copy of
+# the SDC without set_driving_cell.
+$(VIEWS_RUN)/model.sdc: flow/rds_scanner.sdc
+	@mkdir -p $(VIEWS_RUN)
+	sed '/^set_driving_cell /d' $< > $@
+	! grep -q set_driving_cell $@
+
+# One session a corner, with only that corner's Liberty loaded
+$(VIEWS)/rds_scanner_%.lib: $(VIEWS_FINAL) $(VIEWS_RUN)/model.sdc flow/views_timing.tcl | $(VIEWS_VARS)
+	@mkdir -p $(VIEWS)
+	. $(VIEWS_VARS) && RDS_LIBS="$${$(CORNER_LIBS_$*)} $$ADDITIONAL_LIBS" RDS_CORNER=$* SIGNOFF_MODE=func \
+		RDS_ODB=$(VIEWS_ODB) RDS_SPEF=$(VIEWS_SPEF) RDS_SDC=$(VIEWS_RUN)/model.sdc RDS_MODEL=$@ \
+		$(VIEWS_OPENROAD) flow/views_timing.tcl > $(VIEWS_RUN)/model_$*.log 2>&1 \
+		|| { tail -n 20 $(VIEWS_RUN)/model_$*.log; exit 1; }
+
+# The flow extracts one SPEF with the kit's single rule set, and it serves every corner.
+$(VIEWS)/rds_scanner.spef: $(VIEWS_FINAL)
+	@mkdir -p $(VIEWS)
+	cp $(VIEWS_SPEF) $@
+
+$(VIEWS)/rds_scanner.gds: $(VIEWS_FINAL)
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+check-views: views
+	RDS_ODB=$(VIEWS_ODB) RDS_VIEWS=$(VIEWS) $(VIEWS_OPENROAD) scripts/check_views.tcl
+
+# The check on inputs of its own, with no flow result, so that CI can run it. The case passes as written, and
+# fails once its LEF loses a pin and once its FF model is a copy of the SS one.
+VIEWS_CASES = tests/cases/views
+VIEWS_CASES_RUN = $(WORK)/views_cases
+CHECK_VIEWS_CASE = RDS_DEF=$(VIEWS_CASES)/die.def RDS_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	$(VIEWS_OPENROAD) scripts/check_views.tcl
+
+check-views-cases:
+	@rm -rf $(VIEWS_CASES_RUN)
+	@mkdir -p $(VIEWS_CASES_RUN)
+	cp -r $(VIEWS_CASES) $(VIEWS_CASES_RUN)/pin_missing
+	sed -i '/^  PIN refresh_ready$$/,/^  END refresh_ready$$/d' $(VIEWS_CASES_RUN)/pin_missing/rds_scanner.lef
+	cp -r $(VIEWS_CASES) $(VIEWS_CASES_RUN)/fast_is_slow
+	cp $(VIEWS_CASES)/rds_scanner_SS.lib $(VIEWS_CASES_RUN)/fast_is_slow/rds_scanner_FF.lib
+	RDS_VIEWS=$(VIEWS_CASES) $(CHECK_VIEWS_CASE)
+	! RDS_VIEWS=$(VIEWS_CASES_RUN)/pin_missing $(CHECK_VIEWS_CASE) > $(VIEWS_CASES_RUN)/pin_missing.log 2>&1
+	grep 'FAIL views pins: LEF lacks refresh_ready (input)' $(VIEWS_CASES_RUN)/pin_missing.log
+	! RDS_VIEWS=$(VIEWS_CASES_RUN)/fast_is_slow $(CHECK_VIEWS_CASE) > $(VIEWS_CASES_RUN)/fast_is_slow.log 2>&1
+	grep 'FAIL views corners: FF model' $(VIEWS_CASES_RUN)/fast_is_slow.log
+	grep 'FAIL views clock_to_output' $(VIEWS_CASES_RUN)/fast_is_slow.log

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] derates.tcl]
+source [file join [file dirname [info script]] via_resistance.tcl]
 
 # The platform gives M8 and M9 no resistance, which stops the drop analysis of the final report (PSM-0021).
 # The values are the extraction rules' sheet resistances. No signal runs there, so capacitance stays negligible.
