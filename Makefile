@@ -32,7 +32,8 @@ CTS_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/clock_tree.t
 GRT_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.tcl flow/route_check.tcl \
 	flow/stage_figures.tcl
 ROUTE_INPUTS = flow/config.mk flow/route.mk flow/route_figures.tcl
-ECO_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.tcl flow/via_resistance.tcl flow/eco.tcl
+ECO_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.tcl flow/via_resistance.tcl flow/extract.tcl \
+	flow/eco.tcl
 FINAL_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.tcl flow/via_resistance.tcl \
 	flow/final_setup.tcl flow/final_report.tcl
 
@@ -119,32 +120,41 @@ $(REPORTS)/grt_summary.txt: $(RESULTS)/5_1_grt.odb
 $(STAMPS)/route.sha: $(REPORTS)/grt_summary.txt FORCE
 	$(call stamp,$@,,$(ROUTE_INPUTS) $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc)
 
-$(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
-	RDS_SUMMARY=$(REPORTS)/route_summary.txt $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell
+$(RESULTS)/5_route.odb: $(STAMPS)/route.sha
+	RDS_SUMMARY=$(REPORTS)/route_summary.txt $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
-$(REPORTS)/route_summary.txt: $(RESULTS)/5_3_fillcell.odb
+$(REPORTS)/route_summary.txt: $(RESULTS)/5_route.odb
 	cat $@
 
 # ECO ON THE ROUTED DATABASE
 # Two sessions, each routing its own changes: the clock leaves are levelled and the slow clock pins buffered at
-# the slow corner, then slew, setup and hold are repaired at both corners.
-$(STAMPS)/eco.sha: $(REPORTS)/route_summary.txt FORCE
-	$(call stamp,$@,,$(ECO_INPUTS) $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_1_grt.sdc)
+# the slow corner, then slew, setup and hold are repaired at both corners. The detailed router broke the
+# connectivity of untouched nets and crashed in the first session's routing (run route-b16-4), so the stage
+# stands apart from the chain to GDS until it routes clean (make eco).
+.PHONY: eco
+eco: $(RESULTS)/5_6_eco.odb
+
+$(STAMPS)/eco.sha: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$@,,$(ECO_INPUTS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc)
 
 define eco_session
 	$(ORFS_ROUTE) vars >/dev/null
 	. $(WORK)/objects/asap7/rds_scanner/$(VARIANT)/vars.sh && RDS_SDC=$(abspath flow/rds_scanner.sdc) \
-		RDS_ECO_STEP=$(1) RDS_ECO_INPUT=$(2) RDS_ECO_OUTPUT=$(3) $(OPENROAD) flow/eco.tcl \
-		> $(REPORTS)/eco_$(1).log 2>&1 || { tail -n 30 $(REPORTS)/eco_$(1).log; exit 1; }
+		RDS_ECO_STEP=$(1) RDS_ECO_INPUT=$(2) RDS_ECO_SPEF=$(basename $(2)).spef RDS_ECO_OUTPUT=$(3) \
+		$(OPENROAD) flow/eco.tcl > $(REPORTS)/eco_$(1).log 2>&1 || { tail -n 30 $(REPORTS)/eco_$(1).log; exit 1; }
 	grep '^eco' $(REPORTS)/eco_$(1).log
 endef
 
-$(RESULTS)/5_4_eco_clock.odb: $(STAMPS)/eco.sha
-	$(call eco_session,clock,$(RESULTS)/5_3_fillcell.odb,$@)
+$(RESULTS)/5_%.spef: $(RESULTS)/5_%.odb flow/extract.tcl flow/via_resistance.tcl
+	$(ORFS_ROUTE) vars >/dev/null
+	. $(WORK)/objects/asap7/rds_scanner/$(VARIANT)/vars.sh && RDS_ODB=$< RDS_SPEF=$@ $(OPENROAD) flow/extract.tcl \
+		> $(basename $@)_extract.log 2>&1 || { tail -n 30 $(basename $@)_extract.log; exit 1; }
 
-$(RESULTS)/5_route.odb: $(RESULTS)/5_4_eco_clock.odb
+$(RESULTS)/5_4_eco_clock.odb: $(STAMPS)/eco.sha $(RESULTS)/5_route.spef
+	$(call eco_session,clock,$(RESULTS)/5_route.odb,$@)
+
+$(RESULTS)/5_6_eco.odb: $(RESULTS)/5_4_eco_clock.odb $(RESULTS)/5_4_eco_clock.spef
 	$(call eco_session,repair,$<,$@)
-	cp $(RESULTS)/5_1_grt.sdc $(RESULTS)/5_route.sdc
 
 # FILL, FINAL REPORT AND GDS
 $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
@@ -268,7 +278,7 @@ bumps: $(RESULTS)/3_place.odb
 FINAL_ODB = $(RESULTS)/6_final.odb
 FINAL_NETLIST = $(RESULTS)/6_final_logic.v
 FINAL_CHECKS = skew:check-skew clock_slew:check-slew utilization:utilization slvt_share:slvt-share \
-	scan_shift:scan-shift four_state:four-state idle_power:idle-power
+	scan_shift:scan-shift four_state:four-state idle_power:idle-power views:check-views
 RECORD ?=
 
 .PHONY: signoff final-checks

@@ -16,7 +16,7 @@ if {[llength $corners] > 1} {
     }
 }
 read_db $::env(RDS_ECO_INPUT)
-read_sdc $::env(RESULTS_DIR)/5_1_grt.sdc
+read_sdc $::env(RESULTS_DIR)/5_route.sdc
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
 source [file join [file dirname [info script]] derates.tcl]
@@ -25,15 +25,11 @@ set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
 set db [ord::get_db]
-define_process_corner -ext_model_index 0 X
 
-# OpenSTA reads the extracted wires only from a SPEF.
-proc extract_wires {} {
-    set spef [file rootname $::env(RDS_ECO_OUTPUT)].spef
-    extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $spef
-    read_spef $spef
-}
+# PARASITICS
+# The routed wires are extracted in a session of their own (flow/extract.tcl), because extract_parasitics
+# drops the router's patches, and the detailed router then finds the patched nets broken.
+read_spef $::env(RDS_ECO_SPEF)
 
 # Both sign-off modes hold the scan enable constant, so its paths, which the flow leaves free, are not repaired.
 set_false_path -from [get_ports scan_en]
@@ -270,7 +266,6 @@ proc route_changes {} {
 # the clock step routed and repairs slew, setup and hold.
 set eco_count 0
 set touched {}
-extract_wires
 set leaves [report_leaves "$step before"]
 report_timing_state "$step before"
 remove_fillers
@@ -326,6 +321,10 @@ if {$step eq "clock"} {
     set shift {}
     dict for {name entry} $leaves {
         set driver [net_driver [$block findNet $name]]
+        if {$driver eq ""} {
+            dict unset leaves $name
+            continue
+        }
         set chain [concat [list $driver] [clock_ancestors $driver]]
         dict set chains $name $chain
         dict set shift $name 0.0
@@ -371,10 +370,14 @@ if {$step eq "clock"} {
         bypass_buffer $cell
     }
 
-    # An early leaf gains a buffer at its driver where that keeps its latest flop in the window.
+    # An early leaf gains a buffer at its driver where that keeps its latest flop in the window. A leaf that
+    # lost a buffer stays as it is, since its net may be gone.
     set early 0
     dict for {name entry} $leaves {
         lassign $entry earliest latest
+        if {[dict get $shift $name] != 0.0} {
+            continue
+        }
         set earliest [expr {$earliest + [dict get $shift $name]}]
         set latest [expr {$latest + [dict get $shift $name]}]
         if {$earliest < $best_low && $latest + $leaf_delay <= $best_top + $leaf_tolerance} {
@@ -387,7 +390,7 @@ if {$step eq "clock"} {
     dict for {name entry} $leaves {
         lassign $entry earliest latest
         set offset [dict get $shift $name]
-        if {$earliest + $offset < $best_low && $latest + $offset + $leaf_delay <= $best_top + $leaf_tolerance} {
+        if {$offset == 0.0 && $earliest < $best_low && $latest + $leaf_delay <= $best_top + $leaf_tolerance} {
             set offset [expr {$offset + $leaf_delay}]
         }
         lappend predicted [expr {$earliest + $offset}] [expr {$latest + $offset}]
@@ -418,7 +421,4 @@ if {[llength $touched]} {
 }
 filler_placement $::env(FILL_CELLS)
 global_connect
-extract_wires
-report_leaves "$step after"
-report_timing_state "$step after"
 write_db $::env(RDS_ECO_OUTPUT)
