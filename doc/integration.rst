@@ -63,5 +63,34 @@ must be added when the two are joined.
 Status
 ------
 
-The block is not signed off. The README gives the targets, the measured figures and the open items. The
-hand-off views (GDS, LEF, Liberty, netlist, SPEF and SDC) are built by the flow once the layout is routed.
+The block is not signed off. The README gives the targets, the measured figures and the open items.
+
+Views
+-----
+
+``make views`` writes the hand-off views of the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - content
+   * - rds_scanner.gds
+     - the final layout, fill included
+   * - rds_scanner.lef
+     - abstract of the die's size, with the signal pins on the edges and VDD and VSS on the M9 straps; every
+       layer that carries a shape is obstructed over the die
+   * - rds_scanner_SS.lib, rds_scanner_TT.lib, rds_scanner_FF.lib
+     - timing models, each written in a session with only that corner's libraries, from the routed
+       parasitics in func mode and without the ports' driving cell
+   * - rds_scanner.v
+     - the netlist without fill, decap and tap cells
+   * - rds_scanner.spef
+     - the routed parasitics (the kit has one rule set, which serves every corner)
+   * - rds_scanner.sdc
+     - the func-mode constraints, with the port delays' reference pins written out
+   * - rds_scanner_pins.csv
+     - the pin order along each edge, with layer and position
+
+The models leave out the derates (5% OCV on cells and wires, 10% on the SRAMs), which must be applied at the
+top. ``make check-views`` holds the views to the die and to each other.

@@ -119,14 +119,43 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 9,932 (69,554 cells)
    * - route-b16-3
      - commit 712f510 (output registers renamed, grid stacks of eight rows), ``make signoff NUM_CORES=8``
-     - global route; stopped in detailed routing at the end of the working session
+     - global route in one session; detailed routing from it in the next, killed by the kernel's OOM killer
+       in its third iteration (30 GB at 12 threads) while ECO trial sessions ran beside it
      - +10.6 at global route (+9.1 after the tree)
      - 0
      - +15.0
      - 0
      - not routed
      - 9,911 (69,491 cells)
+   * - route-b16-4
+     - route-b16-3's global route, flow of commits 6a6f671 and 358ca00 (via resistance in extraction),
+       ``make signoff NUM_CORES=14``
+     - GDS and a whole sign-off run in both modes (detailed routing 1 h 11 min, 31.8 GB)
+     - -2.5 (sign-off, func, two clock-gate enables)
+     - -2.7
+     - -3.5 at FF (sign-off, both modes, four scan inputs)
+     - 0
+     - 0 router markers; deck clean in its judged rules
+     - 9,911 (69,491 cells)
+   * - eco-b16-1
+     - ECO clock step on route-b16-4's routed database, in ``make signoff`` (14 threads)
+     - detailed routing of 74 changed nets crashed after connectivity breaks on 2,142 nets
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - eco-b16-2
+     - the same step with extraction in a session of its own, by hand (8 threads)
+     - stopped in the router's second iteration (2,047 markers after the first)
+     -
+     -
+     -
+     -
+     - not routed
+     -
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off
-run).
+run), route_b16_4.rst (the second whole pass), eco_b16.rst (the ECO on the routed database).

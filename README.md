@@ -8,20 +8,22 @@ port, and a patrol sweeper scores every block from its count and program age. A 
 clock holds the configuration, and a bulk port reads and writes the stores for power-loss checkpoints. It is
 one flat hardened block in ASAP7 at 900 MHz with 21 SRAMs.
 
-![Routed design, run route-b16-2](runs/routed_banks16.png)
+![Routed design, run route-b16-4](runs/routed_banks16.png)
 
-The design is **not signed off**. The first full pass is done: the RTL is frozen (commit fb1bc69), and run
-route-b16-2 goes from synthesis to a routed, filled GDS with no router marker. A whole sign-off run in both
-modes (runs/signoff_b16.rst) leaves these open: setup 0.7 ps short at one clock gate, 9 pins over the slew
-limit, the intake's clock-pin slew, two DRC rules broken by the grid's M5 to M8 via stacks, and power and IR
-drop, which stopped on the parasitics of 89 output ports (both pass once those ports' registers are
-renamed, which the flow now does). The project's skew check reads 132 ps at SS against 80. Each stands in
-signoff/pending with its cause and fix.
+The design is **not signed off**. The RTL is frozen (commit fb1bc69), and `make signoff` (run route-b16-4)
+goes from the frozen RTL to a routed, filled GDS with no router marker, the project's checks and a whole
+sign-off run in both modes, whose verdict is SIGNOFF OPEN (runs/route_b16_4.rst). Parasitics, power, IR
+drop, DRC and LVS pass. These stay open: setup 2.5 ps short at two clock-gate enables, hold 3.5 ps short at FF on four scan inputs, 11 pins over
+the slew limit, the clock-pin slew of the intake's free-clock leaf, one port register outside the port-skew
+window, and core_clk skew (178.8 ps at SS against 80). An ECO on the routed database (flow/eco.tcl, runs/eco_b16.rst)
+plans the clock levelling and the repairs, but its detailed routing does not yet converge, so it stands
+apart from the chain to GDS. Each miss stands in signoff/pending with its cause.
 
 ## Targets
 
-Layout figures come from run route-b16-2 (RTL of commit fb1bc69, flow of commit bd2c3ca) and its sign-off run,
-and bench figures from the latest commit, unless a run says otherwise. Runs are listed in runs/runs.rst.
+Layout figures come from run route-b16-4 (RTL of commit fb1bc69, flow up to global routing of commit 712f510,
+detailed routing of commit 6a6f671, finishing and checks of commit 358ca00) and its sign-off run, and bench figures from the latest
+commit, unless a run says otherwise. Runs are listed in runs/runs.rst.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -31,17 +33,17 @@ and bench figures from the latest commit, unless a run says otherwise. Runs are 
 | bench on the RTL and both netlists | every run passes | 12 of 12 runs; gate-level runs pass on the synthesised and final netlists | `make bench`, sign-off gatesim |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | `make bench` |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make bench` |
-| core_clk 1.111 ns, setup at SS with OCV | slack not negative | -0.7 ps at one clock-gate enable (one endpoint) | sign-off, route-b16-2 |
-| hold at SS and FF | slack not negative | met in both modes at every corner | sign-off, route-b16-2 |
-| size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,554 routed | route-b16-2 |
-| outline | 3:2, long edges west and east | die 180.36 x 270.54 um, core 176.04 x 266.22 um | route-b16-2 |
-| starting utilization | 53% | 52.7% (57.9% routed, without fill) | `make utilization`, route-b16-2 |
+| core_clk 1.111 ns, setup at SS with OCV | slack not negative | -2.5 ps at two clock-gate enables (TNS -2.7 ps) | sign-off, route-b16-4 |
+| hold at SS and FF | slack not negative | -3.5 ps at FF on four scan inputs, both modes; +14.1 ps at SS | sign-off, route-b16-4 |
+| size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,491 routed | route-b16-4 |
+| outline | 3:2, long edges west and east | die 180.36 x 270.54 um, core 176.04 x 266.22 um | route-b16-4 |
+| starting utilization | 53% | 52.7% (58.3% routed, without fill) | `make utilization`, route-b16-4 |
 | signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 for the grid | sign-off routing |
-| SLVT share | at most 32% | 0.47% (327 cells) | `make slvt-share`, route-b16-2 |
-| core_clk skew | at most 80 ps | 132.2 ps at SS, 100.7 at TT, 81.6 at FF (missed) | `make check-skew`, route-b16-2 |
-| idle over full-load standard-cell power | at most 15% | 6.3% (0.972 of 15.407 mW at TT) | `make idle-power`, route-b16-2 |
-| static IR drop | at most 2.5% a rail | 2.24% (15.7 mV) at 98.2 mW, on a copy of the final database with the 89 output registers renamed; the whole run stopped on those ports' parasitics | sign-off `--only power,ir`, route-b16-2 |
-| DRC and LVS | clean | LVS clean; DRC: M6.W.2 (376) and V7.M7.EN.1 (79) at the grid's via stacks | sign-off, route-b16-2 |
+| SLVT share | at most 32% | 0.47% (328 cells) | `make slvt-share`, route-b16-4 |
+| core_clk skew | at most 80 ps | 178.8 ps at SS, 139.8 at TT, 115.2 at FF (missed) | `make check-skew`, route-b16-4 |
+| idle over full-load standard-cell power | at most 15% | 6.3% (0.963 mW idle at TT) | `make idle-power`, route-b16-4 |
+| static IR drop | at most 2.5% a rail | 2.47% (17.3 mV) at 98.1 mW | sign-off, route-b16-4 |
+| DRC and LVS | clean | clean (the deck's judged rules; 36,630 markers of 16 rules that stock blocks break are not judged) | sign-off, route-b16-4 |
 | retry ECO | both revisions signed off | not started | |
 
 Open items stand in signoff/pending with their figures.
@@ -59,13 +61,11 @@ failing test. Coverage runs in CI from the freeze on.
   of the sweep-start compare, so the inversions cancel. The tool's proof ran out of time on it. An earlier
   draw also left `op_move` stuck at 1 in a count lane, which only loads the data register while its valid
   bit is low.
-- The clock tree is levelled on placement estimates, so skew grows once wires are routed (61 ps at
-  placement, 132 ps routed, at SS). The intake's free-clock registers share one long leaf net.
-- The grid's M5 to M8 via stacks left M6 pads taller than the deck allows in route-b16-2. They now take at
-  most eight rows (0.600 um pads), which the deck has not yet judged and which adds some IR drop.
-- An output register keeps its port bit's name through synthesis, which makes the parasitics of those port
-  nets unreadable. flow/port_names.tcl renames them at the floorplan; that change has not yet been through a
-  whole flow run.
+- The clock tree is levelled on placement estimates, so skew grows once wires are routed (178.8 ps at SS in
+  route-b16-4). The intake's free-clock registers share one long leaf net. The ECO that levels the leaves on
+  the routed wires does not yet route its changes.
+- The grid's M5 to M8 via stacks take at most eight rows, which the deck accepts but which leaves the IR drop
+  at 2.47%, close to the 2.5% limit.
 - The bench takes an order as free only if every op is granted within 96 cycles of its acceptance, judges a
   merged op around a bulk write or a reset port by port, and checks crossings strictly only between quiet
   points with no erase, bulk write, reset or threshold change. Exact queue order is checked only in drains
@@ -77,6 +77,10 @@ failing test. Coverage runs in CI from the freeze on.
   retry sum, the epoch store and the queue.
 - Verilator 5.046 misreads a negative part-select offset that Yosys writes for a variable-index part-select
   write, so the RTL avoids such writes (the ring's threshold registers are selected by comparison).
+- The timing models carry no derates, because write_timing_model sets them aside, so the 5% OCV and the
+  SRAMs' 10% must be applied at the top. The handed-over SDC takes its port delays from register clock pins
+  inside the block, so it reads only with the block's netlist. The abstract obstructs every layer that
+  carries a shape over the whole die, the Vt implant layers too.
 - Scan flops cannot be resized by repair, because the flow keeps `SDF*` in its don't-use list so that
   synthesis maps plain flops.
 
@@ -88,14 +92,17 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants by `signoff`, the flow through placement, `signoff --early` on the placed database, and the floorplan check |
+| `make ci` | the test command: bench, coverage and mutants by `signoff`, the flow through placement, `signoff --early` on the placed database, the floorplan check, and the view check on its own test cases |
 | `make bench` | `signoff run signoff/rds_scanner.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun when its inputs' content changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make cts`, `make route`, `make final` | clock tree, global and detailed routing, fill and GDS (detailed routing starts only when the global route's checks pass) |
+| `make cts`, `make route`, `make final` | clock tree, global and detailed routing, the ECO on the routed database (flow/eco.tcl), fill and GDS (detailed routing starts only when the global route's checks pass) |
 | `make check-clocks` | core_clk skew and clock-pin slew at every corner on the routed design |
 | `make four-state`, `make scan-shift`, `make slvt-share`, `make utilization`, `make idle-power` | the project's own checks (`CHECK_ODB`, `CHECK_SPEF` or `NETLIST` name the design to check) |
-| `make signoff` | the flow to GDS, the project's checks on the final layout (`make final-checks`) and a whole `signoff run` in both modes; `RECORD=--record` renews runs/signoff.csv |
+| `make signoff` | the flow to GDS, the project's checks on the final layout and the hand-off views (`make final-checks`) and a whole `signoff run` in both modes with `SIGNOFF_JOBS` (6) jobs; `RECORD=--record` renews runs/signoff.csv |
+| `make views` | the hand-off views in build/flow/banks16/views: GDS, abstract LEF, one Liberty timing model a corner (SS, TT, FF), netlist, SPEF, the func-mode SDC and the pin order |
+| `make check-views`, `make check-views-cases` | holds the views to the die and to each other (pins, directions, corners); the second runs the check on tests/cases/views and needs it to fail on a missing pin and on a fast model copied from the slow one |
+| `make eco` | the ECO on the routed database (clock levelling, then slew, setup and hold repair), apart from the chain to GDS until its routing converges |
 | `make bumps` | writes the IR-drop feed points of the bump sites into signoff/rds_scanner.bumps.toml |
 | `make model` | the Murphi model of the count lane's ordering rules (needs rumur; not in CI) |
 
@@ -112,5 +119,6 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 | tb/ | the top-level testbench |
 | flow/ | constraints, synthesis script and flow hooks |
 | scripts/ | the project's own checks |
+| tests/cases/ | inputs that the project's checks are tried on |
 | signoff/ | sign-off configuration, locked limits and pending items |
 | runs/ | run table, records and layout pictures |
