@@ -127,34 +127,38 @@ $(REPORTS)/route_summary.txt: $(RESULTS)/5_route.odb
 	cat $@
 
 # ECO ON THE ROUTED DATABASE
-# Two sessions, each routing its own changes: the clock leaves are levelled and the slow clock pins buffered at
-# the slow corner, then slew, setup and hold are repaired at both corners. The detailed router broke the
-# connectivity of untouched nets and crashed in the first session's routing (run route-b16-4), so the stage
-# stands apart from the chain to GDS until it routes clean (make eco).
+# Two rounds of one session each, on the routed wires' extraction: the clock leaves are levelled and the slow
+# clock pins buffered, then slew, setup and hold are repaired at both corners, and every signal net is routed
+# again along its guides. The second round reads the first one's routed wires, where the first could only
+# estimate the nets that it changed. Router markers are printed. The stage stands apart from the chain to
+# GDS (make eco) until its result passes the final report and the project's checks (runs/eco_b16.rst).
 .PHONY: eco
 eco: $(RESULTS)/5_6_eco.odb
 
 $(STAMPS)/eco.sha: $(RESULTS)/5_route.odb FORCE
 	$(call stamp,$@,,$(ECO_INPUTS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc)
 
-define eco_session
-	$(ORFS_ROUTE) vars >/dev/null
-	. $(WORK)/objects/asap7/rds_scanner/$(VARIANT)/vars.sh && RDS_SDC=$(abspath flow/rds_scanner.sdc) \
-		RDS_ECO_STEP=$(1) RDS_ECO_INPUT=$(2) RDS_ECO_SPEF=$(basename $(2)).spef RDS_ECO_OUTPUT=$(3) \
-		$(OPENROAD) flow/eco.tcl > $(REPORTS)/eco_$(1).log 2>&1 || { tail -n 30 $(REPORTS)/eco_$(1).log; exit 1; }
-	grep '^eco' $(REPORTS)/eco_$(1).log
-endef
+$(STAMPS)/eco2.sha: $(RESULTS)/5_4_eco.odb FORCE
+	$(call stamp,$@,,$(ECO_INPUTS) $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.sdc)
 
 $(RESULTS)/5_%.spef: $(RESULTS)/5_%.odb flow/extract.tcl flow/via_resistance.tcl
 	$(ORFS_ROUTE) vars >/dev/null
 	. $(WORK)/objects/asap7/rds_scanner/$(VARIANT)/vars.sh && RDS_ODB=$< RDS_SPEF=$@ $(OPENROAD) flow/extract.tcl \
 		> $(basename $@)_extract.log 2>&1 || { tail -n 30 $(basename $@)_extract.log; exit 1; }
 
-$(RESULTS)/5_4_eco_clock.odb: $(STAMPS)/eco.sha $(RESULTS)/5_route.spef
-	$(call eco_session,clock,$(RESULTS)/5_route.odb,$@)
+define eco_round
+	$(ORFS_ROUTE) vars >/dev/null
+	. $(WORK)/objects/asap7/rds_scanner/$(VARIANT)/vars.sh && RDS_SDC=$(abspath flow/rds_scanner.sdc) \
+		RDS_ECO_STEP="clock repair" RDS_ECO_INPUT=$(1) RDS_ECO_SPEF=$(basename $(1)).spef RDS_ECO_OUTPUT=$(2) \
+		$(OPENROAD) flow/eco.tcl > $(REPORTS)/$(3).log 2>&1 || { tail -n 30 $(REPORTS)/$(3).log; exit 1; }
+	grep '^eco' $(REPORTS)/$(3).log
+endef
 
-$(RESULTS)/5_6_eco.odb: $(RESULTS)/5_4_eco_clock.odb $(RESULTS)/5_4_eco_clock.spef
-	$(call eco_session,repair,$<,$@)
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.sha $(RESULTS)/5_route.spef
+	$(call eco_round,$(RESULTS)/5_route.odb,$@,eco)
+
+$(RESULTS)/5_6_eco.odb: $(STAMPS)/eco2.sha $(RESULTS)/5_4_eco.spef
+	$(call eco_round,$(RESULTS)/5_4_eco.odb,$@,eco2)
 
 # FILL, FINAL REPORT AND GDS
 $(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE

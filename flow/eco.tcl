@@ -1,8 +1,10 @@
 # LOAD
-# The clock step works at the slow corner alone, as the clock checks measure it. The repair step loads both
-# corners.
-set step $::env(RDS_ECO_STEP)
-set corners [dict get {clock {WC} repair {WC BC}} $step]
+# RDS_ECO_STEP names the steps of this session: clock, repair, or both, which then share one detailed route.
+# The clock step alone works at the slow corner, as the clock checks measure it. The repair step loads both
+# corners; with both loaded the clock step reads the slow corner's arrivals, which are the latest.
+set steps $::env(RDS_ECO_STEP)
+set step [join $steps _]
+set corners [expr {"repair" in $steps ? {WC BC} : {WC}}]
 if {[llength $corners] > 1} {
     define_corners {*}$corners
     foreach corner $corners {
@@ -29,7 +31,11 @@ set db [ord::get_db]
 # PARASITICS
 # The routed wires are extracted in a session of their own (flow/extract.tcl), because extract_parasitics
 # drops the router's patches, and the detailed router then finds the patched nets broken.
-read_spef $::env(RDS_ECO_SPEF)
+if {$::env(RDS_ECO_SPEF) eq "global_route"} {
+    estimate_parasitics -global_routing
+} else {
+    read_spef $::env(RDS_ECO_SPEF)
+}
 
 # Both sign-off modes hold the scan enable constant, so its paths, which the flow leaves free, are not repaired.
 set_false_path -from [get_ports scan_en]
@@ -41,11 +47,13 @@ set leaf_window 62.0
 set clock_slew_bound 56.0
 set leaf_buffer BUFx8_ASAP7_75t_R
 set leaf_delay 36.0
-set leaf_tolerance 10.0
+set leaf_tolerance 5.0
 
 # CLOCK LEAVES
-# Every net that clocks flops of core_clk, with the earliest and latest of its flops' late arrivals, its
-# worst clock-pin slew and its driver.
+# Every net that clocks flops of core_clk, with the earliest and latest of its flops' late clock arrivals,
+# its worst clock-pin slew and its driver. The project's skew check takes each arrival midway between the
+# early and the late one of one corner, but with both corners loaded the early arrival is the fast corner's,
+# so the late one stands in; on route-b16-4's ECO the midway arrival was 0.935 to 0.945 times the late one.
 proc clock_leaves {} {
     set leaves {}
     foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
@@ -112,6 +120,49 @@ proc clock_ancestors {inst} {
     return $chain
 }
 
+# The clock gates above a clock cell, nearest first.
+proc clock_gates_above {inst} {
+    set gates {}
+    foreach cell [concat [list $inst] [clock_ancestors $inst]] {
+        if {[string match ICG* [[$cell getMaster] getName]]} {
+            lappend gates [$cell getName]
+        }
+    }
+    return $gates
+}
+
+# The leaf net nearest to a point, by its driver, that is not the given leaf, whose driver has the same clock
+# gates above it as the given driver, whose clock pins are fast and whose latest flop is no later than the
+# given leaf's earliest.
+set adopt_reach 30.0
+set adopt_slew 40.0
+proc nearest_leaf {leaves name x y driver} {
+    global block adopt_reach adopt_slew
+    set reach [expr {$adopt_reach * [$block getDbUnitsPerMicron]}]
+    set gates [clock_gates_above $driver]
+    set limit [lindex [dict get $leaves $name] 0]
+    set best ""
+    set best_distance $reach
+    dict for {other entry} $leaves {
+        lassign $entry earliest latest slew
+        if {$other eq $name || $slew > $adopt_slew || $latest > $limit} {
+            continue
+        }
+        set net [$block findNet $other]
+        set other_driver [net_driver $net]
+        if {$other_driver eq "" || [clock_gates_above $other_driver] ne $gates} {
+            continue
+        }
+        lassign [$other_driver getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    return $best
+}
+
 # Delay buffers of the tree builder and of the levelling can go. The tree's own buffers and the SRAMs' clock
 # buffers stay.
 proc removable {inst} {
@@ -123,8 +174,16 @@ proc removable {inst} {
 # A buffer between a leaf's driver and some of its loads, at the given location. The loads move to the new
 # net, so both nets need routing again.
 proc split_leaf {net loads master x y} {
-    global block db touched eco_count
+    global block db touched eco_count before
+    # Names that the database holds, or held when the session began, are skipped: a buffer that took the name
+    # of one removed in this session counted as unchanged, so it was not legalised (run eco-b16-5: two buffers
+    # stayed on the cells that they were placed over, and the router left M1 shorts there).
     incr eco_count
+    while {[$block findNet "clock_eco_leaf_$eco_count"] ne "NULL" ||
+            [$block findInst "clock_eco_buffer_$eco_count"] ne "NULL" ||
+            [dict exists $before "clock_eco_buffer_$eco_count"]} {
+        incr eco_count
+    }
     set leaf [odb::dbNet_create $block "clock_eco_leaf_$eco_count"]
     $leaf setSigType CLOCK
     set buffer [odb::dbInst_create $block [$db findMaster $master] "clock_eco_buffer_$eco_count"]
@@ -176,6 +235,15 @@ proc report_leaves {label} {
         lappend times $earliest $latest
         lappend slews $slew
     }
+    # RDS_ECO_LEAVES names a folder for each report's leaves: earliest and latest flop arrival, slew and flop
+    # count.
+    if {[info exists ::env(RDS_ECO_LEAVES)]} {
+        set channel [open [file join $::env(RDS_ECO_LEAVES) [string map {" " _} $label].txt] w]
+        dict for {name entry} $leaves {
+            puts $channel "$name [join $entry { }]"
+        }
+        close $channel
+    }
     puts [format "eco %s: %d leaves, flops %.1f to %.1f ps at %s, worst clock-pin slew %.1f ps" \
         $label [dict size $leaves] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
         "the slow corner" [tcl::mathfunc::max {*}$slews]]
@@ -188,6 +256,9 @@ proc report_timing_state {label} {
     report_worst_slack -min -digits 1
     puts [format "eco %s: %d slew and %d capacitance violations" $label [sta::max_slew_violation_count] \
         [sta::max_capacitance_violation_count]]
+    if {[sta::max_slew_violation_count] > 0} {
+        report_check_types -max_slew -violators -digits 1
+    }
 }
 
 # ROUTING OF THE CHANGES
@@ -207,7 +278,9 @@ proc legalise_changes {before} {
     set moving {}
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        # New, resized and moved cells are legalised; a cell that kept its name, master and place stays.
+        if {![dict exists $before $name] ||
+                [dict get $before $name] ne [list [[$inst getMaster] getName] [$inst getLocation]]} {
             lappend moving $inst
         } elseif {[$inst getPlacementStatus] eq "PLACED"} {
             $inst setPlacementStatus LOCKED
@@ -234,17 +307,26 @@ proc legalise_changes {before} {
     return [llength $moving]
 }
 
+# The changed nets get new guides from the incremental global route. Routing only them next to the kept wires
+# (run eco-b16-3) left 1,834 markers after the router's second iteration and then stopped on a pin of an
+# untouched net without an access point (DRT-1231), so every signal net loses its wires and is routed again
+# along its guides, which for the untouched nets are the guides that the routed layout followed.
 proc route_changes {} {
     global block touched
     set nets [lsort -unique $touched]
-    foreach name $nets {
-        set net [$block findNet $name]
-        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    puts "eco: [llength $nets] nets changed"
+    global_route -end_incremental
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
+            incr cleared
         }
     }
-    puts "eco: [llength $nets] nets routed again"
-    global_route -end_incremental
+    puts "eco: $cleared signal nets routed again along their guides"
     set report $::env(REPORTS_DIR)/eco_$::step.drc.rpt
     set arguments [list -output_drc $report -verbose 1]
     if {[info exists ::env(OR_SEED)]} {
@@ -272,8 +354,13 @@ remove_fillers
 global_route -start_incremental
 set before [placement_snapshot]
 
-if {$step eq "clock"} {
-    # Leaves whose clock pins are too slow get a buffer at the centre of their loads.
+if {"clock" in $steps} {
+    # A leaf whose clock pins are too slow gets a buffer at the centre of its far loads, those more than
+    # near_loads from its driver; the near ones stay on the driver. With no far load, every load moves to the
+    # buffer. A slow leaf that an earlier round buffered first loses that buffer, since the buffer then sat
+    # between loads that lie apart (run eco-b16-4: one buffer served three intake registers at the west edge
+    # and a count-lane register 98 um from them, and its pins reached 121 ps of slew).
+    set near_loads [expr {25 * [$block getDbUnitsPerMicron]}]
     set slow 0
     dict for {name entry} $leaves {
         lassign $entry earliest latest slew count
@@ -281,7 +368,26 @@ if {$step eq "clock"} {
             continue
         }
         set net [$block findNet $name]
+        set driver [net_driver $net]
+        if {$driver ne "" && [string match clock_eco_buffer_* [$driver getName]]} {
+            set net [[$driver findITerm A] getNet]
+            bypass_buffer $driver
+            set driver [net_driver $net]
+        }
         set loads [sink_iterms $net]
+        if {$driver ne ""} {
+            lassign [$driver getLocation] dx dy
+            set far {}
+            foreach iterm $loads {
+                lassign [[$iterm getInst] getLocation] ix iy
+                if {abs($ix - $dx) + abs($iy - $dy) > $near_loads} {
+                    lappend far $iterm
+                }
+            }
+            if {[llength $far]} {
+                set loads $far
+            }
+        }
         set x 0
         set y 0
         foreach iterm $loads {
@@ -289,9 +395,29 @@ if {$step eq "clock"} {
             incr x $ix
             incr y $iy
         }
-        split_leaf $net $loads $leaf_buffer [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]
-        dict unset leaves $name
+        set x [expr {$x / [llength $loads]}]
+        set y [expr {$y / [llength $loads]}]
+        # A buffer at the far loads still has the long wire from the driver ahead of it, which in run eco-b16-4
+        # put such a leaf 30 to 60 ps after the window. The far loads therefore join the nearest leaf of the same
+        # clock gates within adopt_reach of them, if it is fast and no later than the slow leaf; only without one
+        # do they get the buffer.
+        set adopter [nearest_leaf $leaves $name $x $y $driver]
+        if {$adopter ne ""} {
+            foreach iterm $loads {
+                $iterm disconnect
+                $iterm connect $adopter
+            }
+            lappend touched [$net getName] [$adopter getName]
+            puts "eco: slow leaf $name, [llength $loads] loads to leaf [$adopter getName]"
+        } else {
+            split_leaf $net $loads $leaf_buffer $x $y
+            puts "eco: slow leaf $name, [llength $loads] loads to a buffer"
+        }
         incr slow
+    }
+    # The buffered leaves are levelled with the others at the arrivals that their buffers give them.
+    if {$slow} {
+        set leaves [clock_leaves]
     }
 
     # The window is placed where it leaves the fewest leaves outside it.
@@ -401,10 +527,55 @@ if {$step eq "clock"} {
     }
     puts [format "eco: %d buffers taken out above late leaves, %d early leaves buffered, flops %.1f to %.1f ps expected" \
         $late $early [tcl::mathfunc::min {*}$predicted] [tcl::mathfunc::max {*}$predicted]]
-} else {
+    report_leaves "clock after"
+    report_timing_state "clock after"
+}
+# Pins over the slew limit, read from the checker's own report.
+proc slew_violators {} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set pins {}
+    foreach line [split $text \n] {
+        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# A scan flop that drives a net over the slew limit, which buffering alone leaves between the flop and its
+# first buffer, takes the next drive strength of its family.
+proc size_up_flop_drivers {} {
+    global block db
+    set swapped 0
+    set done {}
+    foreach pin [slew_violators] {
+        foreach driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin]] -filter direction==output] {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+            set master [[$inst getMaster] getName]
+            if {![dict exists $done [$inst getName]] &&
+                    [regexp {^SDFHx([123])_(ASAP7_75t_.*)$} $master -> size suffix]} {
+                dict set done [$inst getName] 1
+                set bigger "SDFHx[expr {$size + 1}]_$suffix"
+                $inst swapMaster [$db findMaster $bigger]
+                puts "eco: [$inst getName] $master to $bigger for the slew at $pin"
+                incr swapped
+            }
+        }
+    }
+    return $swapped
+}
+
+if {"repair" in $steps} {
     repair_design
-    repair_timing -setup -setup_margin 5 -skip_last_gasp
+    for {set round 0} {$round < 3 && [size_up_flop_drivers]} {incr round} {
+        repair_design
+    }
+    repair_timing -setup -setup_margin 10 -skip_last_gasp
     repair_timing -hold -hold_margin 5
+    report_leaves "repair after"
+    report_timing_state "repair after"
 }
 
 # ROUTING AND RESULT

@@ -3,10 +3,13 @@ ECO on the routed database
 
 route-b16-2 left four misses that a change on the routed database can reach: core_clk skew (132.2 ps at SS
 in the project's check, limit 80), setup 0.7 ps short at one clock-gate enable, nine pins over the slew
-limit, and the clock-pin slew of the intake's free-clock registers (103.5 ps at TT, limit 60). The ECO
-stage (flow/eco.tcl) was built and planned on route-b16-2's routed database, then tried twice on
-route-b16-4's (runs eco-b16-1 and eco-b16-2). Neither routed its changes, so the stage now stands apart from
-the chain to GDS (``make eco``).
+limit, and the clock-pin slew of the intake's free-clock registers (103.5 ps at TT, limit 60). route-b16-4
+left the same kinds of miss. The ECO stage (flow/eco.tcl) was built and planned on route-b16-2's routed
+database, then tried on route-b16-4's (runs eco-b16-1 to eco-b16-6). The first two did not route
+their changes. eco-b16-3 joined both steps in one session, and its router stopped on a pin without an access
+point; eco-b16-4 routed every signal net again along its guides and came out clean, but with its slow leaves
+late; eco-b16-5, a second round on it, left two cells unlegalised. The stage stays apart from the chain to
+GDS (``make eco``), so route-b16-4's figures stand.
 
 Flow timing against sign-off
 ----------------------------
@@ -120,6 +123,136 @@ On route-b16-4's routed database the clock step planned:
   widely, with 2,047 markers after its first iteration over the whole die, and it was stopped 33 minutes in
   to leave the machine to the sign-off run. Its skew was never measured.
 
-The ECO therefore changes nothing in route-b16-4, whose figures are the flow's without it. What remains is to
-find why the router's first iteration leaves two thousand markers when 74 nets lose their wires (a likely
-cause is the legalisation of the 19 new cells next to routed neighbours), and to bound its work.
+Neither trial changed route-b16-4, whose figures are the flow's without an ECO.
+
+One session for both steps
+--------------------------
+
+Each session costs a detailed route, so the clock and repair steps now share one session (RDS_ECO_STEP
+``clock repair``), which loads both corners and reads the routed wires' extraction. Three changes came from
+dry runs of that session on route-b16-4 (RDS_ECO_DRY, RDS_ECO_LEAVES writes each leaf's arrivals):
+
+- The leaves that get a buffer for their slow clock pins were left out of the levelling, and one of them then
+  stood at 798.0 ps, 22 ps above the window. They are now levelled with the others at the arrivals that their
+  buffers give them.
+- A leaf that loses a delay buffer could end 10 ps below the window and an early leaf's buffer could put it
+  10 ps above; that tolerance is now 5 ps.
+- After repair_design, one scan flop (``g_lane[7].u_count_lane.g_ram.u_count_ram.write_data[49]``) still drove
+  359.2 ps into its first buffer against the limit of 320 ps. A scan flop on a net over the slew limit now takes
+  the next drive strength of its family (SDFHx1 to SDFHx2 there), and repair_design runs again.
+
+The session's own figures on route-b16-4, at SS, from its log (the new nets have no wires yet, so OpenSTA gives
+them wire-load estimates, EST-0027):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - before
+     - after the clock step
+     - after the repair step
+   * - flop clock arrivals (late)
+     - 688.7 to 881.1 ps
+     - 707.2 to 776.4 ps
+     - 707.2 to 776.4 ps
+   * - worst clock-pin slew
+     - 112.5 ps
+     - 56.2 ps
+     - 56.2 ps
+   * - setup WNS, both corners
+     - -2.5 ps
+     - -19.2 ps
+     - +9.1 ps (7 cells to a faster Vt)
+   * - hold WNS, both corners
+     - -3.0 ps
+     - -18.9 ps
+     - +5.0 ps (97 hold buffers)
+   * - pins over the slew limit
+     - 11
+     - 11
+     - 0 (5 buffers, one flop resized)
+
+- eco-b16-3 (``make eco NUM_CORES=14``, changed nets only): 128 cells new or resized, 291 nets routed again.
+  The router had 2,535 markers after its first iteration and 1,834 after its second (15 min each), against
+  21,177 and 2,681 in route-b16-4's full detailed route, and then stopped in its third on pins of untouched
+  nets that had no access point::
+
+      [ERROR DRT-1231] Pin g_lane\[6\].u_count_lane.data_value\[56\]/SI does not have access point
+      [ERROR DRT-1231] Pin bulk_wdata\[53\]/SE does not have access point
+
+  Routing beside the kept wires of the neighbours was neither converging fast nor safe, so the session now
+  removes the wires of every signal net after the incremental global route and routes them all again along
+  their guides; the untouched nets keep the guides that their routed wires followed.
+
+- eco-b16-4 (``make eco NUM_CORES=14``, every signal net routed again): the same 128 cells and 291 changed
+  nets. Detailed routing took 50 min 32 s (32.3 GB at its peak) and ended with no marker, after 21,146,
+  2,587, 1,669, 43, 3, 3 and 0 markers. The final report and the project's checks on it (at each corner in a
+  session of its own) then read:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - route-b16-4
+       - eco-b16-4
+     * - setup WNS, func, SS
+       - -2.5 ps
+       - -32.2 ps at clock-gate enables (``_90951_`` ENA), TNS -191.6 ps
+     * - hold WNS, func
+       - -3.5 ps at FF
+       - -63.2 ps at SS and -61.2 ps at FF, one endpoint (``g_lane[0].u_count_lane.threshold[50]`` SI); the
+         next is +1.8 ps
+     * - core_clk skew, SS / TT / FF
+       - 178.8 / 139.8 / 115.2 ps
+       - 124.4 / 100.8 / 86.8 ps
+     * - port registers, farthest from their mean at SS (window 55 ps)
+       - 93.9 ps
+       - 63.4 ps
+     * - clock-pin slew, TT (limit 60 ps)
+       - 101.1 ps
+       - 108.7 ps at ``g_lane[0].u_count_lane.threshold[50]`` CLK
+     * - utilization, SLVT share, scan shift, four-state, idle power
+       - pass
+       - pass
+
+  Diagnosis: on the routed wires every leaf but two lay within 714.0 to 779.3 ps (late arrival at SS), and
+  those two were leaves that the ECO had buffered for their slew. One slow leaf's loads were three intake
+  registers at the west edge and ``g_lane[0].u_count_lane.threshold[50]`` 98 um from them, near the tree
+  buffer that drove the leaf; the new buffer at their centre drove both ways, and its pins reached 121 ps of
+  slew and 808 to 839 ps of arrival. The second such leaf, six intake registers, came at 788 ps behind the
+  123 um of wire from its tree buffer. The session had judged both without wires (OpenSTA's wire-load
+  estimate for nets without parasitics), so it saw 56 ps of slew and arrivals inside the window. The same
+  late leaves launch the clock-gate enables' paths from ``head_valid``, which gave the setup miss, and the
+  late clock of ``threshold[50]`` gave the hold miss.
+
+Second round
+------------
+
+The stage now runs the session twice (``make eco``: 5_route.odb to 5_4_eco.odb to 5_6_eco.odb), so that the
+second round reads the wires that the first one routed. Three changes came from eco-b16-4's diagnosis:
+
+- A slow leaf's loads within 25 um of its driver stay on it, and only the far ones move.
+- The far loads join the nearest leaf within 30 um that has the same clock gates above it, clock pins under
+  40 ps of slew and no flop later than the slow leaf's earliest; only without one do they get a buffer.
+- A slow leaf that an earlier round buffered first loses that buffer.
+
+- eco-b16-5 (the second round of ``make eco NUM_CORES=14``, with eco-b16-4's database taken as the first
+  round's result):
+  the session moved the three intake registers of the first slow leaf to a nearby ECO leaf, buffered the far
+  loads of a second slow leaf (three DMA registers 98 um from their driver), took out two buffers and
+  buffered two early leaves, and repaired one slew net and 19 hold endpoints; it expected 712.5 to 779.3 ps
+  of late arrival, setup +12.0 ps and hold +5.1 ps. Detailed routing took 1 h 12 min and ended with two
+  markers, both M1 shorts between ``clknet_4_2__leaf_core_clk_regs`` and ``clock_eco_leaf_2`` at (98.03,
+  187.68) um, which its 64 iterations did not clear. The final report then stopped on the supply check::
+
+      [WARNING PSM-0039] Unconnected instance clock_eco_buffer_2/VDD at location (98.010um, 187.920um).
+      [WARNING PSM-0039] Unconnected instance clock_eco_buffer_4/VDD at location (111.240um, 137.160um).
+      [ERROR PSM-0069] Check connectivity failed on VDD.
+
+  Diagnosis: both buffers took names that round 1 had used (``clock_eco_buffer_2`` and ``_4``, whose cells
+  this round had removed), so the legalisation, which told new cells by name, counted them as unchanged and
+  locked them. ``clock_eco_buffer_2`` stayed on the tree buffer that it was placed over, at (97.686, 187.65)
+  um in R0 on an MX row, and ``clock_eco_buffer_4`` stayed where the session put it, also in R0 on an MX
+  row. Fix: a new buffer skips every name that the
+  session began with, and the legalisation now moves every cell whose master or place differs from the
+  session's start, whatever its name. eco-b16-5's result is not used.

@@ -155,6 +155,36 @@ figures rest on a typical-only view, so every slack here is an estimate.
      -
      - not routed
      -
+   * - eco-b16-3
+     - both ECO steps in one session on route-b16-4's routed database, changed nets routed beside the kept
+       wires, ``make eco NUM_CORES=14``
+     - stopped in the router's third iteration on pins without an access point (DRT-1231); 1,834 markers
+       after the second
+     -
+     -
+     -
+     -
+     - not routed
+     -
+   * - eco-b16-4
+     - the same session with every signal net routed again along its guides
+     - routed (50 min 32 s, 32.3 GB), final report and project checks
+     - -32.2 (final report, func, clock-gate enables)
+     - -191.6
+     - -63.2 at SS, -61.2 at FF (one scan input)
+     - 0
+     - 0 router markers
+     - 9,914 (69,572 cells)
+   * - eco-b16-5
+     - second ECO round on eco-b16-4's database (slow leaves' near loads kept, far loads to a nearby leaf)
+     - routed with 2 markers (M1 shorts, 1 h 12 min); the final report stopped on two buffers off the supply
+       rails (PSM-0069), whose reused names had kept them out of legalisation
+     -
+     -
+     -
+     - 0
+     - 2 router markers
+     -
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off

@@ -16,8 +16,9 @@ sign-off run in both modes, whose verdict is SIGNOFF OPEN (runs/route_b16_4.rst)
 drop, DRC and LVS pass. These stay open: setup 2.5 ps short at two clock-gate enables, hold 3.5 ps short at FF on four scan inputs, 11 pins over
 the slew limit, the clock-pin slew of the intake's free-clock leaf, one port register outside the port-skew
 window, and core_clk skew (178.8 ps at SS against 80). An ECO on the routed database (flow/eco.tcl, runs/eco_b16.rst)
-plans the clock levelling and the repairs, but its detailed routing does not yet converge, so it stands
-apart from the chain to GDS. Each miss stands in signoff/pending with its cause.
+levels the clock leaves and repairs the rest, and its detailed route now ends clean (run eco-b16-4), but no
+round of it has yet passed the final report and the project's checks, so it stands apart from the chain to
+GDS. Each miss stands in signoff/pending with its cause.
 
 ## Targets
 
@@ -81,8 +82,9 @@ failing test. Coverage runs in CI from the freeze on.
   SRAMs' 10% must be applied at the top. The handed-over SDC takes its port delays from register clock pins
   inside the block, so it reads only with the block's netlist. The abstract obstructs every layer that
   carries a shape over the whole die, the Vt implant layers too.
-- Scan flops cannot be resized by repair, because the flow keeps `SDF*` in its don't-use list so that
-  synthesis maps plain flops.
+- Repair cannot resize scan flops, because the flow keeps `SDF*` in its don't-use list so that synthesis
+  maps plain flops. The ECO gives a scan flop that drives a net over the slew limit the next drive strength
+  of its family by a rule of its own.
 
 ## Build and test
 
@@ -96,13 +98,13 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 | `make bench` | `signoff run signoff/rds_scanner.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun when its inputs' content changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make cts`, `make route`, `make final` | clock tree, global and detailed routing, the ECO on the routed database (flow/eco.tcl), fill and GDS (detailed routing starts only when the global route's checks pass) |
+| `make cts`, `make route`, `make final` | clock tree, global and detailed routing, fill and GDS (detailed routing starts only when the global route's checks pass) |
 | `make check-clocks` | core_clk skew and clock-pin slew at every corner on the routed design |
 | `make four-state`, `make scan-shift`, `make slvt-share`, `make utilization`, `make idle-power` | the project's own checks (`CHECK_ODB`, `CHECK_SPEF` or `NETLIST` name the design to check) |
 | `make signoff` | the flow to GDS, the project's checks on the final layout and the hand-off views (`make final-checks`) and a whole `signoff run` in both modes with `SIGNOFF_JOBS` (6) jobs; `RECORD=--record` renews runs/signoff.csv |
 | `make views` | the hand-off views in build/flow/banks16/views: GDS, abstract LEF, one Liberty timing model a corner (SS, TT, FF), netlist, SPEF, the func-mode SDC and the pin order |
 | `make check-views`, `make check-views-cases` | holds the views to the die and to each other (pins, directions, corners); the second runs the check on tests/cases/views and needs it to fail on a missing pin and on a fast model copied from the slow one |
-| `make eco` | the ECO on the routed database (clock levelling, then slew, setup and hold repair), apart from the chain to GDS until its routing converges |
+| `make eco` | the ECO on the routed database, apart from the chain to GDS: two rounds, each a session of clock levelling and slew, setup and hold repair whose detailed route routes every signal net again along its guides |
 | `make bumps` | writes the IR-drop feed points of the bump sites into signoff/rds_scanner.bumps.toml |
 | `make model` | the Murphi model of the count lane's ordering rules (needs rumur; not in CI) |
 
