@@ -5,7 +5,7 @@ route-b16-2 left four misses that a change on the routed database can reach: cor
 in the project's check, limit 80), setup 0.7 ps short at one clock-gate enable, nine pins over the slew
 limit, and the clock-pin slew of the intake's free-clock registers (103.5 ps at TT, limit 60). route-b16-4
 left the same kinds of miss. The ECO stage (flow/eco.tcl) was built and planned on route-b16-2's routed
-database, then tried on route-b16-4's (runs eco-b16-1 to eco-b16-6). The first two did not route
+database, then tried on route-b16-4's (runs eco-b16-1 to eco-b16-5). The first two did not route
 their changes. eco-b16-3 joined both steps in one session, and its router stopped on a pin without an access
 point; eco-b16-4 routed every signal net again along its guides and came out clean, but with its slow leaves
 late; eco-b16-5, a second round on it, left two cells unlegalised. The stage stays apart from the chain to
