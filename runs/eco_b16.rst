@@ -5,11 +5,12 @@ route-b16-2 left four misses that a change on the routed database can reach: cor
 in the project's check, limit 80), setup 0.7 ps short at one clock-gate enable, nine pins over the slew
 limit, and the clock-pin slew of the intake's free-clock registers (103.5 ps at TT, limit 60). route-b16-4
 left the same kinds of miss. The ECO stage (flow/eco.tcl) was built and planned on route-b16-2's routed
-database, then tried on route-b16-4's (runs eco-b16-1 to eco-b16-5). The first two did not route
+database, then tried on route-b16-4's (runs eco-b16-1 to eco-b16-6). The first two did not route
 their changes. eco-b16-3 joined both steps in one session, and its router stopped on a pin without an access
 point; eco-b16-4 routed every signal net again along its guides and came out clean, but with its slow leaves
-late; eco-b16-5, a second round on it, left two cells unlegalised. The stage stays apart from the chain to
-GDS (``make eco``), so route-b16-4's figures stand.
+late; eco-b16-5, a second round on it, left two cells unlegalised; eco-b16-6, that round with the fix, met the
+skew limit at every corner but not the clock-pin slew or setup. The stage stays apart from the chain to GDS
+(``make eco``), so route-b16-4's figures stand.
 
 Flow timing against sign-off
 ----------------------------
@@ -256,3 +257,39 @@ second round reads the wires that the first one routed. Three changes came from 
   row. Fix: a new buffer skips every name that the
   session began with, and the legalisation now moves every cell whose master or place differs from the
   session's start, whatever its name. eco-b16-5's result is not used.
+
+- eco-b16-6 (the same second round on eco-b16-4's database with both fixes, by hand with the command of
+  ``make eco``'s second round, 12 threads): 23 cells new or resized, 49 nets changed. Detailed routing ended
+  with no marker after 21,306, 2,678, 1,657, 17, 4 and 0. Its wires were extracted (flow/extract.tcl) and
+  measured by the project's clock checks and by the ECO session's own timing report with both corners
+  loaded (RDS_ECO_DRY); the finishing stages, the hand-off views and a sign-off run were not run on it:
+
+  .. list-table::
+     :header-rows: 1
+
+     * - figure
+       - route-b16-4
+       - eco-b16-6
+     * - core_clk skew, SS / TT / FF (limit 80 ps)
+       - 178.8 / 139.8 / 115.2 ps
+       - 64.7 / 52.7 / 48.9 ps (pass)
+     * - port registers, farthest from their mean at SS (window 55 ps)
+       - 93.9 ps
+       - 32.2 ps
+     * - clock-pin slew, TT (limit 60 ps)
+       - 101.1 ps
+       - 96.1 ps at ``u_event_intake.ready_q[0]`` CLK (fail)
+     * - setup WNS, both corners, scan enable paths false
+       - -2.5 ps
+       - -14.1 ps (endpoint not read)
+     * - hold WNS, both corners
+       - -3.0 ps
+       - +4.4 ps
+     * - pins over the slew limit
+       - 11
+       - 0
+
+  Diagnosis of the clock-pin slew: the second round's levelling took out ``clock_eco_buffer_4``, the first
+  round's buffer for six intake registers at the west edge, because a leaf buffer's name makes it removable,
+  and those registers now hang on the 123 um tree net again. Next: keep the buffers of slow leaves out of the
+  levelling's removals, read the setup endpoints, and run the finishing stages and sign-off on the result.

@@ -185,6 +185,15 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 0
      - 2 router markers
      -
+   * - eco-b16-6
+     - eco-b16-5's round again with new names kept apart and legalisation by master and place, by hand
+     - routed (no marker); extraction and the project's clock checks, no finishing or sign-off
+     - -14.1 (ECO session's report, both corners)
+     -
+     - +4.4
+     - 0
+     - 0 router markers
+     -
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off
