@@ -432,3 +432,54 @@ check-views-cases:
 # The retry ECO: its patched sources, and the ECO on rev A's routed database with its checks and sign-off.
 include eco/revb.mk
 include eco/flow.mk
+
+# INTEGRATION FIGURES
+# Clock latencies, port budgets and scan chains of each revision's final layout at every corner, each corner in
+# a session of its own, written as the generated tables that the integration notes include. CHECK_ODB names
+# another final layout, and CHECK_SPEF its parasitics where they do not lie beside it.
+INTEGRATION_FIGURES = RDS_SDC=flow/rds_scanner.sdc NUM_CORES=2 openroad -no_init -threads 1 -exit \
+	scripts/integration_figures.tcl
+INTEGRATION_RST_A ?= doc/integration_figures_reva.rst
+INTEGRATION_RST_B ?= doc/integration_figures_revb.rst
+
+.PHONY: integration-figures integration-figures-eco check-integration-cases
+
+integration-figures: CHECK_ODB = $(RESULTS)/6_final.odb
+integration-figures: CHECK_SPEF = $(basename $(CHECK_ODB)).spef
+integration-figures: $(REPORTS)/final_summary.txt
+	$(ORFS_ROUTE) vars >/dev/null
+	. $(FLOW_VARS) && RDS_ODB=$(CHECK_ODB) RDS_SPEF=$(CHECK_SPEF) RDS_REVISION="rev A" \
+		RDS_FIGURES=$(REPORTS)/integration_figures.txt RDS_FIGURES_RST=$(INTEGRATION_RST_A) $(INTEGRATION_FIGURES)
+
+integration-figures-eco: $(ECO_REPORTS)/final_summary.txt
+	$(ECO_ORFS_ROUTE) vars >/dev/null
+	. $(ECO_VARS) && RDS_ODB=$(ECO_FINAL_ODB) RDS_SPEF=$(ECO_RESULTS)/6_final.spef RDS_REVISION="rev B" \
+		RDS_FIGURES=$(ECO_REPORTS)/integration_figures.txt RDS_FIGURES_RST=$(INTEGRATION_RST_B) $(INTEGRATION_FIGURES)
+
+# The figures must pass on the final layout at one corner, and fail on a SPEF that does not exist, on a database
+# cut short, so that its session stops, and on a copy whose ring_clk registers have their clock pins disconnected.
+INTEGRATION_CASES = tests/cases/integration
+INTEGRATION_CASES_RUN = $(WORK)/integration_cases
+INTEGRATION_CASE_ODB ?= $(RESULTS)/6_final.odb
+INTEGRATION_CASE_SPEF ?= $(basename $(INTEGRATION_CASE_ODB)).spef
+
+check-integration-cases: | $(FLOW_VARS)
+	@rm -rf $(INTEGRATION_CASES_RUN)
+	@mkdir -p $(INTEGRATION_CASES_RUN)
+	. $(FLOW_VARS) && RDS_CORNERS=TC RDS_ODB=$(INTEGRATION_CASE_ODB) RDS_SPEF=$(INTEGRATION_CASE_SPEF) \
+		$(INTEGRATION_FIGURES) > $(INTEGRATION_CASES_RUN)/good.log 2>&1 || { tail -n 20 $(INTEGRATION_CASES_RUN)/good.log; exit 1; }
+	grep '^integration: PASS' $(INTEGRATION_CASES_RUN)/good.log
+	. $(FLOW_VARS) && ! RDS_ODB=$(INTEGRATION_CASE_ODB) RDS_SPEF=$(INTEGRATION_CASES_RUN)/missing.spef \
+		$(INTEGRATION_FIGURES) > $(INTEGRATION_CASES_RUN)/missing_spef.log 2>&1
+	grep 'FAIL integration inputs: SPEF .*/missing.spef does not exist' $(INTEGRATION_CASES_RUN)/missing_spef.log
+	head -c 20000000 $(INTEGRATION_CASE_ODB) > $(INTEGRATION_CASES_RUN)/truncated.odb
+	. $(FLOW_VARS) && ! RDS_CORNERS=TC RDS_ODB=$(INTEGRATION_CASES_RUN)/truncated.odb RDS_SPEF=$(INTEGRATION_CASE_SPEF) \
+		$(INTEGRATION_FIGURES) > $(INTEGRATION_CASES_RUN)/truncated.log 2>&1
+	grep 'FAIL integration TT: the session failed' $(INTEGRATION_CASES_RUN)/truncated.log
+	RDS_CASE_INPUT=$(INTEGRATION_CASE_ODB) RDS_CASE_OUTPUT=$(INTEGRATION_CASES_RUN)/unclocked.odb \
+		openroad -no_init -threads 1 -exit $(INTEGRATION_CASES)/unclocked.tcl > $(INTEGRATION_CASES_RUN)/unclocked_case.log 2>&1 \
+		|| { tail -n 20 $(INTEGRATION_CASES_RUN)/unclocked_case.log; exit 1; }
+	. $(FLOW_VARS) && ! RDS_CORNERS=TC RDS_ODB=$(INTEGRATION_CASES_RUN)/unclocked.odb RDS_SPEF=$(INTEGRATION_CASE_SPEF) \
+		$(INTEGRATION_FIGURES) > $(INTEGRATION_CASES_RUN)/unclocked.log 2>&1
+	grep 'FAIL integration TT ring_clk: no register clock pin reached by the clock' $(INTEGRATION_CASES_RUN)/unclocked.log
+	grep 'FAIL integration TT registers: [0-9]* register clock pins reached by no clock' $(INTEGRATION_CASES_RUN)/unclocked.log

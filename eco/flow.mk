@@ -74,7 +74,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route.sha
 	$(ECO_ORFS_ROUTE) vars >/dev/null
 	@if [ -n "$(ECO_DRT_FLAG)" ] && [ ! -e "$(ECO_DRT_FLAG)" ]; then echo "eco: $(ECO_DRT_FLAG) is missing, so the detailed route waits"; exit 1; fi
 	. $(ECO_VARS) && { RDS_ECO_INPUT=$(ECO_RESULTS)/5_1_eco.odb RDS_ECO_SDC=$(ECO_RESULTS)/5_1_eco.sdc \
-		RDS_ECO_REPORTS=$(ECO_REPORTS) RDS_ECO_SUMMARY=$(ECO_REPORTS)/route_summary.txt RDS_ECO_OUTPUT=$(ECO_RESULTS)/5_2_eco.odb \
+		RDS_ECO_REPORTS=$(ECO_REPORTS) RDS_ECO_LOG=$(ECO_REPORTS)/eco_route.log RDS_ECO_SUMMARY=$(ECO_REPORTS)/route_summary.txt RDS_ECO_OUTPUT=$(ECO_RESULTS)/5_2_eco.odb \
 		$(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_REPORTS)/eco_route.log 2>&1 & }; router=$$!; \
 	while kill -0 $$router 2>/dev/null; do \
 		if [ -n "$(ECO_DRT_FLAG)" ] && [ ! -e "$(ECO_DRT_FLAG)" ]; then kill $$router; echo "eco: $(ECO_DRT_FLAG) went away, detailed route stopped"; exit 1; fi; \
@@ -105,6 +105,10 @@ $(ECO_REPORTS)/final_summary.txt: $(ECO_RESULTS)/6_final.gds
 		$(ECO_RESULTS)/6_final_logic.v > $(ECO_WORK)/write_final_netlist.tcl
 	$(ECO_OPENROAD) $(ECO_WORK)/write_final_netlist.tcl
 	cat $(ECO_REPORTS)/final_summary_shift.txt $@
+
+# The routed layout's picture for the run records
+$(ECO_REPORTS)/final.png: $(ECO_REPORTS)/final_summary.txt flow/final_picture.tcl
+	QT_QPA_PLATFORM=offscreen RDS_ODB=$(ECO_RESULTS)/6_final.odb RDS_PICTURE=$@ $(ECO_OPENROAD) flow/final_picture.tcl
 
 # INSTANCE BUDGET
 # At most 2% of rev A's standard cells added or moved, and every new register on a clock leaf of rev A and on a
@@ -176,7 +180,7 @@ ECO_CHECK_VARS = CHECK_ODB=$(ECO_FINAL_ODB) CHECK_SPEF=$(ECO_RESULTS)/6_final.sp
 
 .PHONY: eco-final-checks
 
-eco-final-checks: $(ECO_REPORTS)/final_summary.txt
+eco-final-checks: $(ECO_REPORTS)/final_summary.txt $(ECO_REPORTS)/final.png
 	@mkdir -p $(ECO_REPORTS)/final_checks
 	@failed=0; \
 	for entry in $(ECO_FINAL_CHECKS); do \

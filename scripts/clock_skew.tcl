@@ -81,16 +81,8 @@ if {[info exists ::env(RDS_PARASITICS)] && $::env(RDS_PARASITICS) eq "global_rou
 }
 
 # ARRIVALS
-# Each flop's clock arrival is taken midway between its early and late arrival, so that the derates do not
-# count as skew. Clock gates are no sinks, and the SRAMs are listed apart.
-proc arrival {pin} {
-    set early [get_property $pin arrival_min_rise]
-    set late [get_property $pin arrival_max_rise]
-    if {![string is double -strict $early] || ![string is double -strict $late]} {
-        return ""
-    }
-    return [expr {($early + $late) / 2.0}]
-}
+# Clock gates are no sinks, and the SRAMs are listed apart.
+source [file join [file dirname [file normalize [info script]]] trace.tcl]
 
 set flops {}
 set srams {}

@@ -10,28 +10,7 @@ read_verilog $::env(RDS_NETLIST)
 link_design rds_scanner
 set block [ord::get_db_block]
 
-# Scan inputs and scan ports that a net reaches, through buffers and inverters.
-proc scan_loads {net inverters} {
-    set found {}
-    foreach bterm [$net getBTerms] {
-        if {[string match scan_out* [$bterm getName]]} {
-            lappend found [list port [$bterm getName] $inverters]
-        }
-    }
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        set pin [[$iterm getMTerm] getName]
-        if {$pin eq "SI" && [string match SDF* $master]} {
-            lappend found [list flop $inst $inverters]
-        } elseif {$pin eq "A" && [regexp {^(BUF|HB)} $master]} {
-            lappend found {*}[scan_loads [[$inst findITerm Y] getNet] $inverters]
-        } elseif {$pin eq "A" && [string match INV* $master]} {
-            lappend found {*}[scan_loads [[$inst findITerm Y] getNet] [expr {$inverters + 1}]]
-        }
-    }
-    return $found
-}
+source [file join [file dirname [file normalize [info script]]] trace.tcl]
 
 # FLOPS
 set flops 0
