@@ -139,18 +139,26 @@ $(RESULTS)/5_%.spef: $(RESULTS)/5_%.odb flow/extract.tcl flow/via_resistance.tcl
 # rerouted nets' own change. Without a miss the routed database passes unchanged.
 REPAIR_HOLD_MARGIN = 3
 REPAIR_SETUP_MARGIN = 5
-REPAIR_STEP = clock repair
+# REPAIR_STEP = none hands the detailed route on unchanged. In run route-b16-5 the repair's routing of its
+# changes did not converge (1,881 router markers after a full reroute, in two runs), so the chain takes the
+# clean detailed route until that is solved, and the stage runs with REPAIR_STEP="clock repair".
+REPAIR_STEP ?= none
 
 $(STAMPS)/repair.sha: $(RESULTS)/5_3_fillcell.odb FORCE
 	$(call stamp,$@,STEP=$(REPAIR_STEP) HOLD=$(REPAIR_HOLD_MARGIN) SETUP=$(REPAIR_SETUP_MARGIN),$(REPAIR_INPUTS) $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/repair.sha $(RESULTS)/5_3_fillcell.spef
+ifeq ($(REPAIR_STEP),none)
+	cp $(RESULTS)/5_3_fillcell.odb $@
+	echo 'repair: none, the detailed route is handed on unchanged' > $(REPORTS)/repair.log
+else
 	$(ORFS_ROUTE) vars >/dev/null
 	. $(WORK)/objects/asap7/rds_scanner/$(VARIANT)/vars.sh && RDS_REPAIR_STEP="$(REPAIR_STEP)" \
 		RDS_REPAIR_INPUT=$(RESULTS)/5_3_fillcell.odb RDS_REPAIR_SPEF=$(RESULTS)/5_3_fillcell.spef \
 		RDS_REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) RDS_REPAIR_SETUP_MARGIN=$(REPAIR_SETUP_MARGIN) \
 		RDS_REPAIR_OUTPUT=$@ $(OPENROAD) flow/routed_repair.tcl > $(REPORTS)/repair.log 2>&1 || \
 		{ tail -n 30 $(REPORTS)/repair.log; exit 1; }
+endif
 	grep '^repair' $(REPORTS)/repair.log
 
 # FILL, FINAL REPORT AND GDS

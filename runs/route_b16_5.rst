@@ -145,16 +145,43 @@ stage also wrote the database instead of failing. It now gives the full route th
 and stops on any marker; neither change has been run yet. Without a clean route, route-b16-5 went no
 further: no finishing, project checks or sign-off run.
 
+Post-route repair, second run
+-----------------------------
+
+The stage ran again (``make route NUM_CORES=12``, flow of commit 59e0f33) with the flow's end iteration
+(64) for its full route. The session planned what the first run had planned: window 745.5 to 807.5 ps at
+SS, 23 leaves outside it, 3 buffers taken out above late leaves, 3 late leaves moved up, 16 early leaves
+buffered, 13 hold endpoints repaired (-4.9 ps with the 3 ps margin, +3.2 ps after), no setup or slew
+miss, 45 cells new or resized and 93 nets changed. The partial route of those nets stopped again in its
+first iteration, 25 minutes in::
+
+    [ERROR DRT-1231] Pin g_lane\[5\].u_count_lane.op_wdata\[59\]/SE does not have access point
+
+and the full route then ran to the end in 1 h 22 min at 12 threads (31 GB)::
+
+    iteration        0       1       2     ...   last
+    markers     23,040   4,445   3,498     ...  1,881
+
+It ended with 1,881 markers, the same count as the first run after 15 iterations: 1,614 metal spacing,
+148 shorts, 87 end-of-line keep-outs, 15 end-of-line spacing, 14 cut spacing and 3 cut shorts, 1,328 of them
+against the VDD or VSS rails, spread over the die. The stage failed on them as it should, and wrote no
+database. The first detailed route of the same guides, from the global route's session, ended clean, so
+the difference lies in routing again inside the repair's own session; its cause has not been found.
+
+So that the chain reaches GDS, make now hands the clean detailed route on unchanged (``REPAIR_STEP =
+none``), and the repair runs only when asked for (``REPAIR_STEP="clock repair"``). Rev A's final layout is
+therefore the detailed route of this pass without the post-route levelling and repair, and its skew, port
+window and hold figures are those of the detailed route.
+
 Not run, and next
 -----------------
 
-- The post-route repair again, with the full route's end iteration, about 1 h 20 min at 12 threads.
+- The cause of the repair session's non-converging route: the first detailed route and the full reroute
+  differ in session (the flow's own detailed_route step against routed_repair.tcl), not in guides.
 - A calibration of the global route's layer values against the extraction, so that the clock can be
   levelled before detailed routing; with that, the post-route levelling would have little left to do.
-- Tearing up the nets around the changed cells before the partial route, instead of falling back to a full
-  route after DRT-1231.
-- Idle power with the moved gates was not measured; the move puts one level of buffers under 53 gates in
-  the idle clock.
+- Tearing up the nets of the pins that DRT-1231 names and routing again, as rev B's detailed route now
+  does, instead of falling back to a full route.
 
 Predicted and extracted skew
 ----------------------------
