@@ -336,10 +336,13 @@ final-checks: $(REPORTS)/final_summary.txt $(REPORTS)/final.png $(FINAL_NETLIST)
 # The sign-off run's jobs each load the whole layout, so their count is kept below NUM_CORES to bound memory.
 SIGNOFF_JOBS ?= 6
 
-# Rev B follows rev A, since its ECO starts from rev A's routed database.
-signoff: final-checks
+# Rev B's ECO starts from rev A's routed database, and each revision's checks and sign-off run follow its own
+# final layout, so make -j2 signoff runs the two side by side.
+.PHONY: signoff-reva
+signoff: signoff-reva signoff-eco
+
+signoff-reva: final-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/rds_scanner
-	$(MAKE) --no-print-directory signoff-eco
 
 # HAND-OFF VIEWS
 # The views of the final layout for chip integration. VIEWS_RESULTS can name the results of a kept run, whose

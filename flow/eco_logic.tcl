@@ -73,6 +73,16 @@ proc output_iterm {net} {
     return ""
 }
 
+# GATE CLONES
+# The flow moves a clock gate whose enable arrives late one level down its tree, as one clone a child buffer
+# (NAME_level_N), so a clone stands for the gate of that name in the other netlist.
+proc gate_origin {name} {
+    if {[regexp {^(.*)_level_[0-9]+$} $name -> origin]} {
+        return $origin
+    }
+    return $name
+}
+
 # SIMULATION
 # Fills the array named by values with every signal net's signature, and the array named by scan with 1 for a
 # net whose value depends on scan_en, which is held at 0.
@@ -114,7 +124,7 @@ proc simulate {block values_name scan_name {levels_name ""}} {
             if {$kind eq "logic"} {
                 lappend gates $net $iterm
             } else {
-                set values([$net getName]) [source_value $kind:[$inst getName]/$pin]
+                set values([$net getName]) [source_value $kind:[gate_origin [$inst getName]]/$pin]
                 set scan([$net getName]) 0
                 set levels([$net getName]) 0
             }

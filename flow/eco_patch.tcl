@@ -261,6 +261,26 @@ dict for {pair flop} $gate_pairs {
 if {[llength $gate_faults]} {
     error "eco_patch.tcl: [llength $gate_faults] registers change clock gate: [lrange $gate_faults 0 4]"
 }
+
+# A clone that clocks only SRAMs or other gates has no register pair, so every clone of a gate whose enable
+# differs takes the new enable too.
+set changed_gates {}
+foreach sink $changed {
+    lassign $sink kind inst_name pin inst_b
+    if {$pin eq "ENA"} {
+        dict set changed_gates $inst_b 1
+        dict set changed_gates $inst_name 1
+    }
+}
+foreach inst_a [$block getInsts] {
+    set name_a [$inst_a getName]
+    set origin [gate_origin $name_a]
+    if {[string match ICG* [[$inst_a getMaster] getName]] && $origin ne $name_a
+            && [dict exists $changed_gates $origin] && ![dict exists $changed_gates $name_a]} {
+        lappend changed [list pin $name_a ENA $origin]
+        dict set changed_gates $name_a 1
+    }
+}
 foreach sink $changed {
     puts $report "  differs [join $sink { }]"
 }

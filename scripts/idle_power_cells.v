@@ -14,3 +14,13 @@ module ICGx1_ASAP7_75t_R (CLK, ENA, SE, GCLK);
 
   assign GCLK = CLK & open;
 endmodule
+
+// The larger drives differ only in strength, which this simulation does not see.
+module ICGx4_ASAP7_75t_R (CLK, ENA, SE, GCLK);
+  input CLK;
+  input ENA;
+  input SE;
+  output GCLK;
+
+  ICGx1_ASAP7_75t_R gate (.CLK(CLK), .ENA(ENA), .SE(SE), .GCLK(GCLK));
+endmodule
