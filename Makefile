@@ -2,6 +2,7 @@ BANKS ?= 16
 NUM_CORES ?= 8
 VARIANT ?= banks$(BANKS)
 FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 RTL ?= $(sort $(wildcard rtl/*.sv))
 
 # FLOW
