@@ -5,6 +5,26 @@ These notes are for placing ``rds_scanner`` in the controller. The block is one 
 its supply pins on M9 and signal pins on the die edge. Ports and their protocols are in the interface
 specification.
 
+Two revisions ship. Rev A is the frozen RTL. Rev B is the retry ECO, built on rev A's routed layout with the
+same outline, pins, pin order, macros, clock tree and power grid, so the two are placed alike and share one
+abstract. Rev B adds the RETRY_MODE register of the ring (address 0x05) and changes nothing at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - built by
+     - views
+     - sign-off configuration
+   * - rev A
+     - ``make final``
+     - build/flow/banks16/views (``make views``)
+     - signoff/rds_scanner.toml
+   * - rev B
+     - ``make eco``
+     - build/flow/revb/views (``make views-eco``), not yet built
+     - signoff/rds_scanner_eco.toml
+
 Clocks and resets
 -----------------
 
@@ -14,6 +34,9 @@ Clocks and resets
   low for at least 8 core_clk cycles and ring_rst_n for at least 4 ring_clk cycles, with the clocks running.
   The pins are bounded by a maximum delay of one core_clk period from the pin to the first synchroniser
   stage, with no hold relation.
+- The clock latency inside the block is given for each revision and corner below. The top's tree must
+  balance its own flops against the mean latency of the block's registers, since every port budget counts
+  from that mean.
 
 Port budgets
 ------------
@@ -43,32 +66,80 @@ Budgets count from the mean clock arrival at the block's registers. Every port r
      - 445 ps in func, 4 ns in shift
 
 Each port is timed with a BUFx4_ASAP7_75t_R driver and a 4 fF load. The west ports are grouped by port in
-the middle of the west edge.
+the middle of the west edge. The handed-over SDC writes each budget against a register clock pin near the
+mean arrival, chosen on the routed tree, so it reads only with the block's netlist.
+
+Derates left to the top
+-----------------------
+
+The timing models carry no derate, because write_timing_model sets them aside. The top must apply the
+block's own on-chip variation to the models' arcs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - what
+     - early
+     - late
+   * - standard cells and nets
+     - 0.95
+     - 1.05
+   * - SRAMs (only a typical view exists)
+     - 0.90
+     - 1.10
+
+The clock uncertainty is 35 ps for setup and 8 ps for hold on both clocks. The models were written from
+the SDC without the ports' driving cell, so the top's own drivers count once.
 
 Scan
 ----
 
 There are 17 chains, stitched by location: chains 0 to 15 shift on core_clk and chain 16 on ring_clk. The
-scan flops have only an inverted output, so each chain inverts. ``scan_en`` also drives the test enable of
-every clock gate, which opens them all in shift.
+scan flops have only an inverted output, so a chain inverts when it holds an odd number of flops and no
+inverter on the way; the tables below give each chain's length and inversion. ``scan_en`` also drives the
+test enable of every clock gate, which opens them all in shift. Rev B's 19 new registers join existing
+chains, so its chains are longer than rev A's by the registers that each gained.
 
 Power
 -----
 
-The supply pins are the M9 straps of VDD and VSS, 1.6 um wide, each net on a 5.4 um pitch. The static IR drop is taken
-with bumps on a 50 um pitch for each rail, each a 16 um pad over the M9 straps, and 1.5 mW for each SRAM.
-The 2.5% limit of each rail is this level's whole budget, so the drop of the controller's own grid above it
-must be added when the two are joined.
+The supply pins are the M9 straps of VDD and VSS, 1.6 um wide, each net on a 5.4 um pitch. The static IR
+drop is taken with bumps on a 50 um pitch for each rail, each a 16 um pad over the M9 straps, and 1.5 mW
+for each SRAM, at the power of the workload's full-load window at TT. The 2.5% limit of each rail is this
+level's whole budget, so the drop of the controller's own grid above it must be added when the two are
+joined. The measured drop of each revision is in the README's targets table.
 
-Status
-------
+Measured figures, rev A
+-----------------------
 
-The block is not signed off. The README gives the targets, the measured figures and the open items.
+These are the figures of run route-b16-5 (flow and checks of commit 77ac36e), written by
+``make integration-figures``.
+
+.. include:: integration_figures_reva.rst
+
+Measured figures, rev B
+-----------------------
+
+Rev B's detailed route has not finished (run eco-b16-5), so there is no final layout to measure yet.
+``make integration-figures-eco`` writes these tables from rev B's final layout once it exists. Its clock
+tree is rev A's with 19 more sinks on existing leaves, so its latencies are expected close to rev A's, but
+that has not been measured.
+
+What rev B adds
+---------------
+
+- RETRY_MODE at ring address 0x05, bit 0, reset 0. Rev A reads the address as 0 and ignores writes to it.
+  With the bit clear rev B behaves as rev A at every port.
+- 19 registers (the ring's bit, its bit of the held configuration word, the core's copy and one copy a
+  lane), each on an existing clock leaf of its own clock and gate and on an existing scan chain.
+- The lanes' adder input selects, which take the retry sum doubled while the bit is set.
+- No new port, pin, macro, clock tree buffer or grid shape, so the abstract and the pin order are those of
+  rev A. The SDC's reference pins and the timing models are written again from rev B's own layout.
 
 Views
 -----
 
-``make views`` writes the hand-off views of the final layout:
+``make views`` and ``make views-eco`` write each revision's hand-off views:
 
 .. list-table::
    :header-rows: 1
@@ -87,10 +158,10 @@ Views
      - the netlist without fill, decap and tap cells
    * - rds_scanner.spef
      - the routed parasitics (the kit has one rule set, which serves every corner)
-   * - rds_scanner.sdc
-     - the func-mode constraints, with the port delays' reference pins written out
+   * - rds_scanner.sdc, rds_scanner_shift.sdc
+     - the constraints of func and shift mode, with the port delays' reference pins written out
    * - rds_scanner_pins.csv
      - the pin order along each edge, with layer and position
 
-The models leave out the derates (5% OCV on cells and wires, 10% on the SRAMs), which must be applied at the
-top. ``make check-views`` holds the views to the die and to each other.
+``make check-views`` and ``make check-views-eco`` hold each revision's views to its die and to each other.
+The README gives the targets, the measured figures and the open items of both revisions.

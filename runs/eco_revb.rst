@@ -51,9 +51,57 @@ Before the patch buffered them, the capture flag that wakes the lane gates drove
 slew and the lane gate enables missed setup by 296.6 ps; nets that feed more than four new cells over more
 than 40 um now get buffers of their own (11).
 
+Netlist ECO on route-b16-5 (run eco-b16-5)
+------------------------------------------
+
+``make eco`` on route-b16-5's routed database (ECO of commit 77ac36e). The first try stopped in the cone
+copy: the late-enable move had turned four lane gates (lanes 2, 7, 10, 13) and the gates of the epoch
+store and the candidate queue into ``NAME_level_N`` clones, so the SRAMs behind them looked changed and the
+copy walked up to a clock gate::
+
+    Error: eco_patch.tcl: rev B net g_lane\[10\].lane_clk comes from the clock gate g_lane\[10\].u_lane_gate.u_icg
+
+A clone now takes its gate's simulation source (flow/eco_logic.tcl), and every clone of a gate whose enable
+changes takes the new enable, also where only SRAMs or other gates sit behind it. The second try::
+
+    eco: 62 s: compared 13270 register, SRAM and port inputs: 378 differ, 19 registers are new
+    eco: 363 s: cone copy: 327 cells added (19 registers), 112 cells removed
+    eco: 433 s: chains after: 679, 683, 679, 681, 680, 680, 682, 682, 679, 680, 680, 680, 679, 679, 679, 680, 252
+    eco: 435 s: instances: 338 added, 0 moved, 112 removed, of 69804 rev A standard cells (0.48% added or moved)
+    eco: 440 s: incremental global route: 583 nets changed
+    eco: 446 s: setup at SS on global-route estimates: WNS 12.9 ps, TNS 0.0 ps
+
+``make check-eco`` on the patched database (5_1_eco.odb)::
+
+    eco_budget: 338 added, 0 moved, 112 removed, of 69804 rev A standard cells: 0.48% added or moved (limit 2.0%)
+    eco_budget: 21 macros of rev A compared
+    eco_budget: 19 new registers
+    eco_budget: PASS
+
+``make check-eco-cases`` passes on the same database: the check fails on each of its four spoilt copies.
+
+Detailed route
+--------------
+
+The detailed route of the changed nets (flow/eco_route.tcl, 11 threads) stopped 20 minutes into its first
+iteration on a pin of a net that the ECO had not touched, the same pin on which rev A's post-route repair
+had stopped (runs/route_b16_5.rst)::
+
+    Completing 80% with 3339 violations.
+    [ERROR DRT-1231] Pin g_lane\[5\].u_count_lane.op_wdata\[59\]/SE does not have access point
+    eco route: attempt 1 stopped at g_lane\[5\].u_count_lane.op_wdata\[59\]/SE, whose net net11044 is routed again
+
+The second attempt started from the first one's 3,339 markers and had 4,857 at 40% of its first iteration.
+That run was stopped by make's own memory guard when rev A's sign-off run took memory beside it, and a
+second run (8 threads) reached the same two points at the same counts, after which it was stopped so that
+rev A's sign-off and release runs could finish within the session. Rev B therefore has no routed database,
+no final layout, views or sign-off run. Routing beside the kept wires of a routed route-b16-5 database
+starts thousands of markers over the whole die in a fresh session, as rev A's post-route repair showed, and
+that cause has not been found.
+
 Not run
 -------
 
-The ECO has not been run on route-b16-5's routed database, and its detailed route, finishing, rev B's
-project checks (``make eco-final-checks``), hand-off views and whole sign-off run have not been run at all.
+Rev B's detailed route did not finish, so its fill, GDS, project checks (``make eco-final-checks``),
+hand-off views (``make views-eco``), whole sign-off run and release run have not been run on route-b16-5.
 Hold and the fast corner were not measured on the patched database.

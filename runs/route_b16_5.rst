@@ -215,6 +215,12 @@ scripts/clock_skew.tcl at each corner, each in a session of its own, on each sta
      -
      -
      - 66.7
+   * - final layout (the detailed route handed on unrepaired)
+     - 6_final.spef
+     - 130.2
+     - 98.4
+     - 78.7
+     - 66.7
    * - post-route repair, routed with 1,881 markers
      - extraction of that database
      - 78.0
@@ -222,6 +228,57 @@ scripts/clock_skew.tcl at each corner, each in a session of its own, on each sta
      - 57.1
      - 43.5
 
-The last row rests on wires that still break the rules in 1,881 places, so it shows what the levelling
-reached, not a routed result; it meets the 80 ps limit at SS by 2 ps only. TT and FF were not measured on
-the detailed route before the repair.
+The post-route row rests on wires that still break the rules in 1,881 places, so it shows what the
+levelling reached, not a routed result; it meets the 80 ps limit at SS by 2 ps only. The final row is
+``make check-skew`` on the final layout, which is the detailed route with fill; the port registers' window
+there is 47.1 ps at TT and 35.0 ps at FF.
+
+Final layout and sign-off
+-------------------------
+
+``make final`` and ``make signoff-reva RECORD=--record`` (flow and checks of commit 77ac36e) took the
+detailed route on unrepaired. The project's checks on the final layout:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route-b16-4
+     - route-b16-5
+   * - core_clk skew, SS / TT / FF (limit 80 ps)
+     - 178.8 / 139.8 / 115.2 ps
+     - 130.2 / 98.4 / 78.7 ps
+   * - port registers from their mean, SS (limit 55.6 ps)
+     - 93.9 ps
+     - 66.7 ps (3 of 534 registers over)
+   * - clock-pin slew at TT (limit 60 ps)
+     - 101.1 ps at head_valid[3]/CLK
+     - 51.3 ps, at an SRAM clock pin (79.9 ps at SS, not binding)
+   * - idle over full-load standard-cell power (limit 15%)
+     - 6.3%
+     - 7.23% (1.157 mW idle, 16.004 mW full load at TT)
+   * - utilization, SLVT share, scan shift, four-state, views
+     - pass
+     - pass (52.7% starting, 0.43% SLVT, 17 chains)
+
+Idle power rose by 0.9 points against route-b16-4. The moved gates now sit each below a buffer of their
+own (NAME_root) that toggles in idle too, which is the likely part of the rise; the two runs also differ in
+grid and tree, and the share of each was not measured. The figure stays well under the 15% limit.
+
+The whole sign-off run (``signoff run signoff/rds_scanner.toml -j 2 --record``, 94 minutes beside rev B's
+ECO) ends::
+
+    OPEN  electrical   11 of 13 items passed
+            fail slew/func/SS: 32 pins over; worst place9163/A 0.3897 ns (at most 0.32)
+    OPEN  slack        33 of 36 items passed
+            fail setup/func/SS: -0.000483 ns, head_valid[3]/QN to _90789__level_1/ENA; 1 of 24267 endpoints
+            fail hold/func/FF: -0.0061 ns, u_patrol_sweeper.entry_count[1][16]/QN to u_threshold_queue.tail[20]/SI; 5 endpoints
+    OPEN  clocks       15 of 16 items passed
+            fail port_skew/func/SS/core_clk: 0.066651 ns (at most 0.05555), u_event_intake.skid_valid[4]/CLK; 3 of 534 port registers over
+    PASS  ir           2 of 2 items passed        (1.64% on VSS, 1.22% on VDD at 98.8 mW)
+    PASS  drc          3 of 3 items passed        (107 of the die's 532 windows; 36,832 markers of 16 stock rules not judged)
+    SIGNOFF OPEN rds_scanner (not signed off): 25 passed; open: slack, clocks, electrical
+
+The grid change is confirmed: sign-off reads 1.64% of static drop on VSS and 1.22% on VDD, the figures of the
+reproduction, against 2.47% on route-b16-4. The setup miss is 0.5 ps at one moved gate, against 2.5 ps at two
+gates on route-b16-4, and the hold and slew misses are those that the post-route repair planned to close.

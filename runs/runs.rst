@@ -232,8 +232,37 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 0
      - 0 router markers after detailed route, 1,881 after the post-route repair
      - 9,980 at global route (69,804 cells)
+   * - repair-b16-7
+     - route-b16-5's detailed route, post-route repair of commit 59e0f33 (end iteration 64), 12 threads
+     - post-route repair; partial route stopped on DRT-1231, full reroute ended with 1,881 markers again, no
+       database written
+     - +15.4 planned
+     - 0
+     - +3.2 planned
+     -
+     - 1,881 router markers
+     -
+   * - route-b16-5 final
+     - route-b16-5's detailed route handed on unrepaired (REPAIR_STEP = none, commit 6fb52cd), finishing and
+       project checks of commit 77ac36e
+     - GDS, project checks, sign-off run
+     - -0.5 (sign-off)
+     - -0.5
+     - -6.1 at FF (sign-off)
+     - 0
+     - 0 (sign-off drc, 107 of 532 windows)
+     - 9,980 (69,804 cells)
+   * - eco-b16-5
+     - rev B on route-b16-5's routed database, ECO of commit 77ac36e
+     - patch and incremental global route; detailed route stopped (DRT-1231, then stopped by hand)
+     - +12.9 at global route
+     - 0
+     - not measured
+     - 0
+     - not routed
+     - 338 added, 112 removed
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off
 run), route_b16_4.rst (the second whole pass), repair_b16.rst (the post-route repair), route_b16_5.rst (the third
-whole pass), eco_revb.rst (rev B, the retry ECO).
+whole pass, its final layout and sign-off run), eco_revb.rst (rev B, the retry ECO), release_1_0.rst (the release runs).

@@ -1,0 +1,80 @@
+Release 1.0
+===========
+
+Release 1.0 of ``rds_scanner`` is commit 77ac36e. Its ``make signoff-reva RECORD=--record``, the rev A half
+of ``make -j2 signoff``, built run route-b16-5 and gave the figures in the README, and its ``make eco`` built
+rev B's patch (run eco-b16-5). Neither revision is signed off.
+
+Revisions
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - revision
+     - what it is
+     - state
+   * - rev A
+     - the frozen RTL (commit fb1bc69) through the flow to GDS: floorplan and power grid, placement, scan
+       stitching, clock tree with the late-enable gates moved one level down, global and detailed routing,
+       fill (``make final``)
+     - GDS, views and a whole sign-off run: SIGNOFF OPEN (25 checks pass; slack, clocks and electrical open)
+   * - rev B
+     - the retry ECO on rev A's routed database: RETRY_MODE bit 0 at ring address 0x05, 19 new registers,
+       338 cells added, 112 removed and none moved (0.48% of rev A's standard cells), the changed nets routed
+       again (``make eco``)
+     - patched and globally routed; its detailed route did not finish, so it has no GDS, views or sign-off
+       run
+
+How it was signed off
+---------------------
+
+``make signoff-reva RECORD=--record`` ran rev A's project checks on the final layout (skew, clock-pin slew,
+utilization, SLVT share, scan shift, four-state, idle power, hand-off views) and then the whole sign-off
+run in both modes (func and shift) at SS, TT and FF, which wrote runs/signoff.csv. ``signoff run
+--release`` applies the release bars on top, under which an open item fails. Its verdict lines are in
+runs/release_1_0.rst. Rev B's release run was not run, because rev B has no final layout to judge.
+
+Rev B's function was signed off at the function level (lock, design, bench, coverage and mutants pass in
+its own configuration, commit 36cdb68), and its instance budget and frozen-structure check (``make
+check-eco``) passes on the patched database.
+
+Open items
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - best figure
+     - cause
+   * - rev A setup at SS
+     - -0.5 ps at one moved clock-gate enable (``_90789__level_1``)
+     - the post-route repair that closes it on the extracted wires does not route clean
+   * - rev A hold at FF
+     - -6.1 ps at five scan inputs, both modes
+     - as above; before routing the flow repairs hold on estimates only
+   * - rev A slew at SS
+     - 32 pins over 320 ps, worst 389.7 ps
+     - as above
+   * - rev A core_clk skew
+     - 130.2 / 98.4 / 78.7 ps at SS / TT / FF (limit 80)
+     - the global route's estimate of the clock is not calibrated against the extraction, and the
+       post-route levelling (78.0 ps at SS planned) does not route clean
+   * - rev A port-register window at SS
+     - 66.7 ps (limit 55.6)
+     - as for skew
+   * - rev B
+     - patched, 0.48% of the instance budget, setup +12.9 ps on the global route's estimate
+     - the detailed route of the changed nets stops on DRT-1231 at an untouched pin and then does not
+       converge beside the kept wires
+
+What is met
+-----------
+
+For rev A: function (bench, coverage, mutants, gate-level runs on both netlists), equivalence and RTL
+match, structure, crossings, placement, macros, grid, routing, LVS, DRC (no marker in the 107 of 532 windows that the deck sampled), static IR drop
+(1.64% on VSS and 1.22% on VDD against 2.5%), power, constraints and exceptions, clock-pin slew at TT
+(51.3 ps), idle power (7.23% against 15%), utilization (52.7%), SLVT share (0.43%), scan shift on all 17
+chains and four-state outputs. The hand-off views are built and checked (``make check-views``), and the
+integration notes give the clock latency, port budgets, derates, chains and supply assumptions.

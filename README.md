@@ -8,58 +8,56 @@ port, and a patrol sweeper scores every block from its count and program age. A 
 clock holds the configuration, and a bulk port reads and writes the stores for power-loss checkpoints. It is
 one flat hardened block in ASAP7 at 900 MHz with 21 SRAMs.
 
-![Routed design, run route-b16-4](runs/routed_banks16.png)
+Two revisions ship. Rev A is the frozen RTL (commit fb1bc69). Rev B is the retry ECO of the requirements: a
+read with its retry flag counts twice its page weight while RETRY_MODE bit 0 is set. It is built on rev A's
+routed layout and keeps its outline, pins, macros, clock tree and power grid.
 
-The design is **not signed off**. The RTL is frozen (commit fb1bc69). Run route-b16-5 (flow of commit 36cdb68)
-rebuilt the layout from the floorplan with the clock tree routed on its own layers, buffers for far leaf
-loads, late-enable clock gates moved one level down the tree, a stronger M9 grid and a post-route repair
-in the chain that levels the clock leaves and repairs slew, setup and hold on the extracted wires
-(runs/route_b16_5.rst). Its global route met setup (+10.0 ps) and hold (+14.4 ps) with no overflow and
-predicted 60.7 ps of skew at SS, and its detailed route ended with no marker. The extraction of the routed
-clock then read 130.2 ps at SS, because the global route's estimate does not follow the routed clock
-closely, and the post-route repair levelled it on the extraction (planned late arrivals 745.9 to 810.5 ps at
-SS) and repaired slew, setup and hold. Its routing of the changes stopped on DRT-1231, and the full reroute
-that followed ended with 1,881 router markers, because the router kept the partial route's limit of 15
-iterations (the stage now names the flow's own limit and fails on any marker). route-b16-5 therefore has no
-clean routed database, finishing or sign-off run, and the layout figures below remain route-b16-4's (commit
-f34f281, SIGNOFF OPEN) unless a row names route-b16-5. Each miss stands in signoff/pending with its cause.
+![Rev A, run route-b16-5](runs/routed_reva.png)
 
-Rev B, the retry ECO of the requirements, is written as patches in eco/ with its own bench, design review
-rows and sign-off configuration. Its bench, coverage and mutants pass in rev B's own sign-off
-configuration, and its ECO script on route-b16-4's routed database added 338 cells, moved none and removed
-111 (0.49% against 2%), and signoff's frozen and equivalence checks passed on that patched, unrouted
-database in a trial configuration. It has not yet been run
-on route-b16-5's database, routed, finished or signed off, so both revisions' hand-off views and release
-1.0 are still to come.
+Rev B has no routed layout yet, so it has no picture.
+
+Release 1.0 is commit 77ac36e, whose `make signoff-reva` gave rev A's figures below (doc/release.rst). **Neither revision is signed off.** Rev A reached GDS in
+run route-b16-5 (RTL of commit fb1bc69, flow of commit 6fb52cd, checks of commit 77ac36e), and its whole
+sign-off run ends SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical stay open with the misses
+below, each in signoff/pending. Its power grid now holds the static drop to 1.64%, its clock-pin slew meets
+60 ps, and the late-enable gates moved down the tree took setup from -2.5 to -0.5 ps. The post-route repair
+that would close the remaining misses (planned setup +15.4 ps, hold +3.2 ps, no slew pin, skew 78.0 ps at
+SS) did not route clean in two runs, so make hands the clean detailed route on unrepaired and skew stays at
+130.2 ps at SS. Rev B's ECO is patched into rev A's routed database within the instance budget (0.48%), but
+its detailed route did not finish (run eco-b16-5), so rev B has no GDS, views or sign-off run yet.
 
 ## Targets
 
-Layout figures come from run route-b16-4 (RTL of commit fb1bc69, flow up to global routing of commit 712f510,
-detailed routing of commit 6a6f671, finishing and checks of commit 358ca00) and its sign-off run, and bench figures from the latest
-commit, unless a row names route-b16-5 (flow of commit 36cdb68), which has no clean routed database. Runs are listed in runs/runs.rst.
+Rev A's layout figures come from run route-b16-5 and its sign-off run (`make signoff-reva RECORD=--record`,
+commit 77ac36e, SIGNOFF OPEN), which also wrote runs/signoff.csv. Rev B's come from run eco-b16-5 (ECO of
+commit 77ac36e) and its function from rev B's own sign-off configuration at commit 36cdb68. Runs are listed in
+runs/runs.rst.
 
-| target | specification | measured | run |
-|---|---|---|---|
-| events per cycle, four ports to distinct banks | at least 4.0 | 4.0 | bench `test=workload` |
-| events per cycle, one bank, distinct words | at least 0.5 | 0.5 | bench `test=workload` |
-| read event to refresh request on a crossing | at most 8 cycles | 7 | bench `test=workload` |
-| bench on the RTL and both netlists | every run passes | 12 of 12 runs; gate-level runs pass on the synthesised and final netlists | `make bench`, sign-off gatesim |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | `make bench` |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | `make bench` |
-| core_clk 1.111 ns, setup at SS with OCV | slack not negative | -2.5 ps at two clock-gate enables (TNS -2.7 ps) | sign-off, route-b16-4 |
-| hold at SS and FF | slack not negative | -3.5 ps at FF on four scan inputs, both modes; +14.1 ps at SS | sign-off, route-b16-4 |
-| size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,491 routed | route-b16-4 |
-| outline | 3:2, long edges west and east | die 180.36 x 270.54 um, core 176.04 x 266.22 um | route-b16-4 |
-| starting utilization | 53% | 52.7% (58.3% routed, without fill) | `make utilization`, route-b16-4 |
-| signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 for the grid | sign-off routing |
-| SLVT share | at most 32% | 0.47% (328 cells) | `make slvt-share`, route-b16-4 |
-| core_clk skew | at most 80 ps | 178.8 ps at SS, 139.8 at TT, 115.2 at FF (missed); route-b16-5: 60.7 / 49.7 / 52.1 ps on the global route's estimate, 130.2 ps at SS extracted after detailed routing, 78.0 / 58.6 / 57.1 ps after the post-route levelling on wires with 1,881 router markers | `make check-skew`, route-b16-4; `make skew-stages`, route-b16-5 |
-| idle over full-load standard-cell power | at most 15% | 6.3% (0.963 mW idle at TT) | `make idle-power`, route-b16-4 |
-| static IR drop | at most 2.5% a rail | 2.47% (17.3 mV) at 98.1 mW; 1.64% (VSS) and 1.22% (VDD) with route-b16-5's M9 straps, in a reproduction of sign-off's analysis at route-b16-4's power | sign-off, route-b16-4; runs/route_b16_5.rst |
-| DRC and LVS | clean | clean (the deck's judged rules; 36,630 markers of 16 rules that stock blocks break are not judged) | sign-off, route-b16-4 |
-| retry ECO | both revisions signed off | rev B's bench, coverage and mutants pass; its ECO on route-b16-4 added 338 and removed 111 cells (0.49% of 2%); not routed or signed off | rev B's sign-off configuration, runs/eco_revb.rst |
+| target | specification | rev A | rev B | run |
+|---|---|---|---|---|
+| events per cycle, four ports to distinct banks | at least 4.0 | 4.0 | pass (rev B's bench, commit 36cdb68) | bench `test=workload` |
+| events per cycle, one bank, distinct words | at least 0.5 | 0.5 | pass (rev B's bench, commit 36cdb68) | bench `test=workload` |
+| read event to refresh request on a crossing | at most 8 cycles | 7 | pass (rev B's bench, commit 36cdb68) | bench `test=workload` |
+| bench on the RTL and both netlists | every run passes | every run on the RTL (16 of 16 items), and on the synthesised and final netlists (24 of 24) | every run on rev B's RTL, with the bit clear and the retry runs (commit 36cdb68); no final netlist yet | sign-off bench, gatesim |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | pass (2 of 2 items), commit 36cdb68 | sign-off mutants |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | pass (3 of 3 items), commit 36cdb68 | sign-off coverage |
+| core_clk 1.111 ns, setup at SS with OCV | slack not negative | -0.5 ps at one moved clock-gate enable (`_90789__level_1` ENA) | +12.9 ps on the global route's estimate after the patch | sign-off slack; rev B's patch |
+| hold at SS and FF | slack not negative | -6.1 ps at FF on five scan inputs, both modes; +19.1 ps at SS | not measured | sign-off slack |
+| Liberty slew at SS | at most 320 ps | 32 pins over, worst 389.7 ps (`place9163/A`), both modes | not measured | sign-off electrical |
+| size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,804 routed | 338 added, 112 removed | sign-off size, placement; `make check-eco` |
+| outline | 3:2, long edges west and east | die 180.36 x 270.54 um, core 176.04 x 266.22 um | rev A's, frozen | sign-off placement |
+| starting utilization | 53% | 52.7% (58.5% routed, without fill) | rev A's floorplan | `make utilization` |
+| signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 for the grid | M8 and M9 frozen | sign-off routing |
+| SLVT share | at most 32% | 0.43% (298 cells) | not measured | `make slvt-share` |
+| core_clk skew | at most 80 ps | 130.2 ps at SS, 98.4 at TT, 78.7 at FF (missed at SS and TT); port registers up to 66.7 ps from their mean at SS (limit 55.6) | rev A's tree with 19 more sinks, not measured | `make check-skew`, sign-off clocks |
+| clock-pin slew at TT | at most 60 ps | 51.3 ps | not measured | `make check-slew` |
+| idle over full-load standard-cell power | at most 15% | 7.23% (1.157 mW idle, 16.004 mW full load at TT) | not measured | `make idle-power` |
+| static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | not measured | sign-off ir |
+| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,832 markers of 16 rules that stock blocks break are not judged) | not run | sign-off drc, lvs |
+| instance budget of the ECO | at most 2% added or moved | | 0.48% (338 added, 0 moved, 112 removed of 69,804), 21 macros unchanged, 19 new registers on rev A's leaves and chains | `make check-eco` |
 
-Open items stand in signoff/pending with their figures.
+Open items stand in signoff/pending with their figures. Release 1.0 and its notes are in doc/release.rst.
+
 
 ## RTL freeze
 
@@ -78,15 +76,17 @@ failing test. Coverage runs in CI from the freeze on.
   flops 50 to 120 ps later than the extraction of the detailed route did, and not evenly (60.7 ps of skew
   predicted at SS, 130.2 ps extracted in route-b16-5). The clock is therefore levelled again on the
   extraction after detailed routing, and the layer values have not been calibrated against it.
-- The post-route repair routes its changed nets beside the kept wires first, but in route-b16-5 that route
-  stopped on a pin that the repair had not touched (DRT-1231), and the stage then routed every signal net
-  again along its guides (about an hour at 12 threads). Tearing up only the nets around the changed cells
-  has not been tried.
+- The post-route repair's routing does not converge. In route-b16-5 its partial route stopped on a pin that
+  the repair had not touched (DRT-1231), and the full reroute along the same guides ended with 1,881
+  markers, in two runs, where the first detailed route in the flow's own step had ended clean. Rev B's
+  detailed route stopped on DRT-1231 at the same pin and then grew thousands of markers beside the kept
+  wires. The cause has not been found, so make hands rev A's detailed route on unrepaired
+  (`REPAIR_STEP = none`) and rev B has no routed layout.
 - Levelling in the global route's own session stopped OpenROAD's repair_design with EST-0104 (inconsistent
   parasitics state), so the global route only judges the clock.
 - Rev B's ECO finds unchanged logic by random-simulation signatures; a difference that no pattern excites
-  would be taken as unchanged, and only sign-off's equivalence check of rev B would catch it. Its detailed
-  route has not been run.
+  would be taken as unchanged, and only sign-off's equivalence check of rev B would catch it. It matches
+  the clones that the late-enable move leaves (NAME_level_N) to their gate by name.
 - The bench takes an order as free only if every op is granted within 96 cycles of its acceptance, judges a
   merged op around a bulk write or a reset port by port, and checks crossings strictly only between quiet
   points with no erase, bulk write, reset or threshold change. Exact queue order is checked only in drains
@@ -118,13 +118,14 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 | `make bench` | `signoff run signoff/rds_scanner.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun when its inputs' content changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make cts`, `make route`, `make final` | clock tree, global routing (clock nets on M4 to M7), detailed routing, the post-route repair (clock levelling, slew, setup and hold on the extracted wires), fill and GDS; detailed routing starts only when the global route's checks pass (no overflow, setup nearly met, core_clk arrivals within 80 ps and clock pins within 60 ps) |
+| `make cts`, `make route`, `make final` | clock tree, global routing (clock nets on M4 to M7), detailed routing, fill and GDS; detailed routing starts only when the global route's checks pass (no overflow, setup nearly met, core_clk arrivals within 80 ps and clock pins within 60 ps); `REPAIR_STEP="clock repair"` adds the post-route repair (clock levelling, slew, setup and hold on the extracted wires), which is out of the chain while its routing does not converge |
 | `make check-clocks` | core_clk skew, the port registers' window and clock-pin slew at every corner on the routed design |
 | `make skew-stages` | core_clk skew at every corner as each stage predicts it (placement estimate, global route, extraction of the detailed route and of the final layout) |
 | `make four-state`, `make scan-shift`, `make slvt-share`, `make utilization`, `make idle-power` | the project's own checks (`CHECK_ODB`, `CHECK_SPEF` or `NETLIST` name the design to check) |
-| `make signoff` | the flow to GDS, the project's checks on the final layout and the hand-off views (`make final-checks`) and a whole `signoff run` in both modes with `SIGNOFF_JOBS` (6) jobs; `RECORD=--record` renews runs/signoff.csv |
+| `make -j2 signoff` | both revisions: the flow to GDS, the project's checks on the final layout and the hand-off views (`make final-checks`) and a whole `signoff run` in both modes with `SIGNOFF_JOBS` (6) jobs (`make signoff-reva`), and the same for rev B (`make signoff-eco`), the two side by side; `RECORD=--record` renews runs/signoff.csv |
 | `make views` | rev A's hand-off views in build/flow/banks16/views: GDS, abstract LEF, one Liberty timing model a corner (SS, TT, FF), netlist, SPEF, the SDC of each mode and the pin order |
 | `make check-views`, `make check-views-cases` | holds the views to the die and to each other (pins, directions, corners); the second runs the check on tests/cases/views and needs it to fail on a missing pin and on a fast model copied from the slow one |
+| `make integration-figures`, `make integration-figures-eco`, `make check-integration-cases` | each revision's clock latency, port budgets and scan chains at every corner, written as the tables that doc/integration.rst includes; the third needs the script to fail on a missing SPEF, a truncated database and unclocked registers |
 | `make bumps` | writes the IR-drop feed points of the bump sites into signoff/rds_scanner.bumps.toml |
 | `make revb-src` | rev B's sources: rtl/, tb/ and model/ with the patches in eco/ applied to a copy in build/revb/src |
 | `make eco` | rev B on rev A's routed database: synthesis of the patched RTL, the changed cones copied in, new registers on existing clock leaves and chains, incremental routing, fill and GDS, in build/flow/revb |
@@ -138,7 +139,7 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 
 | folder | content |
 |---|---|
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, design review, integration notes, release notes |
 | rtl/ | SystemVerilog, one module per file |
 | sim/ | simulation models of the three SRAMs |
 | model/ | the reference model (SystemVerilog package) and the Murphi model |
