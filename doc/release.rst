@@ -32,8 +32,9 @@ How it was signed off
 ``make signoff-reva RECORD=--record`` ran rev A's project checks on the final layout (skew, clock-pin slew,
 utilization, SLVT share, scan shift, four-state, idle power, hand-off views) and then the whole sign-off
 run in both modes (func and shift) at SS, TT and FF, which wrote runs/signoff.csv. ``signoff run
---release`` applies the release bars on top, under which an open item fails. Its verdict lines are in
-runs/release_1_0.rst. Rev B's release run was not run, because rev B has no final layout to judge.
+--release`` applies the release bars on top, under which an open item fails. On rev A it ends SIGNOFF FAIL
+(26 passed; slack, clocks and electrical failed, the open items below), and its record check repeats the
+recorded figures within 2%. Its verdict lines are in runs/release_1_0.rst. Rev B's release run was not run, because rev B has no final layout to judge.
 
 Rev B's function was signed off at the function level (lock, design, bench, coverage and mutants pass in
 its own configuration, commit 36cdb68), and its instance budget and frozen-structure check (``make

@@ -19,7 +19,8 @@ Rev B has no routed layout yet, so it has no picture.
 Release 1.0 is commit 77ac36e, whose `make signoff-reva` gave rev A's figures below (doc/release.rst). **Neither revision is signed off.** Rev A reached GDS in
 run route-b16-5 (RTL of commit fb1bc69, flow of commit 6fb52cd, checks of commit 77ac36e), and its whole
 sign-off run ends SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical stay open with the misses
-below, each in signoff/pending. Its power grid now holds the static drop to 1.64%, its clock-pin slew meets
+below, each in signoff/pending. Its release run (`signoff run --release`) fails on the same three groups
+(runs/release_1_0.rst). Its power grid now holds the static drop to 1.64%, its clock-pin slew meets
 60 ps, and the late-enable gates moved down the tree took setup from -2.5 to -0.5 ps. The post-route repair
 that would close the remaining misses (planned setup +15.4 ps, hold +3.2 ps, no slew pin, skew 78.0 ps at
 SS) did not route clean in two runs, so make hands the clean detailed route on unrepaired and skew stays at
