@@ -140,10 +140,10 @@ $(RESULTS)/5_%.spef: $(RESULTS)/5_%.odb flow/extract.tcl flow/via_resistance.tcl
 # rerouted nets' own change. Without a miss the routed database passes unchanged.
 REPAIR_HOLD_MARGIN = 3
 REPAIR_SETUP_MARGIN = 5
-# REPAIR_STEP = none hands the detailed route on unchanged. In run route-b16-5 the repair's routing of its
-# changes did not converge (1,881 router markers after a full reroute, in two runs), so the chain takes the
-# clean detailed route until that is solved, and the stage runs with REPAIR_STEP="clock repair".
-REPAIR_STEP ?= none
+# REPAIR_STEP = none hands the detailed route on unchanged. The stage's routing, which in runs repair-b16-6
+# and repair-b16-7 ended with 1,881 router markers, now destroys every signal wire before the router's pin
+# access (flow/repair_steps.tcl), which repeated the first detailed route in run drt-session-1.
+REPAIR_STEP ?= clock repair
 
 $(STAMPS)/repair.sha: $(RESULTS)/5_3_fillcell.odb FORCE
 	$(call stamp,$@,STEP=$(REPAIR_STEP) HOLD=$(REPAIR_HOLD_MARGIN) SETUP=$(REPAIR_SETUP_MARGIN),$(REPAIR_INPUTS) $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc)

@@ -74,7 +74,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route.sha
 	$(ECO_ORFS_ROUTE) vars >/dev/null
 	@if [ -n "$(ECO_DRT_FLAG)" ] && [ ! -e "$(ECO_DRT_FLAG)" ]; then echo "eco: $(ECO_DRT_FLAG) is missing, so the detailed route waits"; exit 1; fi
 	. $(ECO_VARS) && { RDS_ECO_INPUT=$(ECO_RESULTS)/5_1_eco.odb RDS_ECO_SDC=$(ECO_RESULTS)/5_1_eco.sdc \
-		RDS_ECO_REPORTS=$(ECO_REPORTS) RDS_ECO_LOG=$(ECO_REPORTS)/eco_route.log RDS_ECO_SUMMARY=$(ECO_REPORTS)/route_summary.txt RDS_ECO_OUTPUT=$(ECO_RESULTS)/5_2_eco.odb \
+		RDS_ECO_REPORTS=$(ECO_REPORTS) RDS_ECO_SUMMARY=$(ECO_REPORTS)/route_summary.txt RDS_ECO_OUTPUT=$(ECO_RESULTS)/5_2_eco.odb \
 		$(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_REPORTS)/eco_route.log 2>&1 & }; router=$$!; \
 	while kill -0 $$router 2>/dev/null; do \
 		if [ -n "$(ECO_DRT_FLAG)" ] && [ ! -e "$(ECO_DRT_FLAG)" ]; then kill $$router; echo "eco: $(ECO_DRT_FLAG) went away, detailed route stopped"; exit 1; fi; \
@@ -83,6 +83,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route.sha
 	done; \
 	wait $$router || { tail -n 30 $(ECO_REPORTS)/eco_route.log; exit 1; }
 	cat $(ECO_REPORTS)/route_summary.txt
+	grep -q '^checks: all passed' $(ECO_REPORTS)/route_summary.txt
 	cp $(ECO_RESULTS)/5_2_eco.odb $@
 	cp $(ECO_RESULTS)/5_1_eco.sdc $(ECO_RESULTS)/5_route.sdc
 

@@ -273,28 +273,22 @@ proc legalise_changes {before} {
     return [llength $moving]
 }
 
-# The changed nets get new guides from the incremental global route. A few hundred changed nets lose their
-# wires and are routed next to the kept ones. Many changed nets routed that way (run repair-b16-3, a clock
-# levelling) left 1,834 markers after the router's second iteration and then stopped on a pin of an untouched
-# net without an access point (DRT-1231), so the partial route ends after partial_iterations, and above
-# partial_limit nets, and after any such stop or marker,
-# every signal net loses its wires and is routed again along its guides, which for the untouched nets are
-# the guides that the routed layout followed.
-set partial_limit 1500
-set partial_iterations 15
+# The changed nets get new guides from the incremental global route, and every signal net then loses its
+# wires and is routed again along its guides, which for the untouched nets are the guides that the routed
+# layout followed. The wires go before the session's first detailed_route, since the router's pin access
+# counts the wires that it finds: on route-b16-5's clean detailed route, unchanged and read in a session of
+# its own, a detailed route with the wires kept stopped with no access point at
+# g_lane[5].u_count_lane.op_wdata[59]/SE (DRT-1231) and went its own way from the first detailed route,
+# while one with every signal wire destroyed first repeated the first detailed route's marker counts
+# (4,629 at 30% of its first iteration; run drt-session-1 in runs/). The router keeps its pin access for
+# the rest of a session, so the earlier partial route of the changed nets, with the other wires kept, gave
+# the full reroute after it the same faulty access (1,881 markers in runs repair-b16-6 and repair-b16-7).
 
-proc clear_wires {names} {
+proc clear_wires {} {
     global block
     set cleared 0
-    set wanted {}
-    foreach name $names {
-        dict set wanted $name 1
-    }
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-            continue
-        }
-        if {[llength $names] && ![dict exists $wanted [$net getName]]} {
             continue
         }
         if {[$net getWire] ne "NULL"} {
@@ -327,24 +321,13 @@ proc detailed_route_markers {report {iterations ""}} {
 }
 
 proc route_changes {} {
-    global block touched partial_limit partial_iterations
+    global block touched
     set nets [lsort -unique $touched]
     puts "repair: [llength $nets] nets changed"
     global_route -end_incremental
     set report $::env(REPORTS_DIR)/repair_$::step.drc.rpt
-    set markers -1
-    if {[llength $nets] <= $partial_limit} {
-        puts "repair: [clear_wires $nets] changed nets routed again"
-        set markers [detailed_route_markers $report $partial_iterations]
-        puts "repair $::step: $markers router markers after the partial route"
-    }
-    # The router keeps the last end iteration that it was given, so the full route names the flow's own. In
-    # run route-b16-5 it kept the partial route's 15 and stopped with 1,881 markers that had not changed since
-    # its ninth iteration.
-    if {$markers != 0} {
-        puts "repair: [clear_wires {}] signal nets routed again along their guides"
-        set markers [detailed_route_markers $report $::env(DETAILED_ROUTE_END_ITERATION)]
-    }
+    puts "repair: [clear_wires] signal nets routed again along their guides"
+    set markers [detailed_route_markers $report $::env(DETAILED_ROUTE_END_ITERATION)]
     puts "repair $::step: $markers router markers"
     if {$markers != 0} {
         error "routed_repair: $markers router markers after the full route (see $report)"

@@ -261,6 +261,18 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 0
      - not routed
      - 338 added, 112 removed
+   * - drt-session-1
+     - route-b16-5's clean detailed route (5_2_route.odb) read in a session of its own, no change, detailed
+       route with one iteration at 8 and 12 threads (probe, commit fab636c)
+     - first iteration only: with the wires kept, DRT-1231 at g_lane[5].u_count_lane.op_wdata[59]/SE and
+       1,587 markers at 80%; with every signal wire destroyed first, 0, 0 and 4,629 markers at 10, 20 and
+       30%, as the flow's first detailed route (stopped there)
+     -
+     -
+     -
+     -
+     - not judged (stopped in the first iteration)
+     -
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off
