@@ -163,11 +163,28 @@ endif
 	grep '^repair' $(REPORTS)/repair.log
 
 # FILL, FINAL REPORT AND GDS
-$(STAMPS)/final.sha: $(RESULTS)/5_route.odb FORCE
-	$(call stamp,$@,,$(FINAL_INPUTS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc)
+# Swaps on the routed layout (flow/hold_swap.tcl): hold buffers to delay cells of the same outline where an
+# endpoint misses hold by less than HOLD_SWAP_MARGIN ps at any corner, small clock leaves and slow drivers to
+# their LVT flavour; no wire changes. The final report's PRE hook (flow/final_setup.tcl) applies the list.
+HOLD_SWAP_MARGIN ?= 3
+SWAP_INPUTS = flow/hold_swap.tcl flow/derates.tcl flow/rds_scanner.sdc
+
+$(STAMPS)/swaps.sha: $(RESULTS)/5_route.odb FORCE
+	$(call stamp,$@,HOLD_SWAP_MARGIN=$(HOLD_SWAP_MARGIN),$(SWAP_INPUTS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc)
+
+$(RESULTS)/5_route_swaps.txt: $(STAMPS)/swaps.sha $(RESULTS)/5_route.spef
+	$(ORFS_ROUTE) vars >/dev/null
+	. $(WORK)/objects/asap7/rds_scanner/$(VARIANT)/vars.sh && RDS_HOLD_ODB=$(RESULTS)/5_route.odb \
+		RDS_HOLD_SDC=$(RESULTS)/5_route.sdc RDS_HOLD_SPEF=$(RESULTS)/5_route.spef RDS_SWAP_CLOCK=1 \
+		RDS_HOLD_SWAP_MARGIN=$(HOLD_SWAP_MARGIN) RDS_HOLD_SWAPS=$@ $(OPENROAD) flow/hold_swap.tcl \
+		> $(REPORTS)/hold_swap.log 2>&1 || { tail -n 30 $(REPORTS)/hold_swap.log; exit 1; }
+	grep '^hold swap' $(REPORTS)/hold_swap.log
+
+$(STAMPS)/final.sha: $(RESULTS)/5_route.odb $(RESULTS)/5_route_swaps.txt FORCE
+	$(call stamp,$@,,$(FINAL_INPUTS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/5_route_swaps.txt)
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
-	$(ORFS_ROUTE) do-finish do-gds
+	RDS_HOLD_SWAPS=$(RESULTS)/5_route_swaps.txt $(ORFS_ROUTE) do-finish do-gds
 
 # The final figures in sign-off's two modes, each in a session of its own.
 $(REPORTS)/final_summary.txt: $(RESULTS)/6_final.gds

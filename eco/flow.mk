@@ -89,11 +89,27 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route.sha
 
 # FILL, FINAL REPORT AND GDS
 # The flow's own finishing writes rev B's database, netlist, SPEF and GDS in its variant folder, as for rev A.
-$(ECO_STAMPS)/final.sha: $(ECO_RESULTS)/5_route.odb FORCE
-	$(call eco_stamp,$@,,$(FINAL_INPUTS) $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc)
+# Rev B's own swaps on its routed layout, as for rev A, but with its clock cells left as they are, since the
+# ECO keeps rev A's clock tree.
+$(ECO_STAMPS)/swaps.sha: $(ECO_RESULTS)/5_route.odb FORCE
+	$(call eco_stamp,$@,HOLD_SWAP_MARGIN=$(HOLD_SWAP_MARGIN),$(SWAP_INPUTS) $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc)
+
+$(ECO_RESULTS)/5_route.spef: $(ECO_RESULTS)/5_route.odb flow/extract.tcl flow/via_resistance.tcl
+	. $(ECO_VARS) && RDS_ODB=$< RDS_SPEF=$@ $(ECO_OPENROAD) flow/extract.tcl \
+		> $(basename $@)_extract.log 2>&1 || { tail -n 30 $(basename $@)_extract.log; exit 1; }
+
+$(ECO_RESULTS)/5_route_swaps.txt: $(ECO_STAMPS)/swaps.sha $(ECO_RESULTS)/5_route.spef
+	. $(ECO_VARS) && RDS_HOLD_ODB=$(ECO_RESULTS)/5_route.odb \
+		RDS_HOLD_SDC=$(ECO_RESULTS)/5_route.sdc RDS_HOLD_SPEF=$(ECO_RESULTS)/5_route.spef RDS_SWAP_CLOCK=0 \
+		RDS_HOLD_SWAP_MARGIN=$(HOLD_SWAP_MARGIN) RDS_HOLD_SWAPS=$@ $(ECO_OPENROAD) flow/hold_swap.tcl \
+		> $(ECO_REPORTS)/hold_swap.log 2>&1 || { tail -n 30 $(ECO_REPORTS)/hold_swap.log; exit 1; }
+	grep '^hold swap' $(ECO_REPORTS)/hold_swap.log
+
+$(ECO_STAMPS)/final.sha: $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_swaps.txt FORCE
+	$(call eco_stamp,$@,,$(FINAL_INPUTS) $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_swaps.txt)
 
 $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef &: $(ECO_STAMPS)/final.sha
-	$(ECO_ORFS_ROUTE) do-finish do-gds
+	RDS_HOLD_SWAPS=$(ECO_RESULTS)/5_route_swaps.txt $(ECO_ORFS_ROUTE) do-finish do-gds
 
 $(ECO_REPORTS)/final_summary.txt: $(ECO_RESULTS)/6_final.gds
 	. $(ECO_VARS) && \
