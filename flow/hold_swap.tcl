@@ -419,17 +419,12 @@ if {$hold_swap_margin > 0} {
 }
 
 # SLEW
+# The pins that OpenSTA's own report lists over their slew limit.
 proc slew_violators {} {
     sta::redirect_string_begin
     report_check_types -max_slew -violators -digits 1
-    set text [sta::redirect_string_end]
-    set pins {}
-    foreach line [split $text \n] {
-        if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)} $line -> pin]} {
-            lappend pins $pin
-        }
-    }
-    return [lsort -unique $pins]
+    set lines [lsearch -all -inline [split [sta::redirect_string_end] \n] "*(VIOLATED)*"]
+    return [lsort -unique [lmap line $lines {lindex $line 0}]]
 }
 set slew_swaps 0
 set slew_left {}
@@ -463,7 +458,7 @@ foreach pin [slew_violators] {
     }
     dict set swaps $name [$lvt getName]
     incr slew_swaps
-    hold_swap_log [format "slew at %s: driver %s takes %s, hold at its loads %.1f ps" $pin $name [$lvt getName] $hold]
+    hold_swap_log [format "slew at %s: driver %s takes %s, hold at its loads and inputs %.1f ps" $pin $name [$lvt getName] $hold]
 }
 
 set worst [expr {[sta::worst_slack_cmd min] * 1e12}]

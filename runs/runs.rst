@@ -273,8 +273,29 @@ figures rest on a typical-only view, so every slack here is an estimate.
      -
      - not judged (stopped in the first iteration)
      -
+   * - repair-b16-8
+     - route-b16-5's detailed route, post-route repair of commit 16a9fdb (every signal wire destroyed before
+       the router's pin access), 12 threads
+     - post-route repair and its full reroute, 0 markers (1 h 33 min of detailed route, 31.6 GB)
+     - +7.2 (sign-off, SS)
+     - 0
+     - -2.7 at FF and -0.8 at TT (sign-off, before the swaps)
+     - 0
+     - 0 router markers
+     - 9,984 (69,845 cells)
+   * - repair-b16-8 final
+     - repair-b16-8 with the swaps of commit ed3905a (9 cells: 6 hold buffers to HB2xp67, 2 clock leaves and
+       1 scan flop to LVT)
+     - GDS, project checks, sign-off run
+     - +7.2 (sign-off)
+     - 0
+     - met at every corner (sign-off slack group passes; +1.5 ps at FF in the flow)
+     - 0
+     - see runs/repair_b16_8.rst
+     - 9,984 (69,845 cells)
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off
 run), route_b16_4.rst (the second whole pass), repair_b16.rst (the post-route repair), route_b16_5.rst (the third
-whole pass, its final layout and sign-off run), eco_revb.rst (rev B, the retry ECO), release_1_0.rst (the release runs).
+whole pass, its final layout and sign-off run), repair_b16_8.rst (the post-route repair in the chain, the swaps and
+rev A's sign-off), eco_revb.rst (rev B, the retry ECO), release_1_0.rst (the release runs).
