@@ -112,7 +112,7 @@ joined. The measured drop of each revision is in the README's targets table.
 Measured figures, rev A
 -----------------------
 
-These are the figures of run route-b16-5 (flow and checks of commit 77ac36e), written by
+These are the figures of run repair-b16-8 (flow and checks of commit 2d08a1e), written by
 ``make integration-figures``.
 
 .. include:: integration_figures_reva.rst
@@ -120,10 +120,11 @@ These are the figures of run route-b16-5 (flow and checks of commit 77ac36e), wr
 Measured figures, rev B
 -----------------------
 
-Rev B's detailed route has not finished (run eco-b16-5), so there is no final layout to measure yet.
-``make integration-figures-eco`` writes these tables from rev B's final layout once it exists. Its clock
-tree is rev A's with 19 more sinks on existing leaves, so its latencies are expected close to rev A's, but
-that has not been measured.
+These are the figures of run eco-b16-8 (ECO and flow of commit 2d08a1e), written by
+``make integration-figures-eco``. Rev B misses setup and hold on that layout (signoff/pending), so its port
+budgets and chains stand as measured, not as signed off.
+
+.. include:: integration_figures_revb.rst
 
 What rev B adds
 ---------------

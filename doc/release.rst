@@ -2,8 +2,18 @@ Release 1.0
 ===========
 
 Release 1.0 of ``rds_scanner`` is commit 77ac36e. Its ``make signoff-reva RECORD=--record``, the rev A half
-of ``make -j2 signoff``, built run route-b16-5 and gave the figures in the README, and its ``make eco`` built
+of ``make -j2 signoff``, built run route-b16-5 and gave the figures of that release, and its ``make eco`` built
 rev B's patch (run eco-b16-5). Neither revision is signed off.
+
+State after release 1.0
+-----------------------
+
+Release 1.0 stays as named above. Since then rev A's post-route repair is back in the chain and the routed
+layout gets swaps of the same outline (run repair-b16-8, commit 2d08a1e): rev A's whole sign-off run ends
+SIGNOFF PASS (28 checks pass, 6 not applicable) and its project checks all pass (runs/repair_b16_8.rst).
+Rev B is routed to GDS on that database (run eco-b16-8) and misses setup and hold (signoff/pending). No
+release run (``signoff run --release``) has been run on either of these layouts, so no release names
+them yet.
 
 Revisions
 ---------

@@ -99,6 +99,32 @@ no final layout, views or sign-off run. Routing beside the kept wires of a route
 starts thousands of markers over the whole die in a fresh session, as rev A's post-route repair showed, and
 that cause has not been found.
 
+Rev B on repair-b16-8 (run eco-b16-8)
+-------------------------------------
+
+``make eco-patch`` and ``make eco-route NUM_CORES=12`` on repair-b16-8's routed database, rev A's post-route
+repair in the chain (flow of commit 16a9fdb, which also changed rev B's route). The patch found what it had
+found on route-b16-5::
+
+    eco: 476 s: instances: 338 added, 0 moved, 112 removed, of 69845 rev A standard cells (0.48% added or moved)
+    eco: 480 s: incremental global route: 583 nets changed
+    eco: 490 s: setup at SS on global-route estimates: WNS 7.1 ps, TNS 0.0 ps
+
+The detailed route now destroys every signal wire before the router's pin access and routes all nets along
+their guides (the cause is in runs/repair_b16_8.rst, run drt-session-1): the ECO's nets along their new
+guides, the others along the guides that rev A's routed layout followed. It no longer stops on DRT-1231 and
+ended clean after 1 h 31 min at 12 threads (peak 30.1 GB)::
+
+    iteration    0       1       2       3     4     5     6
+    markers      21,358  2,489   1,550   20    1     1     0
+
+    eco route: 70340 signal nets routed again along their guides
+    router markers 0
+
+So rev B's routing is not rev A's routing with the changed nets added, as the ECO's plan had it, but a
+reroute of every net along rev A's guides; the requirements freeze macros, pins, clock tree and power
+grid, not the signal wires, and sign-off's frozen check below judges what they freeze.
+
 Not run
 -------
 

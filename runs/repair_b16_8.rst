@@ -128,3 +128,88 @@ flavour where the path has no buffer, and gives a slow net's driver its LVT flav
 A first session that read the SPEF once for both corners put FF hold at -6.5 ps against sign-off's -2.7 at
 the same input; with the SPEF read for each corner it read -2.7 ps, as sign-off does, and the script now
 reads it that way.
+
+``make final`` (flow of commit 2d08a1e; the first swap script of commit ed3905a chose the same list)::
+
+    hold swap: before: hold WNS -2.7 ps, 9 endpoints under 3.0 ps
+    hold swap: round 1: g_lane[0].u_count_lane.threshold[17]/SI (-2.7 ps) takes HB2xp67_ASAP7_75t_R at hold12488, setup through it 789.3 ps
+    hold swap: round 1: g_lane[0].u_count_lane.threshold[25]/SI (-0.8 ps): leaf driver clock_leaf_delay_buffer_1976 takes BUFx8_ASAP7_75t_L, leaf hold 2.6 ps
+    hold swap: round 1: g_lane[0].u_count_lane.threshold[27]/SI (-0.1 ps) takes HB2xp67_ASAP7_75t_R at hold18004, setup through it 778.5 ps
+    hold swap: round 1: g_lane[7].u_count_lane.data_value[50]/SI (1.5 ps) has no buffer or clock leaf to swap
+    ...
+    hold swap: slew at place9146/A: driver g_lane\[7\].u_count_lane.g_ram.u_count_ram.write_data\[6\] takes SDFHx1_ASAP7_75t_L, hold at its loads and inputs 24.8 ps
+    hold swap: after: 9 swaps, 1 of them for slew (7 buffers refused for their pins, 0 for setup), hold WNS 1.5 ps, 2 endpoints under 3.0 ps, 0 slew pins left
+    final: 9 cells swapped from .../5_route_swaps.txt
+
+Six hold buffers became HB2xp67, two levelling buffers (each driving four or fewer registers) and one scan
+flop became LVT. Seven buffers were refused because a via of theirs would not land on the new cell's pin as
+before. The endpoint left at +1.5 ps (g_lane[7].u_count_lane.data_value[50]/SI, fed straight from a
+flop) stays above 0 and under the 3 ps margin. The flow's final report then read, in func mode::
+
+    WC  setup WNS      7.2 ps, TNS        0.0 ps, hold WNS      8.0 ps
+    BC  setup WNS    250.8 ps, TNS        0.0 ps, hold WNS      1.5 ps
+
+The swaps are checked by the router's geometry only as the script compares it (vias on pins, spacing to the
+new cells' other M1 shapes); sign-off's DRC and LVS below judge the result.
+
+Project checks on the final layout (``make final-checks``, commit 2d08a1e):
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - route-b16-5 final
+     - repair-b16-8 final
+   * - core_clk skew, SS / TT / FF (limit 80 ps)
+     - 130.2 / 98.4 / 78.7 ps
+     - 78.0 / 58.6 / 57.1 ps (pass)
+   * - port registers from their mean, SS (limit 55.6 ps)
+     - 66.7 ps
+     - 43.5 ps
+   * - clock-pin slew at TT (limit 60 ps)
+     - 51.3 ps
+     - 50.7 ps, at an SRAM clock pin
+   * - idle over full-load standard-cell power (limit 15%)
+     - 7.23%
+     - 7.21% (1.156 mW idle, 16.020 mW full load at TT)
+   * - utilization, SLVT share, scan shift, four-state, views
+     - pass
+     - pass (52.7% starting, 0.44% SLVT, 17 chains)
+
+Sign-off's slack, electrical and clocks groups on this final layout (``signoff run --only
+slack,electrical,clocks``, -j 2) passed every item but the pending rows that they had made stale, which then
+left signoff/pending.
+
+Whole sign-off run
+------------------
+
+``signoff run signoff/rds_scanner.toml -j 6 --record`` (the command of ``make signoff-reva``, run after
+``make final-checks`` above, commit 2d08a1e; 36 minutes, beside rev B's finishing), which wrote
+runs/signoff.csv::
+
+    PASS  lvs          7 of 7 items passed
+    PASS  electrical   13 of 13 items passed      (worst slew place9515/A 307.6 ps at SS, limit 320)
+    PASS  slack        36 of 36 items passed      (setup +7.2 ps at SS, core_reset_n/QN to u_epoch_gate.u_icg_level_3/ENA;
+                                                   hold +1.5 ps, least at FF)
+    PASS  clocks       16 of 16 items passed      (port registers 43.5 ps from their mean at SS, limit 55.6;
+                                                   clock-pin slew 33.3 ps at TT)
+    PASS  ir           2 of 2 items passed        (1.64% on VSS, 1.22% on VDD at 98.8 mW)
+    PASS  gatesim      24 of 24 items passed
+    PASS  drc          3 of 3 items passed        (258 rules on 107 of the die's 532 windows; 36,755 markers
+                                                   of 16 stock rules not judged)
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          6 of 6 items passed
+    SIGNOFF PASS rds_scanner: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+With ``make final-checks`` passing (skew, clock-pin slew, utilization, SLVT share, scan shift, four-state,
+idle power, views), rev A is signed off on this run. The sign-off run was started by hand with make's
+command rather than through ``make signoff-reva``, whose recipe would have run the same project checks a
+second time first. The DRC deck judges the windows that it samples, as on every earlier run; the
+windows it did not draw were not checked.
+
+Not run
+-------
+
+- ``signoff run --release`` on this layout (release 1.0 stays commit 77ac36e, doc/release.rst).
+- One ``make signoff`` from a clean checkout: the stages ran in turn in this checkout's build folder, each
+  from its stamp, and the chain's stages before the repair were those of route-b16-5.

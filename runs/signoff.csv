@@ -6,16 +6,16 @@ rds_scanner,bench_full_load_start_ns,8637.5
 rds_scanner,bench_idle_end_ns,42959.3
 rds_scanner,bench_idle_start_ns,40735.3
 rds_scanner,bench_worst_events_per_cycle,0.5
-rds_scanner,cell_area_um2,9979.79
+rds_scanner,cell_area_um2,9984.12
 rds_scanner,core_area_um2,46865.4
 rds_scanner,die_area_um2,48794.6
 rds_scanner,excepted_endpoints,536
 rds_scanner,exceptions,8
-rds_scanner,hold_slack_ns,-0.0061
+rds_scanner,hold_slack_ns,0.001529
 rds_scanner,max_delays_ns,1.111
 rds_scanner,period_ns,1.111
-rds_scanner,power_mw,98.8233
-rds_scanner,setup_slack_ns,-0.000483
+rds_scanner,power_mw,98.8398
+rds_scanner,setup_slack_ns,0.007205
 rds_scanner,synth_cells,54701
 rds_scanner,timed_endpoints,48780
-rds_scanner,wire_length_um,594581
+rds_scanner,wire_length_um,594646

@@ -12,27 +12,28 @@ Two revisions ship. Rev A is the frozen RTL (commit fb1bc69). Rev B is the retry
 read with its retry flag counts twice its page weight while RETRY_MODE bit 0 is set. It is built on rev A's
 routed layout and keeps its outline, pins, macros, clock tree and power grid.
 
-![Rev A, run route-b16-5](runs/routed_reva.png)
+![Rev A, run repair-b16-8](runs/routed_reva.png)
 
-Rev B has no routed layout yet, so it has no picture.
+![Rev B, run eco-b16-8](runs/routed_revb.png)
 
-Release 1.0 is commit 77ac36e, whose `make signoff-reva` gave rev A's figures below (doc/release.rst). **Neither revision is signed off.** Rev A reached GDS in
-run route-b16-5 (RTL of commit fb1bc69, flow of commit 6fb52cd, checks of commit 77ac36e), and its whole
-sign-off run ends SIGNOFF OPEN: 25 checks pass, and slack, clocks and electrical stay open with the misses
-below, each in signoff/pending. Its release run (`signoff run --release`) fails on the same three groups
-(runs/release_1_0.rst). Its power grid now holds the static drop to 1.64%, its clock-pin slew meets
-60 ps, and the late-enable gates moved down the tree took setup from -2.5 to -0.5 ps. The post-route repair
-that would close the remaining misses (planned setup +15.4 ps, hold +3.2 ps, no slew pin, skew 78.0 ps at
-SS) did not route clean in two runs, so make hands the clean detailed route on unrepaired and skew stays at
-130.2 ps at SS. Rev B's ECO is patched into rev A's routed database within the instance budget (0.48%), but
-its detailed route did not finish (run eco-b16-5), so rev B has no GDS, views or sign-off run yet.
+Release 1.0 is commit 77ac36e (doc/release.rst); the figures below are later. **Rev A is signed off**: its whole sign-off run ends SIGNOFF PASS (28 checks pass, 6 not applicable), and every project check passes (`make final-checks`). Rev A's
+final layout is run repair-b16-8 (RTL of commit fb1bc69, flow and checks of commit 2d08a1e): the post-route
+repair (clock levelling, slew, setup and hold on the extraction of the routed wires) is back in the chain,
+since its routing now destroys every signal wire before the router's pin access and routes clean
+(runs/repair_b16_8.rst), and nine cell swaps of the same outline on the routed layout mend the last hold and
+slew misses without new wires. Skew is 78.0 ps at SS against 80, the port registers' window 43.5 ps against
+55.6, setup +7.2 ps. **Rev B is not signed off.** It is patched into rev A's repaired routed database within
+the instance budget (0.48%) and routed clean to GDS (run eco-b16-8), but its final layout misses setup by
+20.4 ps at lane clock-gate enables and hold by up to 41.7 ps at the scan inputs of new registers and
+of registers that the new ones feed; the ECO repairs neither before its route (signoff/pending).
 
 ## Targets
 
-Rev A's layout figures come from run route-b16-5 and its sign-off run (`make signoff-reva RECORD=--record`,
-commit 77ac36e, SIGNOFF OPEN), which also wrote runs/signoff.csv. Rev B's come from run eco-b16-5 (ECO of
-commit 77ac36e) and its function from rev B's own sign-off configuration at commit 36cdb68. Runs are listed in
-runs/runs.rst.
+Rev A's layout figures come from run repair-b16-8 and its whole sign-off run (`signoff run
+signoff/rds_scanner.toml -j 6 --record`, the command of `make signoff-reva`, after `make final-checks`, at
+commit 2d08a1e), which also wrote runs/signoff.csv. Rev B's come from run eco-b16-8 (ECO and flow of commit
+2d08a1e) and its project checks (`make eco-final-checks`); rev B's whole sign-off run had not ended at this commit; its function from rev B's own sign-off configuration at commit 36cdb68.
+Runs are listed in runs/runs.rst.
 
 | target | specification | rev A | rev B | run |
 |---|---|---|---|---|
@@ -42,20 +43,20 @@ runs/runs.rst.
 | bench on the RTL and both netlists | every run passes | every run on the RTL (16 of 16 items), and on the synthesised and final netlists (24 of 24) | every run on rev B's RTL, with the bit clear and the retry runs (commit 36cdb68); no final netlist yet | sign-off bench, gatesim |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | pass (2 of 2 items), commit 36cdb68 | sign-off mutants |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | pass (3 of 3 items), commit 36cdb68 | sign-off coverage |
-| core_clk 1.111 ns, setup at SS with OCV | slack not negative | -0.5 ps at one moved clock-gate enable (`_90789__level_1` ENA) | +12.9 ps on the global route's estimate after the patch | sign-off slack; rev B's patch |
-| hold at SS and FF | slack not negative | -6.1 ps at FF on five scan inputs, both modes; +19.1 ps at SS | not measured | sign-off slack |
-| Liberty slew at SS | at most 320 ps | 32 pins over, worst 389.7 ps (`place9163/A`), both modes | not measured | sign-off electrical |
-| size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,804 routed | 338 added, 112 removed | sign-off size, placement; `make check-eco` |
+| core_clk 1.111 ns, setup at SS with OCV | slack not negative | +7.2 ps | -20.4 ps at lane clock-gate enables (worst `g_lane[8].u_lane_gate.u_icg` ENA, TNS -92.3 ps), flow's final report | sign-off slack |
+| hold at SS, TT and FF | slack not negative | met at every corner in both modes (+1.5 ps at FF in the flow's report) | -41.7 ps at `g_lane[0].u_count_lane.retry_double/SI` and 12 more scan inputs behind new registers, flow's final report | sign-off slack |
+| Liberty slew at SS | at most 320 ps | no pin over | no pin over in the flow after 2 slew swaps; sign-off not ended | sign-off electrical |
+| size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,845 routed | 338 added, 112 removed (70,071 routed) | sign-off size, placement; `make check-eco` |
 | outline | 3:2, long edges west and east | die 180.36 x 270.54 um, core 176.04 x 266.22 um | rev A's, frozen | sign-off placement |
-| starting utilization | 53% | 52.7% (58.5% routed, without fill) | rev A's floorplan | `make utilization` |
+| starting utilization | 53% | 52.7% (58.0% routed, without fill) | rev A's floorplan | `make utilization` |
 | signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 for the grid | M8 and M9 frozen | sign-off routing |
-| SLVT share | at most 32% | 0.43% (298 cells) | not measured | `make slvt-share` |
-| core_clk skew | at most 80 ps | 130.2 ps at SS, 98.4 at TT, 78.7 at FF (missed at SS and TT); port registers up to 66.7 ps from their mean at SS (limit 55.6) | rev A's tree with 19 more sinks, not measured | `make check-skew`, sign-off clocks |
-| clock-pin slew at TT | at most 60 ps | 51.3 ps | not measured | `make check-slew` |
-| idle over full-load standard-cell power | at most 15% | 7.23% (1.157 mW idle, 16.004 mW full load at TT) | not measured | `make idle-power` |
-| static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | not measured | sign-off ir |
-| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,832 markers of 16 rules that stock blocks break are not judged) | not run | sign-off drc, lvs |
-| instance budget of the ECO | at most 2% added or moved | | 0.48% (338 added, 0 moved, 112 removed of 69,804), 21 macros unchanged, 19 new registers on rev A's leaves and chains | `make check-eco` |
+| SLVT share | at most 32% | 0.44% (310 cells) | 0.44% (310 cells) | `make slvt-share` |
+| core_clk skew | at most 80 ps | 78.0 ps at SS, 58.6 at TT, 57.1 at FF; port registers at most 43.5 ps from their mean at SS (limit 55.6) | 79.5 ps at SS, 57.9 at TT, 56.3 at FF; port registers at most 45.2 ps from their mean at SS | `make check-skew`, sign-off clocks |
+| clock-pin slew at TT | at most 60 ps | 50.7 ps | 51.0 ps | `make check-slew` |
+| idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.20% (1.158 mW idle, 16.082 mW full load at TT) | `make idle-power` |
+| static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | sign-off not ended | sign-off ir |
+| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,755 markers of 16 rules that stock blocks break are not judged) | sign-off not ended | sign-off drc, lvs |
+| instance budget of the ECO | at most 2% added or moved | | 0.48% (338 added, 0 moved, 112 removed of 69,845 rev A standard cells, patch report); `make check-eco` on the final layout not ended at this commit | `make check-eco` |
 
 Open items stand in signoff/pending with their figures. Release 1.0 and its notes are in doc/release.rst.
 
@@ -77,12 +78,19 @@ failing test. Coverage runs in CI from the freeze on.
   flops 50 to 120 ps later than the extraction of the detailed route did, and not evenly (60.7 ps of skew
   predicted at SS, 130.2 ps extracted in route-b16-5). The clock is therefore levelled again on the
   extraction after detailed routing, and the layer values have not been calibrated against it.
-- The post-route repair's routing does not converge. In route-b16-5 its partial route stopped on a pin that
-  the repair had not touched (DRT-1231), and the full reroute along the same guides ended with 1,881
-  markers, in two runs, where the first detailed route in the flow's own step had ended clean. Rev B's
-  detailed route stopped on DRT-1231 at the same pin and then grew thousands of markers beside the kept
-  wires. The cause has not been found, so make hands rev A's detailed route on unrepaired
-  (`REPAIR_STEP = none`) and rev B has no routed layout.
+- Any detailed route on a routed database routes every signal net again. Read back with its wires kept, a
+  routed layout has a pin without access point in the router's pin access (DRT-1231 at
+  `g_lane[5].u_count_lane.op_wdata[59]/SE`, run drt-session-1), so the post-route repair and rev B's route
+  destroy every signal wire first and route all nets along their guides: 1 h 31 min to 1 h 33 min at 12
+  threads each, and the rerouted nets move hold by a few ps (5.9 ps at two scan inputs in repair-b16-8).
+- The swaps on the routed layout (flow/hold_swap.tcl) trust the script's own comparison of via boxes with the
+  new cells' pins and shapes; only sign-off's DRC and LVS judge the result, and the DRC deck samples windows
+  of the die. The swaps exchange only BUFx2 for HB2xp67 and RVT for LVT, so a hold path with no buffer and a
+  clock leaf of more than eight registers cannot be mended there.
+- Rev A's skew meets 80 ps at SS by 2.0 ps (78.0 ps), on the levelling of the post-route repair.
+- Rev B's ECO repairs neither hold on the scan links of its new registers nor setup at the lane clock-gate
+  enables before its route: its final layout misses hold by up to 41.7 ps and setup by 20.4 ps (run
+  eco-b16-8), where the patch's global-route estimate read +7.1 ps of setup and did not judge hold.
 - Levelling in the global route's own session stopped OpenROAD's repair_design with EST-0104 (inconsistent
   parasitics state), so the global route only judges the clock.
 - Rev B's ECO finds unchanged logic by random-simulation signatures; a difference that no pattern excites
@@ -119,7 +127,7 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 | `make bench` | `signoff run signoff/rds_scanner.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun when its inputs' content changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make cts`, `make route`, `make final` | clock tree, global routing (clock nets on M4 to M7), detailed routing, fill and GDS; detailed routing starts only when the global route's checks pass (no overflow, setup nearly met, core_clk arrivals within 80 ps and clock pins within 60 ps); `REPAIR_STEP="clock repair"` adds the post-route repair (clock levelling, slew, setup and hold on the extracted wires), which is out of the chain while its routing does not converge |
+| `make cts`, `make route`, `make final` | clock tree, global routing (clock nets on M4 to M7), detailed routing, the post-route repair (clock levelling, slew, setup and hold on the extracted wires, then every net routed again; `REPAIR_STEP = none` leaves it out), swaps on the routed layout (`HOLD_SWAP_MARGIN`, 3 ps), fill and GDS; detailed routing starts only when the global route's checks pass (no overflow, setup nearly met, core_clk arrivals within 80 ps and clock pins within 60 ps) |
 | `make check-clocks` | core_clk skew, the port registers' window and clock-pin slew at every corner on the routed design |
 | `make skew-stages` | core_clk skew at every corner as each stage predicts it (placement estimate, global route, extraction of the detailed route and of the final layout) |
 | `make four-state`, `make scan-shift`, `make slvt-share`, `make utilization`, `make idle-power` | the project's own checks (`CHECK_ODB`, `CHECK_SPEF` or `NETLIST` name the design to check) |
