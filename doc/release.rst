@@ -11,9 +11,10 @@ State after release 1.0
 Release 1.0 stays as named above. Since then rev A's post-route repair is back in the chain and the routed
 layout gets swaps of the same outline (run repair-b16-8, commit 2d08a1e): rev A's whole sign-off run ends
 SIGNOFF PASS (28 checks pass, 6 not applicable) and its project checks all pass (runs/repair_b16_8.rst).
-Rev B is routed to GDS on that database (run eco-b16-8) and misses setup and hold (signoff/pending). No
-release run (``signoff run --release``) has been run on either of these layouts, so no release names
-them yet.
+Rev B is routed to GDS on that database (run eco-b16-8) and misses setup and hold (signoff/pending). A release
+run (``signoff run --release``) on rev A's new layout was started and had not ended at this commit (every
+group that had ended passed: lock to ir, gatesim); none has been run on rev B's. No release names these
+layouts yet.
 
 Revisions
 ---------

@@ -125,9 +125,87 @@ So rev B's routing is not rev A's routing with the changed nets added, as the EC
 reroute of every net along rev A's guides; the requirements freeze macros, pins, clock tree and power
 grid, not the signal wires, and sign-off's frozen check below judges what they freeze.
 
-Not run
--------
+Not run on route-b16-5
+----------------------
 
-Rev B's detailed route did not finish, so its fill, GDS, project checks (``make eco-final-checks``),
-hand-off views (``make views-eco``), whole sign-off run and release run have not been run on route-b16-5.
-Hold and the fast corner were not measured on the patched database.
+Rev B's detailed route on route-b16-5 did not finish, so its fill, GDS, project checks, views and sign-off
+were never run on that database; they ran on repair-b16-8 below.
+
+Final layout of eco-b16-8
+-------------------------
+
+The same swap stage as rev A's (flow/hold_swap.tcl, with rev B's clock cells left as they are, since the
+ECO keeps rev A's clock tree) found far more than rev A's::
+
+    hold swap: before: hold WNS -41.7 ps, 24 endpoints under 3.0 ps
+    hold swap: round 1: g_lane[0].u_count_lane.retry_double/SI (-41.7 ps) has no buffer or clock leaf to swap
+    hold swap: round 1: g_lane[13].u_count_lane.g_ram.u_count_ram.write_data[31]/SI (-18.5 ps) has no buffer or clock leaf to swap
+    hold swap: round 1: u_config_sync.config_held[82]/SI (-17.4 ps) has no buffer or clock leaf to swap
+    hold swap: round 1: g_lane[15].u_count_lane.lane_retry_double/SI (-12.0 ps) has no buffer or clock leaf to swap
+    ...
+    hold swap: after: 13 swaps, 2 of them for slew (12 buffers refused for their pins, 0 for setup), hold WNS -41.7 ps, 13 endpoints under 3.0 ps, 0 slew pins left
+
+The misses sit at the scan inputs of the new registers and of the registers after them in their chains:
+the patch stitches each new register into a chain by location but buffers no scan link for hold, and
+nothing in the ECO's chain repairs hold before the route. ``make final`` then read, in func mode::
+
+    WC  setup WNS    -20.4 ps, TNS      -92.3 ps, hold WNS    -41.7 ps
+    BC  setup WNS    241.8 ps, TNS        0.0 ps, hold WNS    -21.1 ps
+
+Setup misses at lane clock-gate enables (worst ``g_lane[8].u_lane_gate.u_icg`` ENA, from core_reset_n),
+which the patch's estimate put at +7.1 ps before the reroute.
+
+Project checks (``make eco-final-checks``, commit 2d08a1e): skew 79.5 / 57.9 / 56.3 ps at SS / TT / FF
+(port registers 45.2 ps from their mean at SS), clock-pin slew 51.0 ps at TT, utilization, SLVT share (0.44%),
+scan shift, four-state, idle power (7.20%: 1.158 mW idle, 16.082 mW full load at TT), views and the
+instance budget all pass::
+
+    eco_budget: 338 added, 0 moved, 112 removed, of 69845 rev A standard cells: 0.48% added or moved (limit 2.0%)
+    eco_budget: 21 macros of rev A compared
+    eco_budget: 19 new registers
+    eco_budget: PASS
+
+Rev B's whole sign-off run
+--------------------------
+
+``signoff run signoff/rds_scanner_eco.toml -j 3`` (no ``--record``), started at 05:35 UTC beside rev A's
+sign-off and release runs, had not ended when this record was written: drc, mutants and rtl were still
+running, so no verdict is given here. The groups that had ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 64 s
+    PASS  size         2 of 2 items passed, 68 s
+    PASS  structure    7 of 7 items passed, 86 s
+    PASS  design       14 of 14 items passed, 120 s
+    PASS  frozen       9 of 9 items passed, 258 s
+    PASS  lvs          7 of 7 items passed, 395 s
+    PASS  equiv        6 of 6 items passed, 548 s
+    PASS  crossings    6 of 6 items passed, 673 s
+    PASS  parasitics   3 of 3 items passed, 809 s
+    FAIL  electrical   12 of 13 items passed, 809 s
+    OPEN  slack        29 of 36 items passed, 813 s
+    PASS  corners      11 of 11 items passed, 813 s
+    PASS  grid         7 of 7 items passed, 838 s
+    PASS  routing      6 of 6 items passed, 1357 s
+    PASS  coverage     3 of 3 items passed, 1476 s
+    PASS  bench        16 of 16 items passed, 1674 s
+    PASS  macros       15 of 15 items passed, 1692 s
+    PASS  power        4 of 4 items passed, 1837 s
+    PASS  ir           2 of 2 items passed, 2253 s
+    PASS  exceptions   3 of 3 items passed, 2522 s
+    PASS  constrained  19 of 19 items passed, 2522 s
+    PASS  clocks       16 of 16 items passed, 2522 s
+    PASS  sdc          23 of 23 items passed, 2523 s
+    PASS  gatesim      24 of 24 items passed, 3492 s
+
+Electrical failed on ``port_buffers``: the ECO's gate eco_cell_289 (AO21x1) takes the net of the input port
+ring_in_data[0] beside rev A's input buffer input445, instead of that buffer's output; slew and capacitance
+pass at every corner. Slack is open with the misses of the flow's report: setup -20.4 ps at SS in func
+(6 endpoints), hold -41.7 / -27.2 / -21.1 ps at SS / TT / FF (up to 9 endpoints). Frozen (pins, pin order,
+outline, clock tree, grid layers), LVS, IR drop (1.64% on VSS, 1.22% on VDD), clocks, the bench and the gate-level runs pass.
+
+Next, in the ECO's patch before its route: buffer the new registers' scan links for hold, repair the lane
+clock-gate enable paths with margin on the global-route estimate, and connect new gates to the outputs of
+rev A's input buffers; then one more detailed route (about 1.5 h).

@@ -293,6 +293,16 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 0
      - 0 (sign-off drc, 107 of 532 windows); SIGNOFF PASS
      - 9,984 (69,845 cells)
+   * - eco-b16-8
+     - rev B on repair-b16-8's routed database, ECO and flow of commit 2d08a1e (every signal wire destroyed
+       before the router's pin access), 12 threads, then the swap stage with clock cells left alone
+     - GDS (detailed route 1 h 31 min, 0 markers), project checks pass; sign-off run not ended
+     - -20.4 (flow's final report)
+     - -92.3
+     - -41.7 at SS (flow's final report)
+     - 0
+     - 0 router markers
+     - 10,009 (70,071 cells)
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off

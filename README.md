@@ -32,7 +32,7 @@ of registers that the new ones feed; the ECO repairs neither before its route (s
 Rev A's layout figures come from run repair-b16-8 and its whole sign-off run (`signoff run
 signoff/rds_scanner.toml -j 6 --record`, the command of `make signoff-reva`, after `make final-checks`, at
 commit 2d08a1e), which also wrote runs/signoff.csv. Rev B's come from run eco-b16-8 (ECO and flow of commit
-2d08a1e) and its project checks (`make eco-final-checks`); rev B's whole sign-off run had not ended at this commit; its function from rev B's own sign-off configuration at commit 36cdb68.
+2d08a1e) and its project checks (`make eco-final-checks`); rev B's whole sign-off run (runs/eco_revb.rst) had not ended at this commit, with drc, mutants and rtl still running; its function from rev B's own sign-off configuration at commit 36cdb68.
 Runs are listed in runs/runs.rst.
 
 | target | specification | rev A | rev B | run |
@@ -45,7 +45,7 @@ Runs are listed in runs/runs.rst.
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | pass (3 of 3 items), commit 36cdb68 | sign-off coverage |
 | core_clk 1.111 ns, setup at SS with OCV | slack not negative | +7.2 ps | -20.4 ps at lane clock-gate enables (worst `g_lane[8].u_lane_gate.u_icg` ENA, TNS -92.3 ps), flow's final report | sign-off slack |
 | hold at SS, TT and FF | slack not negative | met at every corner in both modes (+1.5 ps at FF in the flow's report) | -41.7 ps at `g_lane[0].u_count_lane.retry_double/SI` and 12 more scan inputs behind new registers, flow's final report | sign-off slack |
-| Liberty slew at SS | at most 320 ps | no pin over | no pin over in the flow after 2 slew swaps; sign-off not ended | sign-off electrical |
+| Liberty slew at SS | at most 320 ps | no pin over | no pin over (sign-off, after 2 slew swaps); the port ring_in_data[0] meets an ECO gate with no buffer between (sign-off port_buffers, open) | sign-off electrical |
 | size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,845 routed | 338 added, 112 removed (70,071 routed) | sign-off size, placement; `make check-eco` |
 | outline | 3:2, long edges west and east | die 180.36 x 270.54 um, core 176.04 x 266.22 um | rev A's, frozen | sign-off placement |
 | starting utilization | 53% | 52.7% (58.0% routed, without fill) | rev A's floorplan | `make utilization` |
@@ -54,9 +54,9 @@ Runs are listed in runs/runs.rst.
 | core_clk skew | at most 80 ps | 78.0 ps at SS, 58.6 at TT, 57.1 at FF; port registers at most 43.5 ps from their mean at SS (limit 55.6) | 79.5 ps at SS, 57.9 at TT, 56.3 at FF; port registers at most 45.2 ps from their mean at SS | `make check-skew`, sign-off clocks |
 | clock-pin slew at TT | at most 60 ps | 50.7 ps | 51.0 ps | `make check-slew` |
 | idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.20% (1.158 mW idle, 16.082 mW full load at TT) | `make idle-power` |
-| static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | sign-off not ended | sign-off ir |
-| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,755 markers of 16 rules that stock blocks break are not judged) | sign-off not ended | sign-off drc, lvs |
-| instance budget of the ECO | at most 2% added or moved | | 0.48% (338 added, 0 moved, 112 removed of 69,845 rev A standard cells, patch report); `make check-eco` on the final layout not ended at this commit | `make check-eco` |
+| static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | 1.64% on VSS, 1.22% on VDD | sign-off ir |
+| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,755 markers of 16 rules that stock blocks break are not judged) | LVS 7 of 7; DRC not ended at this commit | sign-off drc, lvs |
+| instance budget of the ECO | at most 2% added or moved | | 0.48% (338 added, 0 moved, 112 removed of 69,845 rev A standard cells, patch report); `make check-eco` on the final layout: pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9 | `make check-eco` |
 
 Open items stand in signoff/pending with their figures. Release 1.0 and its notes are in doc/release.rst.
 
