@@ -649,13 +649,23 @@ join the scan chain that already passes there, as an SDFH scan flop like every o
 Synthesis names the core register after one of its loads, ``g_lane[0].u_count_lane.retry_double``, as it
 does the core threshold registers.
 
+The patch puts each new flop into its chain right after the register whose clock leaf it takes, so that the
+link between the two holds by the flop's own clock-to-output delay. The first element of the old link (the
+successor's scan input, or the link's first buffer where that buffer feeds nothing but the chain) moves to
+the new flop's output, so that the old link's hold buffers follow the new flop, whose clock is the one that
+they were placed for. Rev B's first route (run eco-b16-8) put each new flop after the nearest chain flop of
+its clock instead, on a leaf up to 120 ps earlier, and missed hold by 41.7 ps at SS at the new scan inputs.
+
 Logic and budget
 ~~~~~~~~~~~~~~~~
 
 Besides the flops, the change is the write decode and read byte of address 0x05 and one more
 ``ring_dirty`` term in ring_node, the capture and ``config_wake`` in config_sync, and the two select
 conditions in each lane. The lane gate enables keep their structure, with ``config_wake`` in place of
-the inverted core reset. In a generic gate mapping of each changed module alone (Yosys) a lane grows by
+the inverted core reset. The enable ANDs the inverted reset with the lane's other terms, and the reset
+arrives last, through its fan-out tree; the patch therefore meets the new term with the earliest of the
+AND's inputs, not with the reset (rev B's first route, run eco-b16-8, met it with the reset and missed setup
+by 20.4 ps at SS at the lane gates). In a generic gate mapping of each changed module alone (Yosys) a lane grows by
 4 cells (1 flop and 3 gates), ring_node by 4 and config_sync by 3, about 71 cells in all. That is 0.1% of
 rev A's 69,491 routed instances, against the budget of at most 2% (1,389) added or moved, which also has
 to carry the buffers that placing and repairing them needs.

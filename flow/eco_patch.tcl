@@ -877,6 +877,7 @@ foreach candidate $substitutions {
     $iterm connect $net
 }
 set inverted {}
+set two_input_cells {}
 foreach gate $gates {
     lassign $gate iterm cell input register value
     lassign [split $register /] flop_name polarity
@@ -894,6 +895,7 @@ foreach gate $gates {
     }
     set inst [odb::dbInst_create $block [$db findMaster $cell] [new_cell_name]]
     lappend added [$inst getName]
+    lappend two_input_cells [list [$inst getName] $cell]
     set output [new_net]
     [$inst findITerm Y] connect $output
     [$inst findITerm A] connect [$block findNet $input]
@@ -917,6 +919,41 @@ foreach name $new_flops {
     set net [map_net [[[$revb findInst $name] findITerm D] getNet] {}]
     [[$block findInst $name] findITerm D] connect $net
 }
+
+# INPUT BUFFERS
+# Rev A drives the logic of every input port through the port's own buffer (the flow's buffer_ports), and
+# rev B's netlist has no such buffers. A load that the cone copy joined to an input port's net takes that
+# buffer's output instead, as rev A's loads of the port do.
+set rebuffered 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+    }
+    set port_buffer ""
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match input* [$inst getName]]
+                && [string match BUF* [[$inst getMaster] getName]]} {
+            set port_buffer $inst
+        }
+    }
+    if {$port_buffer eq ""} {
+        continue
+    }
+    set start [expr {[dict exists $start_pins [$net getName]] ? [dict get $start_pins [$net getName]] : {}}]
+    foreach iterm [$net getITerms] {
+        set pin [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        if {[$iterm isOutputSignal] || [lsearch -exact $start $pin] >= 0} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect [[$port_buffer findITerm Y] getNet]
+        incr rebuffered
+        note "input buffer: [join $pin /] from [$bterm getName] through [$port_buffer getName]"
+    }
+}
+note "input buffers: $rebuffered new loads of input ports moved behind the ports' buffers"
 
 # SWEEP
 set eco_removed {}
@@ -998,6 +1035,7 @@ proc distance {inst_a inst_b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
+set leaf_owner {}
 foreach name $new_flops {
     set flop [$block findInst $name]
     set clock_b [[[$revb findInst $name] findITerm CLK] getNet]
@@ -1016,13 +1054,17 @@ foreach name $new_flops {
     }
     set leaf [[$nearest findITerm CLK] getNet]
     [$flop findITerm CLK] connect $leaf
+    dict set leaf_owner $name [$nearest getName]
     note "clock: $name on leaf [$leaf getName] of [$nearest getName]"
 }
 
 # SCAN CHAINS
-# Each new register enters the chain of the nearest rev A scan flop of its clock, right after it: it takes the
-# net that fed that flop's successor, and the successor takes its output, so the chain's buffers and the
-# SI-to-QN rule of the stitching stay as they were.
+# Each new register enters a chain right after the rev A register whose clock leaf it shares (the one chosen
+# above), so that both take their clock at the same time and the link between them holds by the register's own
+# clock-to-output delay. The new register's scan input takes that register's output, and the first element of
+# the old link (the successor's scan input, or the first buffer of a link that feeds nothing else) moves to the
+# new register's output, so that the link's hold buffers now follow the new register, which shares the clock of
+# the register that they followed before.
 proc scan_successor {net} {
     set found {}
     foreach bterm [$net getBTerms] {
@@ -1075,33 +1117,86 @@ proc chain_lengths {} {
 
 lassign [chain_lengths] lengths_before members
 note "chains before: [join $lengths_before {, }]"
-foreach name $new_flops {
-    set flop [$block findInst $name]
-    set source [clock_source [$flop findITerm CLK]]
-    set nearest ""
-    dict for {member chain} $members {
-        set peer [$block findInst $member]
-        if {[clock_source [$peer findITerm CLK]] ne $source} {
+# The element on a chain flop's output net that leads to its successor, and whether it can move: a buffer or
+# inverter moves only when all that it drives, down to the successor, belongs to the chain.
+proc chain_only {inst} {
+    set output [[$inst findITerm Y] getNet]
+    foreach bterm [$output getBTerms] {
+        if {![string match scan_out* [$bterm getName]]} {
+            return 0
+        }
+    }
+    foreach iterm [$output getITerms] {
+        if {[$iterm isOutputSignal]} {
             continue
         }
-        if {$nearest eq "" || [distance $flop $peer] < [distance $flop $nearest]} {
-            set nearest $peer
+        set load [$iterm getInst]
+        set master [[$load getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" && [string match SDF* $master]} {
+            continue
+        }
+        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master] && [chain_only $load]} {
+            continue
+        }
+        return 0
+    }
+    return 1
+}
+
+proc link_head {net} {
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            return [list port $bterm]
         }
     }
-    if {$nearest eq ""} {
-        error "eco_patch.tcl: no chain flop on $source for $name"
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {$pin eq "SI" && [string match SDF* $master]} {
+            return [list pin $iterm]
+        }
+        if {$pin eq "A" && [regexp {^(BUF|HB|INV)} $master] && [llength [scan_successor [[$inst findITerm Y] getNet]]]} {
+            if {[chain_only $inst]} {
+                return [list pin $iterm]
+            }
+            return [concat [list shared] [lindex [scan_successor [[$inst findITerm Y] getNet]] 0]]
+        }
     }
-    lassign [lindex [scan_successor [[$nearest findITerm QN] getNet]] 0] kind successor
+    return {}
+}
+
+foreach name $new_flops {
+    set flop [$block findInst $name]
+    set nearest [$block findInst [dict get $leaf_owner $name]]
+    if {![dict exists $members [$nearest getName]]} {
+        error "eco_patch.tcl: [$nearest getName], whose clock leaf $name takes, is on no scan chain"
+    }
+    set head [link_head [[$nearest findITerm QN] getNet]]
+    if {![llength $head]} {
+        error "eco_patch.tcl: no chain link after [$nearest getName]"
+    }
     set output [[$flop findITerm QN] getNet]
     set scan_input [$flop findITerm SI]
     $scan_input disconnect
-    if {$kind eq "port"} {
-        $scan_input connect [$successor getNet]
-        $successor connect $output
-    } else {
-        $scan_input connect [$successor getNet]
+    $scan_input connect [[$nearest findITerm QN] getNet]
+    if {[lindex $head 0] eq "port"} {
+        # Rev A buffers every scan output port, so a chain flop never drives one directly.
+        error "eco_patch.tcl: [$nearest getName] drives [[lindex $head 1] getName] directly, which the splice does not handle"
+    } elseif {[lindex $head 0] eq "shared"} {
+        # A buffer that also feeds other logic stays: the successor's scan input itself moves.
+        lassign [lrange $head 1 end] kind successor
+        if {$kind eq "port"} {
+            error "eco_patch.tcl: the link after [$nearest getName] ends on [$successor getName] through a shared buffer"
+        }
         $successor disconnect
         $successor connect $output
+        note "scan: the link after [$nearest getName] shares a buffer with other logic, so only [[$successor getInst] getName]/SI moves"
+    } else {
+        set moving [lindex $head 1]
+        $moving disconnect
+        $moving connect $output
     }
     # The scan enable comes from the leaf of the scan enable tree that serves the neighbour.
     set enable [$flop findITerm SE]
@@ -1180,6 +1275,118 @@ dict for {net_name loads} $fed {
     }
 }
 note "buffers for the new loads: $buffers"
+
+# LATE INPUTS OF THE NEW TWO-INPUT CELLS
+# A new AND2 (OR2) cell meets a rev A net X with a new register's value R and feeds one input of a rev A gate.
+# Where that input belongs to a group of inputs that the gate ANDs (ORs) together, X and R may meet at any input
+# of the group: G(..., X & R, Y, ...) = G(..., X, Y & R, ...). Where X is the group's latest input by more than
+# 30 ps and the new cell's output has less than 100 ps of setup slack, X goes back to its rev A input and the
+# new cell moves to the group's earliest input, so that the late net keeps rev A's path and the new register's
+# value, which arrives early, takes the cell's delay. This is what made the lane gates' enables late in rev B's
+# first route (the synchronised reset's tree through the new cell, run eco-b16-8). Judged at SS on placement
+# estimates, before legalisation.
+proc symmetric_group {master_name pin kind} {
+    global db
+    set inputs {}
+    foreach mterm [[$db findMaster $master_name] getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] ni {POWER GROUND}} {
+            lappend inputs [$mterm getName]
+        }
+    }
+    if {[regexp {^N?(AND|OR)[2-5]x} $master_name -> function]} {
+        return [expr {$function eq $kind ? $inputs : {}}]
+    }
+    # AO and AOI cells AND the inputs of one letter (A1, A2), OA and OAI cells OR them.
+    if {[regexp {^(AO|OA)I?[0-9]+x} $master_name -> family] && [regexp {^([A-Z])[0-9]$} $pin -> letter]} {
+        if {($family eq "AO" && $kind ne "AND") || ($family eq "OA" && $kind ne "OR")} {
+            return {}
+        }
+        return [lsearch -all -inline -regexp $inputs "^${letter}\[0-9\]\$"]
+    }
+    return {}
+}
+
+proc pin_arrival {inst pin} {
+    set sta_pin [get_pins -quiet "[$inst getName]/$pin"]
+    set rise [get_property $sta_pin arrival_max_rise]
+    set fall [get_property $sta_pin arrival_max_fall]
+    if {$rise eq "" || $fall eq ""} {
+        return ""
+    }
+    return [expr {max($rise, $fall)}]
+}
+
+source [file join [file dirname [info script]] derates.tcl]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set rebalanced {}
+set rebalanced_gates {}
+foreach entry $two_input_cells {
+    lassign $entry name cell
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        continue
+    }
+    set kinds {AND2x2_ASAP7_75t_L AND OR2x2_ASAP7_75t_L OR}
+    if {![dict exists $kinds $cell]} {
+        continue
+    }
+    set kind [dict get $kinds $cell]
+    set output [[$inst findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    if {[llength $loads] != 1 || [llength [$output getBTerms]]} {
+        continue
+    }
+    set load [lindex $loads 0]
+    set gate [$load getInst]
+    set pin [[$load getMTerm] getName]
+    if {[dict exists $new_cells [$gate getName]] || [dict exists $rebalanced_gates [$gate getName]]} {
+        continue
+    }
+    set group [symmetric_group [[$gate getMaster] getName] $pin $kind]
+    if {[lsearch -exact $group $pin] < 0} {
+        continue
+    }
+    set slack [get_property [get_pins "$name/Y"] slack_max]
+    set late [pin_arrival $inst A]
+    if {$slack eq "" || $late eq "" || $slack >= 100} {
+        continue
+    }
+    set early ""
+    foreach other $group {
+        if {$other eq $pin || [[$gate findITerm $other] getNet] eq "NULL"} {
+            continue
+        }
+        set arrival [pin_arrival $gate $other]
+        if {$arrival ne "" && ($early eq "" || $arrival < [lindex $early 1])} {
+            set early [list $other $arrival]
+        }
+    }
+    if {$early eq "" || $late - [lindex $early 1] <= 30} {
+        continue
+    }
+    lassign $early other arrival
+    set late_net [[$inst findITerm A] getNet]
+    set early_net [[$gate findITerm $other] getNet]
+    $load disconnect
+    [$inst findITerm A] disconnect
+    [$gate findITerm $other] disconnect
+    $load connect $late_net
+    [$inst findITerm A] connect $early_net
+    [$gate findITerm $other] connect $output
+    lappend rebalanced $name
+    dict set rebalanced_gates [$gate getName] 1
+    note [format "late input: %s moves from %s/%s to %s/%s (%s at %.1f ps, %s at %.1f ps; slack was %.1f ps)" \
+        $name [$gate getName] $pin [$gate getName] $other [$late_net getName] $late [$early_net getName] $arrival $slack]
+}
+foreach name $rebalanced {
+    set inst [$block findInst $name]
+    set centre [neighbour_centre $inst 0]
+    if {[llength $centre]} {
+        $inst setLocation {*}$centre
+    }
+}
+note "late inputs: [llength $rebalanced] new two-input cells moved to their gate's earliest input"
 
 # LEGALISATION
 # Only the new cells move: every other placed cell is locked around the detailed placement.
@@ -1264,6 +1471,29 @@ note [format "setup at SS on global-route estimates: WNS %.1f ps, TNS %.1f ps" \
 if {$worst ne ""} {
     note [format "worst setup slack through a new cell: %.1f ps at %s" $worst $worst_pin]
     report_checks -through [get_pins $worst_pin] -fields {slew cap fanout} > $::env(RDS_ECO_REPORT).timing
+}
+
+# Hold at SS on the same estimates at the new registers' scan inputs and at the scan inputs that they feed.
+set link_pins {}
+foreach name $new_flops {
+    lappend link_pins "$name/SI"
+    foreach next [scan_successor [[[$block findInst $name] findITerm QN] getNet]] {
+        lassign $next kind object
+        if {$kind eq "pin" && [[$object getMTerm] getName] eq "SI"} {
+            lappend link_pins "[[$object getInst] getName]/SI"
+        }
+    }
+}
+set worst_hold ""
+foreach pin $link_pins {
+    set slack [get_property [get_pins $pin] slack_min]
+    if {$slack ne "" && ($worst_hold eq "" || $slack < [lindex $worst_hold 0])} {
+        set worst_hold [list $slack $pin]
+    }
+}
+if {$worst_hold ne ""} {
+    note [format "hold at SS on global-route estimates over %d scan inputs of the new links: worst %.1f ps at %s" \
+        [llength $link_pins] {*}$worst_hold]
 }
 
 close $report
