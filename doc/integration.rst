@@ -22,7 +22,7 @@ abstract. Rev B adds the RETRY_MODE register of the ring (address 0x05) and chan
      - signoff/rds_scanner.toml
    * - rev B
      - ``make eco``
-     - build/flow/revb/views (``make views-eco``), not yet built
+     - build/flow/revb/views (``make views-eco``)
      - signoff/rds_scanner_eco.toml
 
 Clocks and resets
@@ -120,9 +120,9 @@ These are the figures of run repair-b16-8 (flow and checks of commit 2d08a1e), w
 Measured figures, rev B
 -----------------------
 
-These are the figures of run eco-b16-8 (ECO and flow of commit 2d08a1e), written by
-``make integration-figures-eco``. Rev B misses setup and hold on that layout (signoff/pending), so its port
-budgets and chains stand as measured, not as signed off.
+These are the figures of run eco-b16-9 (ECO of commit 0788223), written by ``make integration-figures-eco``.
+Rev B misses hold at two scan inputs on that layout (signoff/pending), so its port budgets and chains stand
+as measured, not as signed off.
 
 .. include:: integration_figures_revb.rst
 

@@ -8,13 +8,20 @@ rev B's patch (run eco-b16-5). Neither revision is signed off.
 State after release 1.0
 -----------------------
 
-Release 1.0 stays as named above. Since then rev A's post-route repair is back in the chain and the routed
-layout gets swaps of the same outline (run repair-b16-8, commit 2d08a1e): rev A's whole sign-off run ends
-SIGNOFF PASS (28 checks pass, 6 not applicable) and its project checks all pass (runs/repair_b16_8.rst).
-Rev B is routed to GDS on that database (run eco-b16-8) and misses setup and hold (signoff/pending). A release
-run (``signoff run --release``) on rev A's new layout was started and had not ended at this commit (every
-group that had ended passed: lock to ir, gatesim); none has been run on rev B's. No release names these
-layouts yet.
+Release 1.0 stays as named above; no later release is named. Since then:
+
+- Rev A is signed off. Its post-route repair is back in the chain and the routed layout gets swaps of the
+  same outline (run repair-b16-8, flow and checks of commit 2d08a1e): its whole sign-off run ends SIGNOFF
+  PASS (28 checks pass, 6 not applicable), its project checks all pass (runs/repair_b16_8.rst), and its
+  release run (``signoff run signoff/rds_scanner.toml --release``) ends SIGNOFF PASS with 29 checks passed
+  and its record repeated within 2% (runs/release_after_1_0.rst).
+- Rev B is patched into that routed database again with the patch of commit 0788223 and routed clean to GDS
+  (run eco-b16-9). Setup (+8.9 ps), electrical, frozen, equivalence, LVS, DRC, IR drop and every project
+  check pass; hold misses at two scan inputs by up to 6.6 ps at FF and at one by 0.3 ps at TT, in both modes.
+  Its whole sign-off run ends SIGNOFF OPEN (28 pass, slack open) and its release run, under which an open
+  item fails, ends SIGNOFF FAIL (29 pass; slack fails, as the open item does under the release bars; runs/release_after_1_0.rst). Rev B is not signed off.
+
+The tables below describe release 1.0 as it was named.
 
 Revisions
 ---------

@@ -209,3 +209,137 @@ outline, clock tree, grid layers), LVS, IR drop (1.64% on VSS, 1.22% on VDD), cl
 Next, in the ECO's patch before its route: buffer the new registers' scan links for hold, repair the lane
 clock-gate enable paths with margin on the global-route estimate, and connect new gates to the outputs of
 rev A's input buffers; then one more detailed route (about 1.5 h).
+
+Rev B on repair-b16-8 again (run eco-b16-9)
+-------------------------------------------
+
+The patch of commit 0788223 mends the three causes that eco-b16-8's final layout showed, before the route:
+
+- Hold at the new scan inputs: each new register now follows, in its chain, the rev A register whose clock
+  leaf it takes, and the old link's first element (with any hold buffers) moves behind it. eco-b16-8 had put
+  each after the nearest chain flop of its clock, whose leaf could be 120 ps earlier
+  (``g_lane[0].u_count_lane.retry_double`` after a write-data register of lane 13's gated RAM clock).
+- Setup at the lane clock-gate enables: the new AND2 of the capture term met the synchronised reset, the
+  latest input of the enable's AND4 tree (1,302 ps at SS against 900 to 960 ps for the lane's other terms).
+  A new AND2 (OR2) cell that feeds an AND (OR) group of a rev A gate, where its rev A net is the group's
+  latest input by more than 30 ps and its output has less than 100 ps of setup slack on placement
+  estimates, now moves to the group's earliest input; the gate's function is unchanged.
+- The port net of ring_in_data[0]: a new load of an input port's net moves to the output of the port's rev A
+  buffer.
+
+``make eco-patch NUM_CORES=4`` on repair-b16-8's routed database::
+
+    eco: 417 s: input buffer: eco_cell_289/A1 from ring_in_data[0] through input445
+    eco: 420 s: chains after: 680, 682, 679, 681, 681, 679, 682, 682, 679, 680, 680, 680, 679, 679, 679, 680, 252
+    eco: 436 s: late input: eco_cell_190 moves from _90698_/C to _90698_/A (net10276 at 1318.0 ps, _01307_ at 976.2 ps; slack was 36.0 ps)
+    eco: 436 s: late input: eco_cell_193 moves from _90680_/D to _90680_/C (net10282 at 1337.7 ps, _01394_ at 992.6 ps; slack was -7.3 ps)
+    eco: 437 s: late inputs: 7 new two-input cells moved to their gate's earliest input
+    eco: 440 s: instances: 338 added, 0 moved, 112 removed, of 69845 rev A standard cells (0.48% added or moved)
+    eco: 450 s: setup at SS on global-route estimates: WNS 55.1 ps, TNS 0.0 ps
+    eco: 450 s: worst setup slack through a new cell: 55.1 ps at eco_cell_196/Y
+    eco: 450 s: hold at SS on global-route estimates over 38 scan inputs of the new links: worst 63.1 ps at u_ring_node.retry_double/SI
+
+The 19 other "input buffer" lines of the log move the new registers' scan enables, which the chain step
+then takes from their neighbours' scan-enable nets, as before. ``make check-eco`` on the patched database
+passes (0.48%, 21 macros, 17 chains, 19 new registers), and a trial configuration of ``signoff run`` with
+``--only equiv,frozen`` on it (rev B's configuration with the patched database in place of the final one)
+passed equivalence (6 of 6) and frozen (9 of 9).
+
+``make eco-route NUM_CORES=12`` then laid every signal net again along its guides, as for eco-b16-8, and
+ended clean after 1 h 36 min (peak 30.4 GB)::
+
+    iteration    0       1       2       3     4     5     6
+    markers      21,083  2,601   1,622   27    3     3     0
+
+    eco route: 70332 signal nets routed again along their guides
+    router markers 0
+
+Final layout of eco-b16-9
+-------------------------
+
+``make eco-final-checks NUM_CORES=12``. The swap stage now starts from 13 endpoints under its 3 ps margin
+instead of 24, and the worst is a rev A link::
+
+    hold swap: before: hold WNS -6.6 ps, 13 endpoints under 3.0 ps
+    hold swap: round 1: g_lane[2].u_count_lane.g_ram.u_count_ram.write_address[6]/SI (-6.6 ps) has no buffer or clock leaf to swap
+    hold swap: round 1: u_config_sync.status_held[16]/SI (-4.3 ps) has no buffer or clock leaf to swap
+    ...
+    hold swap: after: 11 swaps, 2 of them for slew (6 buffers refused for their pins, 0 for setup), hold WNS -6.6 ps, 4 endpoints under 3.0 ps, 0 slew pins left
+
+The flow's final report (func mode)::
+
+    WC  setup WNS      8.9 ps, TNS        0.0 ps, hold WNS      0.7 ps
+    BC  setup WNS    244.4 ps, TNS        0.0 ps, hold WNS     -6.6 ps
+
+Setup is met: the lane gates' enables keep rev A's path (eco-b16-8: -20.4 ps). Hold misses at two scan
+inputs at FF:
+
+- ``g_lane[2].u_count_lane.g_ram.u_count_ram.write_address[6]/SI`` (-6.6 ps): a rev A link, from
+  ``g_lane[6].u_count_lane.issue_retry`` with no cell between, whose capture clock comes 62 ps after the
+  launch clock (lane 2's gated tree against lane 6's). Rev A's own route left it met; rev B's route lays
+  every rev A net again, its clock nets too, which moved it by a few ps.
+- ``u_config_sync.status_held[16]/SI`` (-4.3 ps): behind the new register
+  ``g_lane[0].u_count_lane.retry_double``. Rev A's link after ``cfg_epoch[7]`` ran through a buffer that
+  also feeds other logic, so the buffer stayed and the successor's scan input itself moved behind the new
+  register, without the buffer's delay.
+
+Neither path has a buffer for the swaps, the clock tree is frozen, and nothing in rev B's chain inserts a
+hold buffer after its route.
+
+Project checks (``make eco-final-checks``, commit 0788223): skew 77.3 / 57.4 / 56.1 ps at SS / TT / FF (port
+registers 43.7 ps from their mean at SS), clock-pin slew 50.6 ps at TT, utilization, SLVT share (0.44%, 310
+cells), scan shift, four-state, idle power (7.20%: 1.158 mW idle, 16.089 mW full load at TT), views and the
+instance budget.
+
+Rev B's whole sign-off run (eco-b16-9)
+--------------------------------------
+
+``signoff run signoff/rds_scanner_eco.toml -j 8 --record --out build/signoff/rds_scanner_eco`` (the command
+of ``make signoff-eco``, started beside ``make eco-final-checks`` once the final layout was written; commit
+0788223 with signoff/pending's slack row renewed and its electrical row removed), 32 minutes::
+
+    PASS  lock         2 of 2 items passed
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed
+    PASS  size         2 of 2 items passed
+    PASS  structure    7 of 7 items passed
+    PASS  design       14 of 14 items passed
+    PASS  grid         7 of 7 items passed
+    PASS  parasitics   3 of 3 items passed
+    PASS  electrical   13 of 13 items passed
+    OPEN  slack        32 of 36 items passed
+    PASS  corners      11 of 11 items passed
+    PASS  frozen       9 of 9 items passed
+    PASS  crossings    6 of 6 items passed
+    PASS  coverage     3 of 3 items passed
+    PASS  equiv        6 of 6 items passed
+    PASS  macros       15 of 15 items passed
+    PASS  bench        16 of 16 items passed
+    PASS  lvs          7 of 7 items passed
+    PASS  exceptions   3 of 3 items passed
+    PASS  clocks       16 of 16 items passed
+    PASS  constrained  19 of 19 items passed
+    PASS  sdc          23 of 23 items passed
+    PASS  power        4 of 4 items passed
+    PASS  routing      6 of 6 items passed
+    PASS  gatesim      24 of 24 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  drc          3 of 3 items passed
+    PASS  mutants      2 of 2 items passed
+    PASS  rtl          6 of 6 items passed
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN rds_scanner_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+Slack is open on hold alone, in both modes::
+
+    fail hold/func/TT: -0.000309 ns (at least 0), g_lane[9].u_count_lane.data_old[3]/QN to g_lane[0].u_count_lane.threshold[25]/SI; 1 of 24297 endpoints miss
+    fail hold/func/FF: -0.006586 ns (at least 0), g_lane[6].u_count_lane.issue_retry/QN to g_lane[2].u_count_lane.g_ram.u_count_ram.write_address[6]/SI; 2 of 24297 endpoints miss, by 0.01091 ns in all
+
+and the same in shift. Setup is +8.9 ps at SS; electrical passes (every port meets a buffer first), as do
+frozen (9 of 9), equivalence, LVS, DRC (107 of 532 windows, no marker), IR drop (1.64% on VSS, 1.22% on VDD
+at 98.9 mW), mutants (30 of 30, 19 of 20), the bench and the gate-level runs. The run wrote rev B's 20
+figures into runs/signoff.csv (its record check is not applicable on the run that writes them).

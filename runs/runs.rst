@@ -303,9 +303,21 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 0
      - 0 router markers
      - 10,009 (70,071 cells)
+   * - eco-b16-9
+     - rev B on repair-b16-8's routed database, ECO of commit 0788223 (new registers follow their leaf's
+       owner in the chain, late AND inputs keep rev A's path, input-port loads behind the port buffers),
+       12 threads, then the swap stage with clock cells left alone
+     - GDS (detailed route 1 h 36 min, 0 markers), project checks pass, sign-off run SIGNOFF OPEN (slack)
+     - +8.9 (sign-off)
+     - 0
+     - -6.6 at FF, -0.3 at TT (sign-off, after 11 swaps)
+     - 0
+     - 0 router markers; sign-off drc 107 of 532 windows clean
+     - 10,009 (70,071 cells)
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off
 run), route_b16_4.rst (the second whole pass), repair_b16.rst (the post-route repair), route_b16_5.rst (the third
 whole pass, its final layout and sign-off run), repair_b16_8.rst (the post-route repair in the chain, the swaps and
-rev A's sign-off), eco_revb.rst (rev B, the retry ECO), release_1_0.rst (the release runs).
+rev A's sign-off), eco_revb.rst (rev B, the retry ECO), release_1_0.rst (the release runs of release 1.0),
+release_after_1_0.rst (the release runs of the later layouts).

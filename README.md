@@ -14,48 +14,54 @@ routed layout and keeps its outline, pins, macros, clock tree and power grid.
 
 ![Rev A, run repair-b16-8](runs/routed_reva.png)
 
-![Rev B, run eco-b16-8](runs/routed_revb.png)
+![Rev B, run eco-b16-9](runs/routed_revb.png)
 
-Release 1.0 is commit 77ac36e (doc/release.rst); the figures below are later. **Rev A is signed off**: its whole sign-off run ends SIGNOFF PASS (28 checks pass, 6 not applicable), and every project check passes (`make final-checks`). Rev A's
+Release 1.0 is commit 77ac36e (doc/release.rst); the figures below are later. **Rev A is signed off**: its
+whole sign-off run ends SIGNOFF PASS (28 checks pass, 6 not applicable), its release run (`signoff run
+--release`) ends SIGNOFF PASS (29 pass), and every project check passes (`make final-checks`). Rev A's
 final layout is run repair-b16-8 (RTL of commit fb1bc69, flow and checks of commit 2d08a1e): the post-route
-repair (clock levelling, slew, setup and hold on the extraction of the routed wires) is back in the chain,
-since its routing now destroys every signal wire before the router's pin access and routes clean
+repair (clock levelling, slew, setup and hold on the extraction of the routed wires) is in the chain, since
+its routing destroys every signal wire before the router's pin access and routes clean
 (runs/repair_b16_8.rst), and nine cell swaps of the same outline on the routed layout mend the last hold and
 slew misses without new wires. Skew is 78.0 ps at SS against 80, the port registers' window 43.5 ps against
 55.6, setup +7.2 ps. **Rev B is not signed off.** It is patched into rev A's repaired routed database within
-the instance budget (0.48%) and routed clean to GDS (run eco-b16-8), but its final layout misses setup by
-20.4 ps at lane clock-gate enables and hold by up to 41.7 ps at the scan inputs of new registers and
-of registers that the new ones feed; the ECO repairs neither before its route (signoff/pending).
+the instance budget (0.48%) and routed clean to GDS (run eco-b16-9, ECO of commit 0788223). Setup (+8.9 ps),
+electrical, frozen, equivalence, LVS, DRC and every project check pass; hold misses at two scan inputs by
+6.6 ps at FF and at one by 0.3 ps at TT, where rev B's route of every net moved rev A's links and no
+buffer stands on the paths for the swaps (signoff/pending). Its whole sign-off run ends SIGNOFF OPEN (28
+pass, slack open) and its release run SIGNOFF FAIL on that item alone (runs/release_after_1_0.rst).
 
 ## Targets
 
 Rev A's layout figures come from run repair-b16-8 and its whole sign-off run (`signoff run
 signoff/rds_scanner.toml -j 6 --record`, the command of `make signoff-reva`, after `make final-checks`, at
-commit 2d08a1e), which also wrote runs/signoff.csv. Rev B's come from run eco-b16-8 (ECO and flow of commit
-2d08a1e) and its project checks (`make eco-final-checks`); rev B's whole sign-off run (runs/eco_revb.rst) had not ended at this commit, with drc, mutants and rtl still running; its function from rev B's own sign-off configuration at commit 36cdb68.
+commit 2d08a1e), which also wrote runs/signoff.csv. Rev B's come from run eco-b16-9 (ECO of commit 0788223),
+its project checks (`make eco-final-checks`) and its whole sign-off run (`signoff run
+signoff/rds_scanner_eco.toml -j 8 --record`, the command of `make signoff-eco`, after those checks), which ends
+SIGNOFF OPEN with slack open and wrote rev B's rows of runs/signoff.csv (runs/eco_revb.rst).
 Runs are listed in runs/runs.rst.
 
 | target | specification | rev A | rev B | run |
 |---|---|---|---|---|
-| events per cycle, four ports to distinct banks | at least 4.0 | 4.0 | pass (rev B's bench, commit 36cdb68) | bench `test=workload` |
-| events per cycle, one bank, distinct words | at least 0.5 | 0.5 | pass (rev B's bench, commit 36cdb68) | bench `test=workload` |
-| read event to refresh request on a crossing | at most 8 cycles | 7 | pass (rev B's bench, commit 36cdb68) | bench `test=workload` |
-| bench on the RTL and both netlists | every run passes | every run on the RTL (16 of 16 items), and on the synthesised and final netlists (24 of 24) | every run on rev B's RTL, with the bit clear and the retry runs (commit 36cdb68); no final netlist yet | sign-off bench, gatesim |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | pass (2 of 2 items), commit 36cdb68 | sign-off mutants |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | pass (3 of 3 items), commit 36cdb68 | sign-off coverage |
-| core_clk 1.111 ns, setup at SS with OCV | slack not negative | +7.2 ps | -20.4 ps at lane clock-gate enables (worst `g_lane[8].u_lane_gate.u_icg` ENA, TNS -92.3 ps), flow's final report | sign-off slack |
-| hold at SS, TT and FF | slack not negative | met at every corner in both modes (+1.5 ps at FF in the flow's report) | -41.7 ps at `g_lane[0].u_count_lane.retry_double/SI` and 12 more scan inputs behind new registers, flow's final report | sign-off slack |
-| Liberty slew at SS | at most 320 ps | no pin over | no pin over (sign-off, after 2 slew swaps); the port ring_in_data[0] meets an ECO gate with no buffer between (sign-off port_buffers, open) | sign-off electrical |
-| size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,845 routed | 338 added, 112 removed (70,071 routed) | sign-off size, placement; `make check-eco` |
+| events per cycle, four ports to distinct banks | at least 4.0 | 4.0 | 4.0 (rev B's sign-off bench) | bench `test=workload` |
+| events per cycle, one bank, distinct words | at least 0.5 | 0.5 | 0.5 (rev B's sign-off bench) | bench `test=workload` |
+| read event to refresh request on a crossing | at most 8 cycles | 7 | 7 (rev B's sign-off bench) | bench `test=workload` |
+| bench on the RTL and both netlists | every run passes | every run on the RTL (16 of 16 items), and on the synthesised and final netlists (24 of 24) | every run on rev B's RTL with the bit clear and the retry runs (16 of 16), and on rev B's synthesised and final netlists (24 of 24) | sign-off bench, gatesim |
+| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | pass (3 of 3 items) | sign-off coverage |
+| core_clk 1.111 ns, setup at SS with OCV | slack not negative | +7.2 ps | +8.9 ps | sign-off slack |
+| hold at SS, TT and FF | slack not negative | met at every corner in both modes (+1.5 ps at FF in the flow's report) | -6.6 ps at FF at `g_lane[2].u_count_lane.g_ram.u_count_ram.write_address[6]/SI` (2 endpoints, 10.9 ps in all) and -0.3 ps at TT at `g_lane[0].u_count_lane.threshold[25]/SI`, both modes; met at SS (open) | sign-off slack |
+| Liberty slew at SS | at most 320 ps | no pin over | no pin over (after 2 slew swaps); every port meets a buffer first | sign-off electrical |
+| size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,845 routed | 55,131 synthesised (rev B's own synthesis); 338 added, 112 removed (70,071 routed) | sign-off size, placement; `make check-eco` |
 | outline | 3:2, long edges west and east | die 180.36 x 270.54 um, core 176.04 x 266.22 um | rev A's, frozen | sign-off placement |
 | starting utilization | 53% | 52.7% (58.0% routed, without fill) | rev A's floorplan | `make utilization` |
 | signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 for the grid | M8 and M9 frozen | sign-off routing |
 | SLVT share | at most 32% | 0.44% (310 cells) | 0.44% (310 cells) | `make slvt-share` |
-| core_clk skew | at most 80 ps | 78.0 ps at SS, 58.6 at TT, 57.1 at FF; port registers at most 43.5 ps from their mean at SS (limit 55.6) | 79.5 ps at SS, 57.9 at TT, 56.3 at FF; port registers at most 45.2 ps from their mean at SS | `make check-skew`, sign-off clocks |
-| clock-pin slew at TT | at most 60 ps | 50.7 ps | 51.0 ps | `make check-slew` |
-| idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.20% (1.158 mW idle, 16.082 mW full load at TT) | `make idle-power` |
-| static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | 1.64% on VSS, 1.22% on VDD | sign-off ir |
-| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,755 markers of 16 rules that stock blocks break are not judged) | LVS 7 of 7; DRC not ended at this commit | sign-off drc, lvs |
+| core_clk skew | at most 80 ps | 78.0 ps at SS, 58.6 at TT, 57.1 at FF; port registers at most 43.5 ps from their mean at SS (limit 55.6) | 77.3 ps at SS, 57.4 at TT, 56.1 at FF; port registers at most 43.7 ps from their mean at SS | `make check-skew`, sign-off clocks |
+| clock-pin slew at TT | at most 60 ps | 50.7 ps | 50.6 ps | `make check-slew` |
+| idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.20% (1.158 mW idle, 16.089 mW full load at TT) | `make idle-power` |
+| static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.9 mW | sign-off ir |
+| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,755 markers of 16 rules that stock blocks break are not judged) | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows (36,708 markers of the 16 unjudged rules) | sign-off drc, lvs |
 | instance budget of the ECO | at most 2% added or moved | | 0.48% (338 added, 0 moved, 112 removed of 69,845 rev A standard cells, patch report); `make check-eco` on the final layout: pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9 | `make check-eco` |
 
 Open items stand in signoff/pending with their figures. Release 1.0 and its notes are in doc/release.rst.
@@ -88,9 +94,18 @@ failing test. Coverage runs in CI from the freeze on.
   of the die. The swaps exchange only BUFx2 for HB2xp67 and RVT for LVT, so a hold path with no buffer and a
   clock leaf of more than eight registers cannot be mended there.
 - Rev A's skew meets 80 ps at SS by 2.0 ps (78.0 ps), on the levelling of the post-route repair.
-- Rev B's ECO repairs neither hold on the scan links of its new registers nor setup at the lane clock-gate
-  enables before its route: its final layout misses hold by up to 41.7 ps and setup by 20.4 ps (run
-  eco-b16-8), where the patch's global-route estimate read +7.1 ps of setup and did not judge hold.
+- Rev B's route lays every rev A net again (see above), which moved the hold of rev A's scan links by a few
+  ps, and nothing in rev B's chain inserts a hold buffer after its route: rev B misses hold by 6.6 ps at FF
+  at one rev A link across two lanes' clocks, and by 4.3 ps at FF behind one new register (run eco-b16-9).
+- Where the scan link after a new register's neighbour runs through a buffer that also feeds other logic,
+  the patch leaves the buffer and moves only the successor's scan input behind the new register, without
+  the buffer's delay (u_config_sync.status_held[16], one of the two hold misses above).
+- The patch moves a new AND2 or OR2 cell to its gate's earliest input on placement estimates at SS alone,
+  and judges hold at the new scan links at SS alone (63.1 ps on the global-route estimate in eco-b16-9, where
+  the routed layout missed 4.3 ps at FF behind a new register).
+- The patch's input-buffer step also moves the new registers' scan enables behind scan_en's buffer and logs
+  it; the chain step then gives each the scan-enable net of its neighbour, so those 19 log lines describe a
+  state that the patch overwrites.
 - Levelling in the global route's own session stopped OpenROAD's repair_design with EST-0104 (inconsistent
   parasitics state), so the global route only judges the clock.
 - Rev B's ECO finds unchanged logic by random-simulation signatures; a difference that no pattern excites
