@@ -286,6 +286,14 @@ inputs at FF:
 Neither path has a buffer for the swaps, the clock tree is frozen, and nothing in rev B's chain inserts a
 hold buffer after its route.
 
+The same three scan inputs on rev A's final layout (repair-b16-8), read at FF in func mode with its own
+extraction: ``write_address[6]/SI`` +8.9 ps, ``threshold[25]/SI`` +2.6 ps and ``status_held[16]/SI``
++48.9 ps. Rev B's route of every net, its clock nets too, thus moved a rev A link by 15.5 ps; on rev A's
+layout 70 scan inputs lie under 10 ps at FF and 400 under 15 ps. A patch that buffers every link within that
+noise would take about as many cells again as the ECO itself; keeping rev A's clock wires in rev B's route,
+as its clock tree is kept, would remove the clock's share of the noise, but a route beside kept wires
+stopped on DRT-1231 before (run eco-b16-5). Neither was tried at this commit.
+
 Project checks (``make eco-final-checks``, commit 0788223): skew 77.3 / 57.4 / 56.1 ps at SS / TT / FF (port
 registers 43.7 ps from their mean at SS), clock-pin slew 50.6 ps at TT, utilization, SLVT share (0.44%, 310
 cells), scan shift, four-state, idle power (7.20%: 1.158 mW idle, 16.089 mW full load at TT), views and the

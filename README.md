@@ -94,8 +94,9 @@ failing test. Coverage runs in CI from the freeze on.
   of the die. The swaps exchange only BUFx2 for HB2xp67 and RVT for LVT, so a hold path with no buffer and a
   clock leaf of more than eight registers cannot be mended there.
 - Rev A's skew meets 80 ps at SS by 2.0 ps (78.0 ps), on the levelling of the post-route repair.
-- Rev B's route lays every rev A net again (see above), which moved the hold of rev A's scan links by a few
-  ps, and nothing in rev B's chain inserts a hold buffer after its route: rev B misses hold by 6.6 ps at FF
+- Rev B's route lays every rev A net again (see above), its clock nets too, which moved the hold of rev A's
+  scan links by up to 15.5 ps (`write_address[6]/SI` of lane 2: +8.9 ps at FF on rev A's layout, -6.6 ps on
+  rev B's), and nothing in rev B's chain inserts a hold buffer after its route: rev B misses hold by 6.6 ps at FF
   at one rev A link across two lanes' clocks, and by 4.3 ps at FF behind one new register (run eco-b16-9).
 - Where the scan link after a new register's neighbour runs through a buffer that also feeds other logic,
   the patch leaves the buffer and moves only the successor's scan input behind the new register, without
