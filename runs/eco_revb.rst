@@ -351,3 +351,13 @@ and the same in shift. Setup is +8.9 ps at SS; electrical passes (every port mee
 frozen (9 of 9), equivalence, LVS, DRC (107 of 532 windows, no marker), IR drop (1.64% on VSS, 1.22% on VDD
 at 98.9 mW), mutants (30 of 30, 19 of 20), the bench and the gate-level runs. The run wrote rev B's 20
 figures into runs/signoff.csv (its record check is not applicable on the run that writes them).
+
+Probe: rev B's route with rev A's clock wires kept (drt-clock-kept-1)
+---------------------------------------------------------------------
+
+Not part of the chain; a scratch script on eco-b16-9's patched database (5_1_eco.odb), 12 threads: every
+signal wire destroyed as in flow/eco_route.tcl except those of the 4,438 clock nets, which keep rev A's wires
+(the 19 leaf nets that the new registers join had theirs destroyed by the patch), then ``detailed_route``.
+The router's pin access completed without DRT-1231, and iteration 0 ended with 23,954 markers (the full
+reroute of eco-b16-9: 21,083) after 33 min, peak 27.0 GB. The probe was stopped there, so whether such a route
+converges to 0 markers, and what it does to hold, is not known.

@@ -314,6 +314,16 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 0
      - 0 router markers; sign-off drc 107 of 532 windows clean
      - 10,009 (70,071 cells)
+   * - drt-clock-kept-1
+     - probe on eco-b16-9's patched database: every signal wire destroyed except the clock nets', which keep
+       rev A's wires, then the detailed route, 12 threads
+     - pin access without DRT-1231, iteration 0 (23,954 markers), then stopped
+     -
+     -
+     -
+     -
+     - not judged (stopped after iteration 0)
+     -
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off
