@@ -1,5 +1,7 @@
 BANKS ?= 16
-NUM_CORES ?= 8
+# The thread count of every stage. The router's result depends on it, and every recorded route ran at 12, so
+# it is the default and it is written into the route stages' stamps.
+NUM_CORES ?= 12
 VARIANT ?= banks$(BANKS)
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
@@ -38,6 +40,8 @@ REPAIR_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.t
 FINAL_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.tcl flow/via_resistance.tcl \
 	flow/final_setup.tcl flow/final_report.tcl
 
+# The flow's own make is called once a stage, so that its stages run in order whatever the top make's -j.
+
 # A stage runs again when the content of its inputs changes. Each stamp holds the inputs' hashes and settings,
 # and is rewritten only when they differ, so make's dates follow content.
 define stamp
@@ -61,7 +65,9 @@ $(STAMPS)/synth.sha: FORCE
 	$(call stamp,$@,BANKS=$(BANKS) DONT_USE=$(DONT_USE),$(SYNTH_INPUTS))
 
 $(RESULTS)/1_synth.odb: $(STAMPS)/synth.sha
-	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ORFS) do-yosys-canonicalize
+	$(ORFS) do-yosys
+	$(ORFS) do-1_synth
 
 $(WORK)/synth_stats.txt: $(RESULTS)/1_synth.odb flow/synth_stats.tcl
 	RDS_ODB=$< RDS_STATS=$@ $(OPENROAD) flow/synth_stats.tcl
@@ -119,10 +125,12 @@ $(REPORTS)/grt_summary.txt: $(RESULTS)/5_1_grt.odb
 
 # DETAILED ROUTE
 $(STAMPS)/route.sha: $(REPORTS)/grt_summary.txt FORCE
-	$(call stamp,$@,,$(ROUTE_INPUTS) $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc)
+	$(call stamp,$@,NUM_CORES=$(NUM_CORES),$(ROUTE_INPUTS) $(RESULTS)/5_1_grt.odb $(RESULTS)/5_1_grt.sdc)
 
 $(RESULTS)/5_3_fillcell.odb: $(STAMPS)/route.sha
-	RDS_SUMMARY=$(REPORTS)/route_summary.txt $(ORFS_ROUTE) do-5_2_route do-5_3_fillcell do-5_route.sdc
+	RDS_SUMMARY=$(REPORTS)/route_summary.txt $(ORFS_ROUTE) do-5_2_route
+	RDS_SUMMARY=$(REPORTS)/route_summary.txt $(ORFS_ROUTE) do-5_3_fillcell
+	RDS_SUMMARY=$(REPORTS)/route_summary.txt $(ORFS_ROUTE) do-5_route.sdc
 
 $(REPORTS)/route_summary.txt: $(RESULTS)/5_route.odb
 	cat $@
@@ -146,7 +154,7 @@ REPAIR_SETUP_MARGIN = 5
 REPAIR_STEP ?= clock repair
 
 $(STAMPS)/repair.sha: $(RESULTS)/5_3_fillcell.odb FORCE
-	$(call stamp,$@,STEP=$(REPAIR_STEP) HOLD=$(REPAIR_HOLD_MARGIN) SETUP=$(REPAIR_SETUP_MARGIN),$(REPAIR_INPUTS) $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc)
+	$(call stamp,$@,NUM_CORES=$(NUM_CORES) STEP=$(REPAIR_STEP) HOLD=$(REPAIR_HOLD_MARGIN) SETUP=$(REPAIR_SETUP_MARGIN),$(REPAIR_INPUTS) $(RESULTS)/5_3_fillcell.odb $(RESULTS)/5_route.sdc)
 
 $(RESULTS)/5_route.odb: $(STAMPS)/repair.sha $(RESULTS)/5_3_fillcell.spef
 ifeq ($(REPAIR_STEP),none)
@@ -184,7 +192,8 @@ $(STAMPS)/final.sha: $(RESULTS)/5_route.odb $(RESULTS)/5_route_swaps.txt FORCE
 	$(call stamp,$@,,$(FINAL_INPUTS) $(RESULTS)/5_route.odb $(RESULTS)/5_route.sdc $(RESULTS)/5_route_swaps.txt)
 
 $(RESULTS)/6_final.gds: $(STAMPS)/final.sha
-	RDS_HOLD_SWAPS=$(RESULTS)/5_route_swaps.txt $(ORFS_ROUTE) do-finish do-gds
+	RDS_HOLD_SWAPS=$(RESULTS)/5_route_swaps.txt $(ORFS_ROUTE) do-finish
+	RDS_HOLD_SWAPS=$(RESULTS)/5_route_swaps.txt $(ORFS_ROUTE) do-gds
 
 # The final figures in sign-off's two modes, each in a session of its own.
 $(REPORTS)/final_summary.txt: $(RESULTS)/6_final.gds
@@ -354,10 +363,13 @@ final-checks: $(REPORTS)/final_summary.txt $(REPORTS)/final.png $(FINAL_NETLIST)
 # The sign-off run's jobs each load the whole layout, so their count is kept below NUM_CORES to bound memory.
 SIGNOFF_JOBS ?= 6
 
-# Rev B's ECO starts from rev A's routed database, and each revision's checks and sign-off run follow its own
-# final layout, so make -j2 signoff runs the two side by side.
+# Rev B's ECO starts from rev A's routed database. The two revisions run one after the other, rev A's chain to
+# its sign-off run and then rev B's, so that no detailed route shares the machine's 48 GB with a sign-off run
+# or with another route, whatever the top make's -j.
 .PHONY: signoff-reva
-signoff: signoff-reva signoff-eco
+signoff:
+	$(MAKE) --no-print-directory signoff-reva
+	$(MAKE) --no-print-directory signoff-eco
 
 signoff-reva: final-checks
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD) --out build/signoff/rds_scanner

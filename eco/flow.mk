@@ -42,7 +42,9 @@ $(ECO_STAMPS)/synth.sha: $(ECO_SRC_TARGET) FORCE
 	$(call eco_stamp,$@,BANKS=$(BANKS) DONT_USE=$(DONT_USE),$(ECO_SRC)/*.sv flow/config.mk flow/rds_scanner.sdc flow/synth.tcl)
 
 $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_synth.odb &: $(ECO_STAMPS)/synth.sha
-	$(ECO_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(ECO_ORFS) do-yosys-canonicalize
+	$(ECO_ORFS) do-yosys
+	$(ECO_ORFS) do-1_synth
 
 # PATCH AND INCREMENTAL GLOBAL ROUTE
 # One session copies the changed cones into rev A's routed database, places and legalises the new cells with
@@ -68,7 +70,7 @@ ECO_DRT_FLAG ?=
 ECO_DRT_FREE_GB ?= 6
 
 $(ECO_STAMPS)/route.sha: $(ECO_RESULTS)/5_1_eco.odb FORCE
-	$(call eco_stamp,$@,,$(ECO_ROUTE_INPUTS) $(ECO_RESULTS)/5_1_eco.odb $(ECO_RESULTS)/5_1_eco.sdc)
+	$(call eco_stamp,$@,NUM_CORES=$(NUM_CORES),$(ECO_ROUTE_INPUTS) $(ECO_RESULTS)/5_1_eco.odb $(ECO_RESULTS)/5_1_eco.sdc)
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route.sha
 	$(ECO_ORFS_ROUTE) vars >/dev/null
@@ -109,7 +111,8 @@ $(ECO_STAMPS)/final.sha: $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_swaps
 	$(call eco_stamp,$@,,$(FINAL_INPUTS) $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_swaps.txt)
 
 $(ECO_RESULTS)/6_final.gds $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.spef &: $(ECO_STAMPS)/final.sha
-	RDS_HOLD_SWAPS=$(ECO_RESULTS)/5_route_swaps.txt $(ECO_ORFS_ROUTE) do-finish do-gds
+	RDS_HOLD_SWAPS=$(ECO_RESULTS)/5_route_swaps.txt $(ECO_ORFS_ROUTE) do-finish
+	RDS_HOLD_SWAPS=$(ECO_RESULTS)/5_route_swaps.txt $(ECO_ORFS_ROUTE) do-gds
 
 $(ECO_REPORTS)/final_summary.txt: $(ECO_RESULTS)/6_final.gds
 	. $(ECO_VARS) && \

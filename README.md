@@ -147,7 +147,7 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 | `make check-clocks` | core_clk skew, the port registers' window and clock-pin slew at every corner on the routed design |
 | `make skew-stages` | core_clk skew at every corner as each stage predicts it (placement estimate, global route, extraction of the detailed route and of the final layout) |
 | `make four-state`, `make scan-shift`, `make slvt-share`, `make utilization`, `make idle-power` | the project's own checks (`CHECK_ODB`, `CHECK_SPEF` or `NETLIST` name the design to check) |
-| `make -j2 signoff` | both revisions: the flow to GDS, the project's checks on the final layout and the hand-off views (`make final-checks`) and a whole `signoff run` in both modes with `SIGNOFF_JOBS` (6) jobs (`make signoff-reva`), and the same for rev B (`make signoff-eco`), the two side by side; `RECORD=--record` renews runs/signoff.csv |
+| `make signoff` | both revisions, one after the other: rev A's flow to GDS, the project's checks on the final layout and the hand-off views (`make final-checks`) and a whole `signoff run` in both modes with `SIGNOFF_JOBS` (6) jobs (`make signoff-reva`), then the same for rev B (`make signoff-eco`); every stage calls the flow's make once, so a `-j` given to the top make never runs two flow stages side by side; `RECORD=--record` renews runs/signoff.csv |
 | `make views` | rev A's hand-off views in build/flow/banks16/views: GDS, abstract LEF, one Liberty timing model a corner (SS, TT, FF), netlist, SPEF, the SDC of each mode and the pin order |
 | `make check-views`, `make check-views-cases` | holds the views to the die and to each other (pins, directions, corners); the second runs the check on tests/cases/views and needs it to fail on a missing pin and on a fast model copied from the slow one |
 | `make integration-figures`, `make integration-figures-eco`, `make check-integration-cases` | each revision's clock latency, port budgets and scan chains at every corner, written as the tables that doc/integration.rst includes; the third needs the script to fail on a missing SPEF, a truncated database and unclocked registers |
@@ -158,7 +158,7 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 | `make signoff-eco`, `make views-eco`, `make check-views-eco` | rev B's sign-off run (signoff/rds_scanner_eco.toml) and its hand-off views |
 | `make model` | the Murphi model of the count lane's ordering rules (needs rumur; not in CI) |
 
-`BANKS` (16) and `NUM_CORES` (8) can be set on the command line. Results go to build/.
+`BANKS` (16) and `NUM_CORES` (12) can be set on the command line; every recorded route ran at 12 threads, the router's result depends on the count, and the route stages' stamps hold it. Results go to build/.
 
 ## Layout of the repository
 
