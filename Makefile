@@ -17,7 +17,7 @@ STAMPS := $(WORK)/stamps
 # DFFHQx4 has no scan twin, which leaves DFFHQNx1 for the plain flops.
 DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(WORK) FLOW_VARIANT=$(VARIANT) NUM_CORES=$(NUM_CORES) \
 	BANKS=$(BANKS) VERILOG_FILES="$(abspath $(RTL))" DONT_USE_CELLS="$(DONT_USE)"
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
@@ -40,7 +40,8 @@ REPAIR_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.t
 FINAL_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.tcl flow/via_resistance.tcl \
 	flow/final_setup.tcl flow/final_report.tcl
 
-# The flow's own make is called once a stage, so that its stages run in order whatever the top make's -j.
+# The flow's own make is called once a stage, and with -j1, so that its stages, and the steps that one of its
+# targets runs (do-finish: fill, then the final report), run in order whatever the top make's -j.
 
 # A stage runs again when the content of its inputs changes. Each stamp holds the inputs' hashes and settings,
 # and is rewritten only when they differ, so make's dates follow content.
