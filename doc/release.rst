@@ -20,6 +20,14 @@ Release 1.0 stays as named above; no later release is named. Since then:
   check pass; hold misses at two scan inputs by up to 6.6 ps at FF and at one by 0.3 ps at TT, in both modes.
   Its whole sign-off run ends SIGNOFF OPEN (28 pass, slack open) and its release run, under which an open
   item fails, ends SIGNOFF FAIL (29 pass; slack fails, as the open item does under the release bars; runs/release_after_1_0.rst). Rev B is not signed off.
+- ``make signoff`` now runs each flow stage in a make call of its own and the two revisions one after the
+  other, at the 12 threads of the recorded routes by default (commits 262c24c and 11305dc). Its first run from
+  a clean checkout (run clean-1, runs/make_signoff_1.rst) repeated rev A's first detailed route and was
+  stopped in rev A's post-route repair; it resumes from its stamps.
+- Rev B's chain now starts from rev A's final layout and routes only the changed nets, and those beside their
+  pins, with every other wire held (runs/eco_revb_held.rst). It has not run on rev A's final layout.
+- No release 1.1 is named: it waits for one ``make signoff`` that signs off both revisions, or rev A alone
+  with rev B's hold in signoff/pending after a third attempt on kept wires.
 
 The tables below describe release 1.0 as it was named.
 

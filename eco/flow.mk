@@ -1,5 +1,6 @@
 # RETRY ECO (REV B)
-# Rev B is rev A's routed database with the changed registers' cones copied in from rev B's own synthesis.
+# Rev B is rev A's final database, as signed off (with rev A's swaps), with the changed registers' cones copied
+# in from rev B's own synthesis.
 # ECO_START, ECO_START_SDC and ECO_SRC can name another start database, its constraints or another source folder.
 ECO_WORK ?= $(abspath build/flow/revb)
 ECO_VARIANT = revb
@@ -8,20 +9,22 @@ ECO_REPORTS = $(ECO_WORK)/reports
 ECO_STAMPS = $(ECO_WORK)/stamps
 ECO_SRC ?= build/revb/src/rtl
 ECO_SRC_TARGET ?= revb-src
-ECO_START ?= $(RESULTS)/5_route.odb
-ECO_START_SDC ?= $(RESULTS)/5_route.sdc
+ECO_START ?= $(RESULTS)/6_final.odb
+ECO_START_SDC ?= $(RESULTS)/6_final.sdc
 ECO_NETLIST ?= $(ECO_RESULTS)/1_2_yosys.v
 ECO_NETLIST_DB ?= $(ECO_RESULTS)/1_synth.odb
 
-ECO_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
+ECO_ORFS = $(MAKE) -j1 --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(abspath flow/config.mk) \
 	FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ECO_WORK) FLOW_VARIANT=$(ECO_VARIANT) NUM_CORES=$(NUM_CORES) \
 	BANKS=$(BANKS) VERILOG_FILES="$$(echo $(abspath $(ECO_SRC))/*.sv)" DONT_USE_CELLS="$(DONT_USE)"
 ECO_ORFS_ROUTE = $(subst flow/config.mk,flow/route.mk,$(ECO_ORFS))
 ECO_VARS = $(ECO_WORK)/objects/asap7/rds_scanner/$(ECO_VARIANT)/vars.sh
 ECO_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-PATCH_INPUTS = flow/config.mk flow/route.mk flow/eco_patch.tcl flow/eco_logic.tcl
-ECO_ROUTE_INPUTS = flow/config.mk flow/route.mk flow/eco_route.tcl
+PATCH_INPUTS = flow/config.mk flow/route.mk flow/eco_patch.tcl flow/eco_logic.tcl flow/eco_load.tcl
+ECO_ROUTE_INPUTS = flow/config.mk flow/route.mk flow/eco_route.tcl flow/held_route.tcl
+ECO_HOLD_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.tcl flow/via_resistance.tcl flow/eco_hold.tcl \
+	flow/held_route.tcl flow/eco_load.tcl
 
 define eco_stamp
 	@mkdir -p $(dir $(1))
@@ -29,12 +32,13 @@ define eco_stamp
 	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
 endef
 
-.PHONY: eco eco-synth eco-patch eco-route check-eco check-eco-cases
+.PHONY: eco eco-synth eco-patch eco-route eco-hold check-eco check-eco-cases
 
 eco: $(ECO_REPORTS)/final_summary.txt
 eco-synth: $(ECO_NETLIST)
 eco-patch: $(ECO_RESULTS)/5_1_eco.odb
-eco-route: $(ECO_RESULTS)/5_route.odb
+eco-route: $(ECO_RESULTS)/5_2_eco.odb
+eco-hold: $(ECO_RESULTS)/5_route.odb
 
 # ECO SYNTHESIS
 # The patched RTL goes through rev A's own synthesis settings, in a variant folder of its own.
@@ -50,44 +54,85 @@ $(ECO_RESULTS)/1_2_yosys.v $(ECO_RESULTS)/1_synth.odb &: $(ECO_STAMPS)/synth.sha
 # One session copies the changed cones into rev A's routed database, places and legalises the new cells with
 # the others held, joins the new registers to clock leaves and scan chains, and routes the changed nets
 # globally. The report lists every added and removed cell and the chain lengths.
+# Hold margin in ps of the new scan links on the global route's estimates, at SS and FF (flow/eco_patch.tcl).
+ECO_LINK_MARGIN = 15
+
 $(ECO_STAMPS)/patch.sha: $(ECO_START) $(ECO_NETLIST_DB) FORCE
-	$(call eco_stamp,$@,,$(PATCH_INPUTS) $(ECO_START) $(ECO_START_SDC) $(ECO_NETLIST_DB))
+	$(call eco_stamp,$@,LINK_MARGIN=$(ECO_LINK_MARGIN),$(PATCH_INPUTS) $(ECO_START) $(ECO_START_SDC) $(ECO_NETLIST_DB))
 
 $(ECO_RESULTS)/5_1_eco.odb: $(ECO_STAMPS)/patch.sha
 	@mkdir -p $(ECO_REPORTS)
 	$(ECO_ORFS_ROUTE) vars >/dev/null
 	. $(ECO_VARS) && RDS_ECO_START=$(ECO_START) RDS_ECO_SDC=$(ECO_START_SDC) RDS_ECO_NETLIST_DB=$(ECO_NETLIST_DB) \
-		RDS_ECO_REPORT=$(ECO_REPORTS)/eco_patch.txt RDS_ECO_OUTPUT=$@ \
+		RDS_ECO_REPORT=$(ECO_REPORTS)/eco_patch.txt RDS_ECO_LINK_MARGIN=$(ECO_LINK_MARGIN) RDS_ECO_OUTPUT=$@ \
 		$(ECO_OPENROAD) flow/eco_patch.tcl > $(ECO_REPORTS)/eco_patch.log 2>&1 \
 		|| { tail -n 30 $(ECO_REPORTS)/eco_patch.log; exit 1; }
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_1_eco.sdc
 	grep '^eco:' $(ECO_REPORTS)/eco_patch.log | grep -v ': clock: \|: scan: '
 
+# Rev A's final database and constraints come with its GDS.
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc: $(RESULTS)/6_final.gds ;
+
 # DETAILED ROUTE
-# The router is stopped when the machine's available memory falls below ECO_DRT_FREE_GB, and, where
-# ECO_DRT_FLAG names a file, whenever that file is missing, so that it never crowds out another run.
+# Only the changed nets are routed, beside rev A's held wires (flow/eco_route.tcl). The router is stopped when
+# the machine's available memory falls below ECO_DRT_FREE_GB, and, where ECO_DRT_FLAG names a file, whenever
+# that file is missing; either stop fails the target with its reason. make signoff runs rev B after rev A's
+# sign-off run, so neither should trip there.
 ECO_DRT_FLAG ?=
-ECO_DRT_FREE_GB ?= 6
+ECO_DRT_FREE_GB ?= 4
 
-$(ECO_STAMPS)/route.sha: $(ECO_RESULTS)/5_1_eco.odb FORCE
-	$(call eco_stamp,$@,NUM_CORES=$(NUM_CORES),$(ECO_ROUTE_INPUTS) $(ECO_RESULTS)/5_1_eco.odb $(ECO_RESULTS)/5_1_eco.sdc)
-
-$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/route.sha
-	$(ECO_ORFS_ROUTE) vars >/dev/null
+define eco_guarded
 	@if [ -n "$(ECO_DRT_FLAG)" ] && [ ! -e "$(ECO_DRT_FLAG)" ]; then echo "eco: $(ECO_DRT_FLAG) is missing, so the detailed route waits"; exit 1; fi
-	. $(ECO_VARS) && { RDS_ECO_INPUT=$(ECO_RESULTS)/5_1_eco.odb RDS_ECO_SDC=$(ECO_RESULTS)/5_1_eco.sdc \
-		RDS_ECO_REPORTS=$(ECO_REPORTS) RDS_ECO_SUMMARY=$(ECO_REPORTS)/route_summary.txt RDS_ECO_OUTPUT=$(ECO_RESULTS)/5_2_eco.odb \
-		$(ECO_OPENROAD) flow/eco_route.tcl > $(ECO_REPORTS)/eco_route.log 2>&1 & }; router=$$!; \
+	. $(ECO_VARS) && { $(1) > $(2) 2>&1 & }; router=$$!; \
 	while kill -0 $$router 2>/dev/null; do \
 		if [ -n "$(ECO_DRT_FLAG)" ] && [ ! -e "$(ECO_DRT_FLAG)" ]; then kill $$router; echo "eco: $(ECO_DRT_FLAG) went away, detailed route stopped"; exit 1; fi; \
 		if [ $$(free -g | awk '/^Mem:/ {print $$7}') -lt $(ECO_DRT_FREE_GB) ]; then kill $$router; echo "eco: under $(ECO_DRT_FREE_GB) GB available, detailed route stopped"; exit 1; fi; \
 		sleep 10; \
 	done; \
-	wait $$router || { tail -n 30 $(ECO_REPORTS)/eco_route.log; exit 1; }
+	wait $$router || { tail -n 30 $(2); exit 1; }
+endef
+
+$(ECO_STAMPS)/route.sha: $(ECO_RESULTS)/5_1_eco.odb FORCE
+	$(call eco_stamp,$@,NUM_CORES=$(NUM_CORES) REROUTE=$(ECO_REROUTE) HALO=$(ECO_HALO),$(ECO_ROUTE_INPUTS) $(ECO_RESULTS)/5_1_eco.odb $(ECO_RESULTS)/5_1_eco.sdc)
+
+$(ECO_RESULTS)/5_2_eco.odb: $(ECO_STAMPS)/route.sha
+	$(ECO_ORFS_ROUTE) vars >/dev/null
+	$(call eco_guarded,RDS_ECO_INPUT=$(ECO_RESULTS)/5_1_eco.odb RDS_ECO_SDC=$(ECO_RESULTS)/5_1_eco.sdc \
+		RDS_ECO_REPORTS=$(ECO_REPORTS) RDS_ECO_HALO=$(ECO_HALO) RDS_ECO_SUMMARY=$(ECO_REPORTS)/route_summary.txt RDS_ECO_OUTPUT=$(ECO_RESULTS)/5_2_eco.tmp.odb \
+		$(if $(ECO_REROUTE),RDS_ECO_REROUTE="$(ECO_REROUTE)") $(ECO_OPENROAD) flow/eco_route.tcl,$(ECO_REPORTS)/eco_route.log)
 	cat $(ECO_REPORTS)/route_summary.txt
 	grep -q '^checks: all passed' $(ECO_REPORTS)/route_summary.txt
-	cp $(ECO_RESULTS)/5_2_eco.odb $@
+	mv $(ECO_RESULTS)/5_2_eco.tmp.odb $@
+
+# Nets routed again beside the held wires, besides those that the patch changed and the held nets with wires on
+# M1 or M2 within ECO_HALO um of a cell with a pin on a changed net (flow/eco_route.tcl).
+ECO_REROUTE ?=
+ECO_HALO = 0.1
+
+# HOLD REPAIR ON THE ROUTED WIRES
+# As rev A's post-route repair, on rev B's own extraction: delay cells where hold slack lies under
+# ECO_HOLD_MARGIN ps at the slow or the fast corner, and only their nets routed again (flow/eco_hold.tcl). The
+# extraction is sign-off's own (rev A's post-route repair read the same worst hold to 0.1 fs), and only the
+# delay cells' nets change after it, so the margin is small: rev A's final layout holds +1.5 ps at FF on paths
+# that rev B keeps, which a margin above that would buffer.
+ECO_HOLD_MARGIN = 1
+ECO_HOLD_SETUP_MARGIN = 5
+
+$(ECO_RESULTS)/5_2_eco.spef: $(ECO_RESULTS)/5_2_eco.odb flow/extract.tcl flow/via_resistance.tcl
+	. $(ECO_VARS) && RDS_ODB=$< RDS_SPEF=$@ $(ECO_OPENROAD) flow/extract.tcl \
+		> $(basename $@)_extract.log 2>&1 || { tail -n 30 $(basename $@)_extract.log; exit 1; }
+
+$(ECO_STAMPS)/hold.sha: $(ECO_RESULTS)/5_2_eco.odb FORCE
+	$(call eco_stamp,$@,NUM_CORES=$(NUM_CORES) HOLD=$(ECO_HOLD_MARGIN) SETUP=$(ECO_HOLD_SETUP_MARGIN),$(ECO_HOLD_INPUTS) $(ECO_RESULTS)/5_2_eco.odb $(ECO_RESULTS)/5_1_eco.sdc)
+
+$(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/hold.sha $(ECO_RESULTS)/5_2_eco.spef
+	$(call eco_guarded,RDS_HOLD_INPUT=$(ECO_RESULTS)/5_2_eco.odb RDS_HOLD_SDC=$(ECO_RESULTS)/5_1_eco.sdc \
+		RDS_HOLD_SPEF=$(ECO_RESULTS)/5_2_eco.spef RDS_HOLD_REPORTS=$(ECO_REPORTS) RDS_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
+		RDS_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) RDS_HOLD_OUTPUT=$(ECO_RESULTS)/5_route.tmp.odb \
+		$(ECO_OPENROAD) flow/eco_hold.tcl,$(ECO_REPORTS)/eco_hold.log)
+	grep '^eco hold' $(ECO_REPORTS)/eco_hold.log
 	cp $(ECO_RESULTS)/5_1_eco.sdc $(ECO_RESULTS)/5_route.sdc
+	mv $(ECO_RESULTS)/5_route.tmp.odb $@
 
 # FILL, FINAL REPORT AND GDS
 # The flow's own finishing writes rev B's database, netlist, SPEF and GDS in its variant folder, as for rev A.
@@ -214,3 +259,33 @@ eco-final-checks: $(ECO_REPORTS)/final_summary.txt $(ECO_REPORTS)/final.png
 		fi; \
 	done; \
 	test $$failed -eq 0
+
+# REV A AGAINST REV B
+# Slack at every endpoint of both final layouts, setup at SS and hold at FF in both modes, each in a session of
+# its own, and the two compared at the endpoints whose paths rev B leaves as rev A laid them
+# (scripts/revision_slack.tcl, scripts/compare_revisions.tcl). The sessions can run side by side (make -j4).
+COMPARE = $(ECO_REPORTS)/compare
+COMPARE_CASES = WC_func WC_shift BC_func BC_shift
+COMPARE_ROUTED = $(ECO_REPORTS)/eco_route_nets.txt $(ECO_REPORTS)/eco_hold_nets.txt
+
+.PHONY: compare-revisions
+
+$(COMPARE)/reva_%.txt: $(RESULTS)/6_final.odb scripts/revision_slack.tcl | $(FLOW_VARS)
+	@mkdir -p $(COMPARE)
+	. $(FLOW_VARS) && RDS_ODB=$(RESULTS)/6_final.odb RDS_SPEF=$(RESULTS)/6_final.spef RDS_CORNER=$(word 1,$(subst _, ,$*)) \
+		RDS_MODE=$(word 2,$(subst _, ,$*)) RDS_OUT=$@ openroad -no_init -threads 1 -exit scripts/revision_slack.tcl \
+		> $(COMPARE)/reva_$*.log 2>&1 || { tail -n 20 $(COMPARE)/reva_$*.log; exit 1; }
+
+$(COMPARE)/revb_%.txt: $(ECO_RESULTS)/6_final.odb $(COMPARE)/reva_%.txt scripts/revision_slack.tcl
+	. $(ECO_VARS) && RDS_ODB=$(ECO_RESULTS)/6_final.odb RDS_SPEF=$(ECO_RESULTS)/6_final.spef RDS_CORNER=$(word 1,$(subst _, ,$*)) \
+		RDS_MODE=$(word 2,$(subst _, ,$*)) RDS_REFERENCE=$(COMPARE)/reva_$*.txt RDS_ROUTED_AGAIN="$(COMPARE_ROUTED)" \
+		RDS_OUT=$@ openroad -no_init -threads 1 -exit scripts/revision_slack.tcl \
+		> $(COMPARE)/revb_$*.log 2>&1 || { tail -n 20 $(COMPARE)/revb_$*.log; exit 1; }
+
+compare-revisions: $(foreach case,$(COMPARE_CASES),$(COMPARE)/revb_$(case).txt)
+	@rm -f $(COMPARE)/summary.txt
+	@for case in $(COMPARE_CASES); do \
+		tclsh scripts/compare_revisions.tcl $$case $(COMPARE)/reva_$$case.txt $(COMPARE)/revb_$$case.txt \
+			>> $(COMPARE)/summary.txt || { cat $(COMPARE)/summary.txt; exit 1; }; \
+	done
+	cat $(COMPARE)/summary.txt

@@ -1,11 +1,8 @@
 # LOAD
-foreach lib $::env(LIB_FILES) {
-    read_liberty $lib
-}
-read_db $::env(RDS_ECO_START)
-read_sdc $::env(RDS_ECO_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-source $::env(FASTROUTE_TCL)
+# Both corners of the flow: setup and the placement decisions read the slow one, which is the later at every
+# pin, and the new scan links' hold is judged at both, the fast one being the tighter.
+source [file join [file dirname [info script]] eco_load.tcl]
+eco_load $::env(RDS_ECO_START) $::env(RDS_ECO_SDC)
 source [file join [file dirname [info script]] eco_logic.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -1161,7 +1158,7 @@ proc link_head {net} {
             if {[chain_only $inst]} {
                 return [list pin $iterm]
             }
-            return [concat [list shared] [lindex [scan_successor [[$inst findITerm Y] getNet]] 0]]
+            return [concat [list shared] [lindex [scan_successor [[$inst findITerm Y] getNet]] 0] [list $inst]]
         }
     }
     return {}
@@ -1186,13 +1183,23 @@ foreach name $new_flops {
         error "eco_patch.tcl: [$nearest getName] drives [[lindex $head 1] getName] directly, which the splice does not handle"
     } elseif {[lindex $head 0] eq "shared"} {
         # A buffer that also feeds other logic stays: the successor's scan input itself moves.
-        lassign [lrange $head 1 end] kind successor
+        lassign [lrange $head 1 end] kind successor shared
         if {$kind eq "port"} {
             error "eco_patch.tcl: the link after [$nearest getName] ends on [$successor getName] through a shared buffer"
         }
+        # The successor loses the buffer's delay on its link, so it takes a copy of that buffer of its own,
+        # at its own place (run eco-b16-9 missed hold by 4.3 ps at FF at such a scan input without it).
+        set copy [odb::dbInst_create $block [$shared getMaster] [new_cell_name]]
+        lappend added [$copy getName]
+        dict set new_cells [$copy getName] 1
+        set copy_output [new_net]
+        [$copy findITerm A] connect $output
+        [$copy findITerm Y] connect $copy_output
         $successor disconnect
-        $successor connect $output
-        note "scan: the link after [$nearest getName] shares a buffer with other logic, so only [[$successor getInst] getName]/SI moves"
+        $successor connect $copy_output
+        $copy setLocation {*}[[$successor getInst] getLocation]
+        $copy setPlacementStatus PLACED
+        note "scan: the link after [$nearest getName] shares [$shared getName] with other logic, so [[$successor getInst] getName]/SI moves behind a copy of it, [$copy getName]"
     } else {
         set moving [lindex $head 1]
         $moving disconnect
@@ -1473,28 +1480,102 @@ if {$worst ne ""} {
     report_checks -through [get_pins $worst_pin] -fields {slew cap fanout} > $::env(RDS_ECO_REPORT).timing
 }
 
-# Hold at SS on the same estimates at the new registers' scan inputs and at the scan inputs that they feed.
-set link_pins {}
-foreach name $new_flops {
-    lappend link_pins "$name/SI"
-    foreach next [scan_successor [[[$block findInst $name] findITerm QN] getNet]] {
-        lassign $next kind object
-        if {$kind eq "pin" && [[$object getMTerm] getName] eq "SI"} {
-            lappend link_pins "[[$object getInst] getName]/SI"
+# HOLD OF THE NEW SCAN LINKS
+# Each new register's scan input, and each scan input that now follows a new register, is judged at both
+# corners on the global route's estimates. One whose hold slack lies under RDS_ECO_LINK_MARGIN takes a BUFx2
+# in front of it, at its own place, and is judged again, up to three buffers. The margin covers the gap between
+# this estimate and the extraction of the routed link. Hold that the routed wires still miss is repaired after
+# the route (flow/eco_hold.tcl).
+proc link_pins {} {
+    global block new_flops
+    set pins {}
+    foreach name $new_flops {
+        lappend pins "$name/SI"
+        foreach next [scan_successor [[[$block findInst $name] findITerm QN] getNet]] {
+            lassign $next kind object
+            if {$kind eq "pin" && [[$object getMTerm] getName] eq "SI"} {
+                lappend pins "[[$object getInst] getName]/SI"
+            }
         }
     }
+    return $pins
 }
-set worst_hold ""
-foreach pin $link_pins {
-    set slack [get_property [get_pins $pin] slack_min]
-    if {$slack ne "" && ($worst_hold eq "" || $slack < [lindex $worst_hold 0])} {
-        set worst_hold [list $slack $pin]
+
+proc worst_link_hold {pins} {
+    set worst ""
+    foreach pin $pins {
+        set slack [get_property [get_pins $pin] slack_min]
+        if {$slack ne "" && ($worst eq "" || $slack < [lindex $worst 0])} {
+            set worst [list $slack $pin]
+        }
     }
+    return $worst
 }
+
+set link_margin $::env(RDS_ECO_LINK_MARGIN)
+set link_buffer [$db findMaster BUFx2_ASAP7_75t_R]
+set pins [link_pins]
+set worst_hold [worst_link_hold $pins]
 if {$worst_hold ne ""} {
-    note [format "hold at SS on global-route estimates over %d scan inputs of the new links: worst %.1f ps at %s" \
-        [llength $link_pins] {*}$worst_hold]
+    note [format "hold at SS and FF on global-route estimates over %d scan inputs of the new links: worst %.1f ps at %s" \
+        [llength $pins] {*}$worst_hold]
 }
+foreach pin $pins {
+    note [format "link hold: %s %.1f ps" $pin [get_property [get_pins $pin] slack_min]]
+}
+set link_buffers {}
+for {set round 0} {$round < 3} {incr round} {
+    set short {}
+    foreach pin $pins {
+        set slack [get_property [get_pins $pin] slack_min]
+        if {$slack ne "" && $slack < $link_margin} {
+            lappend short $pin
+        }
+    }
+    if {![llength $short]} {
+        break
+    }
+    set start_buffers [llength $link_buffers]
+    global_route -start_incremental
+    foreach pin $short {
+        lassign [split $pin /] inst_name pin_name
+        set inst [$block findInst $inst_name]
+        set scan_input [$inst findITerm $pin_name]
+        set net [$scan_input getNet]
+        set buffer [odb::dbInst_create $block $link_buffer [new_cell_name]]
+        lappend added [$buffer getName]
+        dict set new_cells [$buffer getName] 1
+        lappend link_buffers $buffer
+        set output [new_net]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $scan_input disconnect
+        $scan_input connect $output
+        $buffer setLocation {*}[$inst getLocation]
+        $buffer setPlacementStatus PLACED
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        note [format "link hold: %s at %.1f ps takes %s" $pin [get_property [get_pins $pin] slack_min] [$buffer getName]]
+    }
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact [lrange $link_buffers $start_buffers end] $inst] < 0} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+}
+check_placement -verbose
+set worst_hold [worst_link_hold $pins]
+note [format "link hold: %d buffers added; worst %.1f ps at %s at SS and FF" [llength $link_buffers] {*}$worst_hold]
+note [format "instances: %d added in all, %d moved, %d removed" [llength $added] [llength $moved] [llength $eco_removed]]
 
 close $report
 write_db $::env(RDS_ECO_OUTPUT)

@@ -325,9 +325,55 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - not judged (stopped after iteration 0)
      -
 
+   * - clean-1
+     - ``make signoff-reva RECORD=--record`` on a fresh clone of commit 262c24c (each flow stage in a make call
+       of its own, 12 threads), build/ empty
+     - rev A's first detailed route (2 h 28 min, 20,936 to 0 markers, as route-b16-5); stopped in the
+       post-route repair's route to free the machine for rev B's trial; resumes from its stamps
+     -
+     -
+     -
+     - 0
+     - 0 router markers (first detailed route)
+     -
+   * - drt-pin-access-1
+     - probe on clean-1's first detailed route: ``g_lane[5].u_count_lane.op_wdata[59]/SE``, its wires and
+       neighbours, and the router's pin access with every wire kept and with every signal wire destroyed, 2
+       threads each
+     - pin access gives the pin the same one access point in both, as stored by the first route, which reached
+       the pin elsewhere, on its M2 strap
+     -
+     -
+     -
+     -
+     -
+     -
+   * - eco-held-1
+     - trial of rev B's changed chain on a stand-in start, clean-1's first detailed route with fill
+       (5_3_fillcell.odb): patch (339 added, 0 moved, 112 removed; links 21.7 ps at worst at SS and FF on the
+       global route's estimate), then only the 593 changed nets routed with 70,291 nets held, 12 threads
+     - detailed route: 1,321, 163, 127, 57, 48 and 48 markers in its first six iterations, then stopped
+     - +60.9 (patch, global-route estimate)
+     - 0
+     -
+     - 0
+     - 48 router markers when stopped
+     -
+   * - eco-held-2
+     - eco-held-1's patched database, the route of this commit: also every held net with an M1 or M2 shape
+       within 0.1 um of a cell on a changed net (8,153 more; 8,746 routed, 62,138 held), 12 threads
+     - detailed route: 9,458, 1,517 and 878 markers in its first three iterations, then stopped at the
+       session's end
+     -
+     -
+     -
+     - 0
+     - 878 router markers when stopped
+     -
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off
 run), route_b16_4.rst (the second whole pass), repair_b16.rst (the post-route repair), route_b16_5.rst (the third
 whole pass, its final layout and sign-off run), repair_b16_8.rst (the post-route repair in the chain, the swaps and
 rev A's sign-off), eco_revb.rst (rev B, the retry ECO), release_1_0.rst (the release runs of release 1.0),
-release_after_1_0.rst (the release runs of the later layouts).
+release_after_1_0.rst (the release runs of the later layouts), make_signoff_1.rst (make signoff from a clean
+checkout), eco_revb_held.rst (rev B on rev A's kept wires).

@@ -82,7 +82,7 @@ reason = "bits 31 to 25 of a refresh request are zero, as the interface specific
 # Rev B starts from rev A's routed database as rev A's make builds it. The power grid's own layers (M8, M9 and
 # the cuts to them) carry no signal, so the ECO's routing leaves them as they were.
 [frozen]
-start = "build/flow/banks16/results/asap7/rds_scanner/banks16/5_route.odb"
+start = "build/flow/banks16/results/asap7/rds_scanner/banks16/6_final.odb"
 keep = ["pins", "pin_order", "outline", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 except = ["u_ring_node.retry_double", "u_config_sync.config_held[82]", "g_lane[0].u_count_lane.retry_double",

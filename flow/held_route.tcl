@@ -1,0 +1,108 @@
+# HELD ROUTE
+# Detailed routing of some nets of a routed layout with every other wire held where it is. The router moves
+# the wires of every regular net that it reads, whatever their wire type, so each held net is made special
+# for the router's run: its wire is detached and kept aside, and its shapes stand in as special wires, which
+# the router neither moves nor routes and treats as fixed shapes. After the run the special wires go, the
+# nets are regular again, and each takes back its own wire unchanged. The nets to route lose their wires and
+# are routed along the guides that the database holds for them. The router reads the guides of every net and
+# stops on those of a special net (DRT-0218), so each held net's guides are kept aside with its wire and put
+# back after the run. The router also gives every pin the access point that the database stored for it and
+# then computes access points again, but only for the pins of the nets that it routes; the others keep
+# pointers to the access points that it replaced, and writing them back crashed the session (signal 11 in
+# dbITerm::setAccessPoint). So the stored access points go before the run, and the router writes new ones.
+
+# Every shape of a wire, each via as {via name x y} and each rectangle as {layer x1 y1 x2 y2}.
+proc held_route_shapes {wire} {
+    set shapes {}
+    set paths [odb::new_dbWirePathItr]
+    set path [odb::new_dbWirePath]
+    set path_shape [odb::new_dbWirePathShape]
+    odb::dbWirePathItr_begin $paths $wire
+    while {[odb::dbWirePathItr_getNextPath $paths $path]} {
+        while {[odb::dbWirePathItr_getNextShape $paths $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                set kind tech
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                    set kind block
+                }
+                lappend shapes [list via $kind $via [$shape getViaXY]]
+            } else {
+                lappend shapes [list rect [$shape getTechLayer] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+    }
+    odb::delete_dbWirePathItr $paths
+    odb::delete_dbWirePath $path
+    odb::delete_dbWirePathShape $path_shape
+    return $shapes
+}
+
+# Holds every routed signal net that is not named in the dictionary route_nets, and takes the wires of the
+# named ones. Returns the held nets, for held_route_release.
+proc held_route_hold {block route_nets} {
+    set held {}
+    set shapes 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire eq "NULL"} {
+            continue
+        }
+        if {[dict exists $route_nets [$net getName]]} {
+            odb::dbWire_destroy $wire
+            continue
+        }
+        set swire [odb::dbSWire_create $net ROUTED]
+        foreach shape [held_route_shapes $wire] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - kind via xy
+                odb::dbSBox_create $swire $via {*}$xy COREWIRE
+            } else {
+                lassign $shape - layer x1 y1 x2 y2
+                # A special wire's end is cut at its rectangle (shape type other than NONE), and its width is the
+                # rectangle's short side.
+                set direction [expr {$x2 - $x1 >= $y2 - $y1 ? 1 : 2}]
+                odb::dbSBox_create $swire $layer $x1 $y1 $x2 $y2 COREWIRE $direction
+            }
+            incr shapes
+        }
+        set guides {}
+        foreach guide [$net getGuides] {
+            set box [$guide getBox]
+            lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+                [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+        }
+        $net clearGuides
+        odb::dbWire_detach $wire
+        $net setSpecial
+        lappend held [list $net $wire $swire $guides]
+    }
+    set access_points 0
+    foreach access_point [$block getAccessPoints] {
+        odb::dbAccessPoint_destroy $access_point
+        incr access_points
+    }
+    puts "held route: [llength $held] nets held with $shapes shapes, $access_points stored access points dropped"
+    return $held
+}
+
+proc held_route_release {held} {
+    foreach entry $held {
+        lassign $entry net wire swire guides
+        odb::dbSWire_destroy $swire
+        $net clearSpecial
+        odb::dbWire_attach $wire $net
+        foreach guide $guides {
+            lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
+            set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
+            $created setIsJumper $jumper
+            $created setIsConnectedToTerm $connected
+        }
+    }
+    puts "held route: [llength $held] nets released with their own wires"
+}

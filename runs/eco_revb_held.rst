@@ -1,0 +1,140 @@
+Rev B on rev A's kept wires (probe drt-pin-access-1, trial eco-held-1)
+======================================================================
+
+Rev B's route of run eco-b16-9 destroyed every signal wire and laid all 70,340 nets again, because a route of
+the changed nets beside rev A's kept wires had stopped with no access point at
+``g_lane[5].u_count_lane.op_wdata[59]/SE`` (DRT-1231, runs/eco_revb.rst, runs/repair_b16_8.rst). That reroute
+moved rev A's scan links by up to 15.5 ps at FF, and rev B's sign-off run missed hold by 6.6 ps. This record
+gives what the pin's access points are, the route that holds every other wire where it is, and the changes to
+rev B's patch and chain that go with it.
+
+Why op_wdata[59]/SE lost its access (probe drt-pin-access-1)
+------------------------------------------------------------
+
+A scratch session on rev A's first detailed route of run clean-1 (5_2_route.odb, which repeats route-b16-5
+marker for marker, runs/make_signoff_1.rst) read the pin, its net's wires, every other net's shapes within
+0.4 um of it, and the router's access points: those that the first route stored, and those of the router's
+pin access (``pin_access``, 2 threads) run again once with every wire kept and once with every signal wire
+destroyed first.
+
+- The pin is the scan enable of an SDFHx1 (R0 at 50.652, 181.440 um) on net11044, a leaf of the scan-enable
+  tree with 70 pins. Its shapes are two M1 stubs at the cell's two ends, each with the cell's own V1, and an
+  M2 strap between them inside the cell (50.863 to 51.881 um at y 181.476 to 181.494 um).
+- Pin access gives it one access point, the same in all three cases: (0.225, 0.045) um in the cell, on the
+  left stub's M1, with access up only, where the cell's own V1 already stands. Pin access does not lose it
+  with the wires kept.
+- The first route did not use that point. net11044 reaches the pin at the other end, on the pin's own M2
+  strap: an M2 wire from 51.849 to 52.038 um runs along the strap's end and out of the cell over the
+  neighbouring clock buffer ``clkbuf_3_5_0__47360_`` to a VIA23 at 52.029 um, and from there up to M3 and M4.
+  Its neighbours within 0.4 um are three other scan flops, that clock buffer and a clock-level buffer, with
+  the wires of 19 other nets on M2 and M3.
+
+So the access point is there; what the kept wires change is the detailed route's rip-up of that net, whose
+wire connects the pin where no access point lies. Where the router then raises DRT-1231 was not traced into
+its source. The route of the changed nets beside held wires below never rips that net up, since it is held,
+and so needs no access for it.
+
+The held route (flow/held_route.tcl)
+------------------------------------
+
+The router moves the wires of every regular net it reads, whatever their wire type, so the route holds every
+net that it is not to route: each held net's wire is detached and kept aside, its shapes (1.29 million for
+rev B) stand in as special wires of the same rectangles and vias, which the router treats as fixed shapes and
+neither routes nor moves, and after the router's run the special wires go and each net takes back its own
+wire. Two traps came up on a small routed example (the flow's own gcd design, 431 nets, 28 routed again and
+403 held) before it ran clean there, with every held wire and guide unchanged after the run:
+
+- The router reads the guides of every net and stopped on those of the special nets (``DRT-0218 Guide is not
+  connected to design``), so the held nets' guides are kept aside with their wires and put back.
+- The router gives each pin the access point that the database stored, then computes access points only for
+  the pins of the nets that it routes; the held nets' pins kept pointers to the access points that it had
+  replaced, and writing them back crashed the session (signal 11 in ``dbITerm::setAccessPoint``). The stored
+  access points are dropped before the run, and the router writes new ones.
+
+Rev B's route (flow/eco_route.tcl) routes the nets that the patch changed (those whose wires it took) and
+holds the rest. On the stand-in start of trial eco-held-1 (below), with rev B's patched database and 12
+threads::
+
+    eco route: 593 nets changed by the patch, 0 more named to route again
+    held route: 70291 nets held with 1286286 shapes, 11644 stored access points dropped
+
+Pin access ran without DRT-1231, and the memory stayed low (18.8 GB at its peak, against 31 GB for a route of
+every net). The markers fell from 1,321 after the first iteration to 163, 127 and 57 and then stayed at 48 in
+the fifth and sixth; the run was stopped there, before the router wrote its marker report, so their kinds are
+not known. A first trial of the same route at 3 threads beside rev A's post-route repair had been stopped by
+make's memory guard (under 3 GB available, the trial's own setting) at 40% of its first iteration.
+
+Routing a new cell's pins beside held wires can leave a marker that no held wire may move to mend: the
+patch's cells sit where rev A's wires may run. So the route now also takes up every held net that has a
+shape on M1 or M2, or a via from either, within ``ECO_HALO`` (0.1 um) of a cell with a pin on a changed net
+(trial eco-held-2)::
+
+    eco route: 8153 held nets with wires on M1 or M2 within 0.1 um of 2635 cells on changed nets are routed again too
+    held route: 62138 nets held with 1014385 shapes, 11644 stored access points dropped
+
+Its first three iterations ended at 9,458, 1,517 and 878 markers (the full route of every net: 20,936, 2,466
+and 1,713), at 26.2 GB at most by the router's own figures, about 10 minutes an iteration; it was stopped at
+the session's end in its fourth iteration, so whether it ends clean, and what it does to hold, is not known.
+The cells on changed nets include every flop on the 19 clock leaves and the scan-enable leaves that the new
+registers join, which is why 593 changed nets bring 2,635 cells and 8,153 more nets. Whether a narrower set
+(the new cells alone, or a smaller halo) or a report of eco-held-1's 48 markers serves better is the next
+step; the router's marker report per iteration (``-drc_report_iter_step``) would give the kinds of a stuck
+run's markers.
+
+Rev B's start: rev A's final layout
+-----------------------------------
+
+Rev B started from rev A's repaired route (5_route.odb), which lacks rev A's nine same-outline swaps (six hold
+buffers to delay cells, two clock leaves and one scan flop to LVT); rev B's own swap stage then had to find
+them again. Rev B now starts from rev A's final database (6_final.odb), the layout that rev A signs off with,
+and sign-off's ``[frozen]`` table compares against it, so that every path that rev B keeps is rev A's as
+signed off.
+
+The patch's new links
+---------------------
+
+- A new register whose old link ran through a buffer that also feeds other logic used to move the
+  successor's scan input alone, so that the link lost the buffer's delay (run eco-b16-9: -4.3 ps at FF at
+  ``u_config_sync.status_held[16]/SI``). The successor now takes a copy of that buffer of its own, at its own
+  place, counted in the budget.
+- The patch loads both corners and judges every new scan input and every scan input that follows a new
+  register at SS and FF on the global route's estimates; one under ``ECO_LINK_MARGIN`` (15 ps) takes a BUFx2
+  in front of it, up to three, and is judged again. The margin is a first value: run eco-b16-9 gave 63.1 ps
+  planned at SS against -4.3 ps routed at FF at the same pin, which mixes the corner with the estimate, and
+  this patch logs each link's estimate at both corners so that the next routed run gives the estimate's own
+  gap at FF.
+
+Trial eco-held-1 ran the patch (commit of this record, 3 threads) on a stand-in start, clean-1's first
+detailed route with its fill (5_3_fillcell.odb), since rev A's final layout of that run did not exist yet::
+
+    instances: 339 added, 0 moved, 112 removed, of 69804 rev A standard cells (0.49% added or moved)
+    incremental global route: 586 nets changed
+    setup at SS on global-route estimates: WNS 60.9 ps, TNS 0.0 ps
+    hold at SS and FF on global-route estimates over 38 scan inputs of the new links: worst 21.7 ps at u_ring_node.retry_double/SI
+    link hold: 0 buffers added
+
+The copy of the shared buffer is ``eco_cell_318`` (of ``hold20519``), and ``u_config_sync.status_held[16]/SI``
+reads 62.2 ps there. On eco-b16-9 the same pin read 63.1 ps at SS on this estimate and -4.3 ps at FF routed,
+so the estimate of a link's hold can be some 60 ps high, most of it the clock: the global route's estimate
+puts the flops' clock 50 to 120 ps late, and not evenly (README, known weaknesses). A margin of 15 ps on that
+estimate is therefore no guarantee; the hold repair on rev B's own extraction after the route is what closes
+the links. The patch took 16 minutes, against about 8 before, with both corners loaded and the machine shared.
+
+Hold on rev B's own wires (flow/eco_hold.tcl)
+---------------------------------------------
+
+After the route, rev B's chain extracts its wires and repairs hold on them at SS and FF together, as rev A's
+post-route repair does: ``repair_timing -hold`` with a margin of 1 ps and setup kept 5 ps clear, the delay
+cells legalised with every other cell locked, and only their nets routed again beside the held wires. The
+margin stays under the +1.5 ps that rev A's final layout holds at FF on paths that rev B keeps, so that rev
+A's paths are not buffered. The same-outline swaps follow as before.
+
+Not run yet: it needs a finished route of rev B.
+
+Rev A against rev B
+-------------------
+
+``make compare-revisions`` times both final layouts at every endpoint, setup at SS and hold at FF in both
+modes, each in a session of its own, and compares them at the endpoints whose paths rev B leaves as rev A
+laid them: no cell of the path is new, neither register's clock leaf was routed again, and no net of the path
+was (scripts/revision_slack.tcl, scripts/compare_revisions.tcl). It needs both final layouts and has not run.

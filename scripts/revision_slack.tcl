@@ -1,0 +1,95 @@
+# ENDPOINT SLACK OF ONE REVISION AT ONE CORNER
+# One corner and one mode in a session of their own, as sign-off times them: the worst path to every endpoint,
+# setup at the slow corner (WC) or hold at the fast one (BC). Each line of RDS_OUT gives the endpoint, its
+# slack in ps and whether its path is the same layout as rev A's: no cell of the path, and neither register's
+# clock leaf, is new, and no net of the path was routed again. RDS_REFERENCE names rev A's own output at the
+# same corner, whose endpoints give rev A's instances; RDS_ROUTED_AGAIN names files that list the nets that
+# rev B routed again. Without them every path counts as the same.
+set script_dir [file dirname [file normalize [info script]]]
+set corner $::env(RDS_CORNER)
+set delay [dict get {WC max BC min} $corner]
+foreach lib [concat $::env(${corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
+    read_liberty $lib
+}
+read_db $::env(RDS_ODB)
+read_spef $::env(RDS_SPEF)
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) $::env(RDS_MODE)
+read_sdc [file join $script_dir .. flow rds_scanner.sdc]
+set block [ord::get_db_block]
+
+set routed_again {}
+if {[info exists ::env(RDS_ROUTED_AGAIN)]} {
+    foreach file $::env(RDS_ROUTED_AGAIN) {
+        set channel [open $file]
+        foreach name [split [string trim [read $channel]] \n] {
+            dict set routed_again $name 1
+        }
+        close $channel
+    }
+}
+set reference_insts {}
+if {[info exists ::env(RDS_REFERENCE)]} {
+    set channel [open $::env(RDS_REFERENCE).insts]
+    foreach name [split [string trim [read $channel]] \n] {
+        dict set reference_insts $name 1
+    }
+    close $channel
+}
+
+proc clock_net {inst} {
+    foreach pin {CLK clk} {
+        set iterm [$inst findITerm $pin]
+        if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+            return [[$iterm getNet] getName]
+        }
+    }
+    return ""
+}
+
+set out [open $::env(RDS_OUT) w]
+set count 0
+set same 0
+foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000 -endpoint_path_count 1 -slack_max 1e9] {
+    set slack [get_property $path_end slack]
+    set endpoint [get_full_name [get_property $path_end endpoint]]
+    set unchanged 1
+    set insts {}
+    foreach point [get_property $path_end points] {
+        set pin [get_property $point pin]
+        set net ""
+        if {[get_property $pin is_port]} {
+            set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+        } else {
+            set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+            lappend insts $inst
+            set sta_net [get_nets -quiet -of_objects $pin]
+            if {$sta_net ne ""} {
+                set net [sta::sta_to_db_net $sta_net]
+            }
+        }
+        if {$net ne "" && $net ne "NULL" && [dict exists $routed_again [$net getName]]} {
+            set unchanged 0
+        }
+    }
+    foreach inst [lsort -unique $insts] {
+        if {[llength $reference_insts] && ![dict exists $reference_insts [$inst getName]]} {
+            set unchanged 0
+        }
+    }
+    foreach inst [list [lindex $insts 0] [lindex $insts end]] {
+        if {$inst ne "" && [dict exists $routed_again [clock_net $inst]]} {
+            set unchanged 0
+        }
+    }
+    puts $out [format "%s %.2f %d" $endpoint $slack $unchanged]
+    incr count
+    incr same $unchanged
+}
+close $out
+set channel [open $::env(RDS_OUT).insts w]
+foreach inst [$block getInsts] {
+    puts $channel [$inst getName]
+}
+close $channel
+puts "revision slack: $corner $::env(RDS_MODE) [expr {$delay eq "max" ? "setup" : "hold"}]: $count endpoints, $same with rev A's layout on their paths"

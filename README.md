@@ -16,20 +16,29 @@ routed layout and keeps its outline, pins, macros, clock tree and power grid.
 
 ![Rev B, run eco-b16-9](runs/routed_revb.png)
 
-Release 1.0 is commit 77ac36e (doc/release.rst); the figures below are later. **Rev A is signed off**: its
-whole sign-off run ends SIGNOFF PASS (28 checks pass, 6 not applicable), its release run (`signoff run
---release`) ends SIGNOFF PASS (29 pass), and every project check passes (`make final-checks`). Rev A's
-final layout is run repair-b16-8 (RTL of commit fb1bc69, flow and checks of commit 2d08a1e): the post-route
-repair (clock levelling, slew, setup and hold on the extraction of the routed wires) is in the chain, since
-its routing destroys every signal wire before the router's pin access and routes clean
-(runs/repair_b16_8.rst), and nine cell swaps of the same outline on the routed layout mend the last hold and
-slew misses without new wires. Skew is 78.0 ps at SS against 80, the port registers' window 43.5 ps against
-55.6, setup +7.2 ps. **Rev B is not signed off.** It is patched into rev A's repaired routed database within
-the instance budget (0.48%) and routed clean to GDS (run eco-b16-9, ECO of commit 0788223). Setup (+8.9 ps),
+Release 1.0 (commit 77ac36e, doc/release.rst) was named before either revision was signed off, and it is not
+signed off. **Rev A is signed off**: its whole sign-off run ends SIGNOFF PASS (28 checks pass, 6 not
+applicable), its release run (`signoff run --release`) ends SIGNOFF PASS (29 pass), and every project check
+passes (`make final-checks`). Rev A's final layout is run repair-b16-8 (RTL of commit fb1bc69, flow and checks
+of commit 2d08a1e): the post-route repair (clock levelling, slew, setup and hold on the extraction of the routed
+wires) is in the chain, since its routing destroys every signal wire before the router's pin access and routes
+clean (runs/repair_b16_8.rst), and nine cell swaps of the same outline on the routed layout mend the last hold
+and slew misses without new wires. Skew is 78.0 ps at SS against 80, the port registers' window 43.5 ps
+against 55.6, setup +7.2 ps. Those figures come from the stages run one by one on this machine's build
+folder; one `make signoff` from a clean checkout (run clean-1, runs/make_signoff_1.rst) repeated rev A's first
+detailed route marker for marker and was stopped in rev A's post-route repair, so no sign-off figure comes
+from a clean run yet.
+
+**Rev B is not signed off.** Its last whole run is eco-b16-9 (ECO of commit 0788223): patched into rev A's
+repaired routed database within the instance budget (0.48%) and routed clean to GDS, setup (+8.9 ps),
 electrical, frozen, equivalence, LVS, DRC and every project check pass; hold misses at two scan inputs by
-6.6 ps at FF and at one by 0.3 ps at TT, where rev B's route of every net moved rev A's links and no
-buffer stands on the paths for the swaps (signoff/pending). Its whole sign-off run ends SIGNOFF OPEN (28
-pass, slack open) and its release run SIGNOFF FAIL on that item alone (runs/release_after_1_0.rst).
+6.6 ps at FF and at one by 0.3 ps at TT, where that route laid every rev A net again and moved rev A's links
+(signoff/pending). Rev B's chain has since changed (runs/eco_revb_held.rst): it starts from rev A's final
+layout, gives a new link that loses a shared buffer a copy of it, judges the new links at SS and FF, routes
+only the changed nets with every other wire held where rev A laid it, and repairs hold on its own extraction.
+That chain has run its patch and part of its route on a stand-in start (rev A's first detailed route of run
+clean-1, trials eco-held-1 and eco-held-2); neither route ended clean, and the chain has not run on rev A's
+final layout, so it has no sign-off figure.
 
 ## Targets
 
@@ -84,26 +93,27 @@ failing test. Coverage runs in CI from the freeze on.
   flops 50 to 120 ps later than the extraction of the detailed route did, and not evenly (60.7 ps of skew
   predicted at SS, 130.2 ps extracted in route-b16-5). The clock is therefore levelled again on the
   extraction after detailed routing, and the layer values have not been calibrated against it.
-- Any detailed route on a routed database routes every signal net again. Read back with its wires kept, a
-  routed layout has a pin without access point in the router's pin access (DRT-1231 at
-  `g_lane[5].u_count_lane.op_wdata[59]/SE`, run drt-session-1), so the post-route repair and rev B's route
-  destroy every signal wire first and route all nets along their guides: 1 h 31 min to 1 h 33 min at 12
-  threads each, and the rerouted nets move hold by a few ps (5.9 ps at two scan inputs in repair-b16-8).
+- Rev A's post-route repair routes every signal net again (1 h 33 min at 12 threads in repair-b16-8), which
+  moves hold by a few ps (5.9 ps at two scan inputs in repair-b16-8). Rev B's route now holds every wire that
+  it does not route (flow/held_route.tcl), but rev A's repair has not been moved onto that route, since its
+  figures are signed off.
+- Where the router raises DRT-1231 for `g_lane[5].u_count_lane.op_wdata[59]/SE` when rev A's wires are kept
+  as regular wires was not traced into its source: pin access gives that pin its one access point with the
+  wires kept as without them, and the first route reached the pin elsewhere, on its M2 strap (probe
+  drt-pin-access-1). The held route avoids the question, since it never rips that net up.
+- The held route trusts its copy of each held wire as special wires (rectangles and vias read by OpenROAD's
+  own path iterator); it was checked on the flow's gcd example (every held wire and guide unchanged after the
+  run, 0 markers) and ran on rev B's trials without a crash; only sign-off's DRC and LVS can judge it on rev B.
 - The swaps on the routed layout (flow/hold_swap.tcl) trust the script's own comparison of via boxes with the
   new cells' pins and shapes; only sign-off's DRC and LVS judge the result, and the DRC deck samples windows
   of the die. The swaps exchange only BUFx2 for HB2xp67 and RVT for LVT, so a hold path with no buffer and a
   clock leaf of more than eight registers cannot be mended there.
 - Rev A's skew meets 80 ps at SS by 2.0 ps (78.0 ps), on the levelling of the post-route repair.
-- Rev B's route lays every rev A net again (see above), its clock nets too, which moved the hold of rev A's
-  scan links by up to 15.5 ps (`write_address[6]/SI` of lane 2: +8.9 ps at FF on rev A's layout, -6.6 ps on
-  rev B's), and nothing in rev B's chain inserts a hold buffer after its route: rev B misses hold by 6.6 ps at FF
-  at one rev A link across two lanes' clocks, and by 4.3 ps at FF behind one new register (run eco-b16-9).
-- Where the scan link after a new register's neighbour runs through a buffer that also feeds other logic,
-  the patch leaves the buffer and moves only the successor's scan input behind the new register, without
-  the buffer's delay (u_config_sync.status_held[16], one of the two hold misses above).
-- The patch moves a new AND2 or OR2 cell to its gate's earliest input on placement estimates at SS alone,
-  and judges hold at the new scan links at SS alone (63.1 ps on the global-route estimate in eco-b16-9, where
-  the routed layout missed 4.3 ps at FF behind a new register).
+- Rev B's chain as changed in this commit (rev A's final layout as start, a copy of a shared link buffer,
+  links judged at SS and FF, the held route, hold repair on rev B's extraction) has not run on rev A's final
+  layout, so rev B's figures are still eco-b16-9's, and the link margin (`ECO_LINK_MARGIN`, 15 ps at SS and
+  FF on the global route's estimate) is a first value that no routed run has measured yet.
+- The patch moves a new AND2 or OR2 cell to its gate's earliest input on placement estimates at SS alone.
 - The patch's input-buffer step also moves the new registers' scan enables behind scan_en's buffer and logs
   it; the chain step then gives each the scan-enable net of its neighbour, so those 19 log lines describe a
   state that the patch overwrites.
@@ -153,7 +163,8 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 | `make integration-figures`, `make integration-figures-eco`, `make check-integration-cases` | each revision's clock latency, port budgets and scan chains at every corner, written as the tables that doc/integration.rst includes; the third needs the script to fail on a missing SPEF, a truncated database and unclocked registers |
 | `make bumps` | writes the IR-drop feed points of the bump sites into signoff/rds_scanner.bumps.toml |
 | `make revb-src` | rev B's sources: rtl/, tb/ and model/ with the patches in eco/ applied to a copy in build/revb/src |
-| `make eco` | rev B on rev A's routed database: synthesis of the patched RTL, the changed cones copied in, new registers on existing clock leaves and chains, incremental routing, fill and GDS, in build/flow/revb |
+| `make eco` | rev B on rev A's final database: synthesis of the patched RTL, the changed cones copied in, new registers on existing clock leaves and chains, the new scan links judged at SS and FF with delay cells where short (`ECO_LINK_MARGIN`), detailed routing of the changed nets only with rev A's other wires held (`make eco-route`), hold repaired on rev B's own extraction with delay cells and only their nets routed again (`make eco-hold`), swaps, fill and GDS, in build/flow/revb |
+| `make compare-revisions` | setup at SS and hold at FF, in both modes, at every endpoint of both final layouts, each corner and mode in a session of its own, and rev B against rev A at the endpoints whose paths rev B left as rev A laid them |
 | `make check-eco`, `make check-eco-cases` | the instance budget (at most 2% of rev A's standard cells added or moved), macros unchanged, new registers on rev A's clock leaves and on a chain; the second needs the check to fail on four spoilt copies |
 | `make signoff-eco`, `make views-eco`, `make check-views-eco` | rev B's sign-off run (signoff/rds_scanner_eco.toml) and its hand-off views |
 | `make model` | the Murphi model of the count lane's ordering rules (needs rumur; not in CI) |
