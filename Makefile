@@ -450,7 +450,8 @@ check-views: views
 	RDS_ODB=$(VIEWS_ODB) RDS_VIEWS=$(VIEWS) $(VIEWS_OPENROAD) scripts/check_views.tcl
 
 # The check on inputs of its own, with no flow result, so that CI can run it. The case passes as written, and
-# fails once its LEF loses a pin and once its FF model is a copy of the SS one.
+# fails once its LEF loses a pin, once its LEF obstructs an implant layer and once its FF model is a copy of the
+# SS one.
 VIEWS_CASES = tests/cases/views
 VIEWS_CASES_RUN = $(WORK)/views_cases
 CHECK_VIEWS_CASE = RDS_DEF=$(VIEWS_CASES)/die.def RDS_TECH_LEF=$(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
@@ -461,11 +462,15 @@ check-views-cases:
 	@mkdir -p $(VIEWS_CASES_RUN)
 	cp -r $(VIEWS_CASES) $(VIEWS_CASES_RUN)/pin_missing
 	sed -i '/^  PIN refresh_ready$$/,/^  END refresh_ready$$/d' $(VIEWS_CASES_RUN)/pin_missing/rds_scanner.lef
+	cp -r $(VIEWS_CASES) $(VIEWS_CASES_RUN)/implant_obstructed
+	sed -i 's/^  OBS$$/  OBS\n    LAYER SLVTN ;\n     RECT  0 0 20 30 ;/' $(VIEWS_CASES_RUN)/implant_obstructed/rds_scanner.lef
 	cp -r $(VIEWS_CASES) $(VIEWS_CASES_RUN)/fast_is_slow
 	cp $(VIEWS_CASES)/rds_scanner_SS.lib $(VIEWS_CASES_RUN)/fast_is_slow/rds_scanner_FF.lib
 	RDS_VIEWS=$(VIEWS_CASES) $(CHECK_VIEWS_CASE)
 	! RDS_VIEWS=$(VIEWS_CASES_RUN)/pin_missing $(CHECK_VIEWS_CASE) > $(VIEWS_CASES_RUN)/pin_missing.log 2>&1
 	grep 'FAIL views pins: LEF lacks refresh_ready (input)' $(VIEWS_CASES_RUN)/pin_missing.log
+	! RDS_VIEWS=$(VIEWS_CASES_RUN)/implant_obstructed $(CHECK_VIEWS_CASE) > $(VIEWS_CASES_RUN)/implant_obstructed.log 2>&1
+	grep 'FAIL views obstructions: the LEF obstructs SLVTN, a layer of type IMPLANT' $(VIEWS_CASES_RUN)/implant_obstructed.log
 	! RDS_VIEWS=$(VIEWS_CASES_RUN)/fast_is_slow $(CHECK_VIEWS_CASE) > $(VIEWS_CASES_RUN)/fast_is_slow.log 2>&1
 	grep 'FAIL views corners: FF model' $(VIEWS_CASES_RUN)/fast_is_slow.log
 	grep 'FAIL views clock_to_output' $(VIEWS_CASES_RUN)/fast_is_slow.log

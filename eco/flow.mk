@@ -64,7 +64,7 @@ $(ECO_RESULTS)/5_1_eco.odb: $(ECO_STAMPS)/patch.sha
 	@mkdir -p $(ECO_REPORTS)
 	$(ECO_ORFS_ROUTE) vars >/dev/null
 	. $(ECO_VARS) && RDS_ECO_START=$(ECO_START) RDS_ECO_SDC=$(ECO_START_SDC) RDS_ECO_NETLIST_DB=$(ECO_NETLIST_DB) \
-		RDS_ECO_REPORT=$(ECO_REPORTS)/eco_patch.txt RDS_ECO_LINK_MARGIN=$(ECO_LINK_MARGIN) RDS_ECO_OUTPUT=$@ \
+		RDS_ECO_REPORT=$(ECO_REPORTS)/eco_patch.txt RDS_ECO_CELLS=$(ECO_REPORTS)/eco_patch_cells.txt RDS_ECO_LINK_MARGIN=$(ECO_LINK_MARGIN) RDS_ECO_OUTPUT=$@ \
 		$(ECO_OPENROAD) flow/eco_patch.tcl > $(ECO_REPORTS)/eco_patch.log 2>&1 \
 		|| { tail -n 30 $(ECO_REPORTS)/eco_patch.log; exit 1; }
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_1_eco.sdc
@@ -93,21 +93,28 @@ define eco_guarded
 endef
 
 $(ECO_STAMPS)/route.sha: $(ECO_RESULTS)/5_1_eco.odb FORCE
-	$(call eco_stamp,$@,NUM_CORES=$(NUM_CORES) REROUTE=$(ECO_REROUTE) HALO=$(ECO_HALO),$(ECO_ROUTE_INPUTS) $(ECO_RESULTS)/5_1_eco.odb $(ECO_RESULTS)/5_1_eco.sdc)
+	$(call eco_stamp,$@,NUM_CORES=$(NUM_CORES) REROUTE=$(ECO_REROUTE) HALO=$(ECO_HALO) PASSES=$(ECO_PASSES) ITERATIONS=$(ECO_PASS_ITERATIONS) MARKER_HALO=$(ECO_MARKER_HALO),$(ECO_ROUTE_INPUTS) $(ECO_RESULTS)/5_1_eco.odb $(ECO_RESULTS)/5_1_eco.sdc)
 
 $(ECO_RESULTS)/5_2_eco.odb: $(ECO_STAMPS)/route.sha
 	$(ECO_ORFS_ROUTE) vars >/dev/null
 	$(call eco_guarded,RDS_ECO_INPUT=$(ECO_RESULTS)/5_1_eco.odb RDS_ECO_SDC=$(ECO_RESULTS)/5_1_eco.sdc \
-		RDS_ECO_REPORTS=$(ECO_REPORTS) RDS_ECO_HALO=$(ECO_HALO) RDS_ECO_SUMMARY=$(ECO_REPORTS)/route_summary.txt RDS_ECO_OUTPUT=$(ECO_RESULTS)/5_2_eco.tmp.odb \
+		RDS_ECO_REPORTS=$(ECO_REPORTS) RDS_ECO_CELLS=$(ECO_REPORTS)/eco_patch_cells.txt RDS_ECO_HALO=$(ECO_HALO) \
+		RDS_ECO_PASSES=$(ECO_PASSES) RDS_ECO_PASS_ITERATIONS=$(ECO_PASS_ITERATIONS) RDS_ECO_MARKER_HALO=$(ECO_MARKER_HALO) RDS_ECO_SUMMARY=$(ECO_REPORTS)/route_summary.txt RDS_ECO_OUTPUT=$(ECO_RESULTS)/5_2_eco.tmp.odb \
 		$(if $(ECO_REROUTE),RDS_ECO_REROUTE="$(ECO_REROUTE)") $(ECO_OPENROAD) flow/eco_route.tcl,$(ECO_REPORTS)/eco_route.log)
 	cat $(ECO_REPORTS)/route_summary.txt
 	grep -q '^checks: all passed' $(ECO_REPORTS)/route_summary.txt
 	mv $(ECO_RESULTS)/5_2_eco.tmp.odb $@
 
-# Nets routed again beside the held wires, besides those that the patch changed and the held nets with wires on
-# M1 or M2 within ECO_HALO um of a cell with a pin on a changed net (flow/eco_route.tcl).
+# Nets routed again beside the held wires, besides those that the patch changed and the held nets with an M1
+# shape or a via from M1 within ECO_HALO um of a cell that the patch added or moved (flow/eco_route.tcl). The
+# route runs in up to ECO_PASSES passes of at most ECO_PASS_ITERATIONS router iterations; each later pass routes
+# again only the nets that the markers left by the pass before name or that have a wire within ECO_MARKER_HALO
+# um of one, and holds the rest.
 ECO_REROUTE ?=
 ECO_HALO = 0.1
+ECO_PASSES = 4
+ECO_PASS_ITERATIONS = 10
+ECO_MARKER_HALO = 0.3
 
 # HOLD REPAIR ON THE ROUTED WIRES
 # As rev A's post-route repair, on rev B's own extraction: delay cells where hold slack lies under

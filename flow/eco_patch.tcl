@@ -1578,4 +1578,15 @@ note [format "link hold: %d buffers added; worst %.1f ps at %s at SS and FF" [ll
 note [format "instances: %d added in all, %d moved, %d removed" [llength $added] [llength $moved] [llength $eco_removed]]
 
 close $report
+# The cells that the patch added or moved, for the detailed route (flow/eco_route.tcl).
+set channel [open $::env(RDS_ECO_CELLS) w]
+foreach name $added {
+    if {[$block findInst $name] ne "NULL"} {
+        puts $channel "added $name"
+    }
+}
+foreach name $moved {
+    puts $channel "moved $name"
+}
+close $channel
 write_db $::env(RDS_ECO_OUTPUT)

@@ -18,8 +18,6 @@ source [file join [file dirname [info script]] held_route.tcl]
 # A route of the changed nets with rev A's wires left as regular wires stopped with no access point at
 # g_lane[5].u_count_lane.op_wdata[59]/SE (DRT-1231, run eco-b16-5); with the wires held, that pin's net is
 # special and its pins need no access of the router.
-set drc_report $::env(RDS_ECO_REPORTS)/eco_route_drc.rpt
-
 set route_nets {}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -31,40 +29,35 @@ foreach net [$block getNets] {
 }
 set changed [dict size $route_nets]
 
-# Held wires at the changed pins: the patch's cells sit where rev A's wires may run, and the router cannot move
-# a held wire off a pin or out of a new cell. A held net with a shape on M1 or M2, or a via from either, within
-# RDS_ECO_HALO um of a cell that has a pin on a changed net is routed again too. Without this, the trial route
-# eco-held-1 stayed at 48 markers from its fifth iteration on.
+# Held wires in the new cells: a held net's M1 shape or M1-M2 via that lies within RDS_ECO_HALO um of a cell
+# that the patch added or moved (RDS_ECO_CELLS, written by the patch) shorts to that cell's pins or blocks them,
+# and the router cannot move a held shape, so such a net is routed again from the start. Releasing every held
+# net with M1 or M2 wires beside any cell on a changed net (trial eco-held-2: 8,153 nets) gave the router more
+# than it could settle in four iterations; releasing none (trial eco-held-1) left 48 markers that no iteration
+# removed.
 set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(RDS_ECO_HALO) * $dbu)}]
 set bucket_size [expr {2 * $dbu}]
-set boxes {}
-set seen {}
-dict for {name -} $route_nets {
-    foreach iterm [[$block findNet $name] getITerms] {
-        set inst [$iterm getInst]
-        if {[dict exists $seen [$inst getName]]} {
-            continue
-        }
-        dict set seen [$inst getName] 1
-        set box [$inst getBBox]
-        set area [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-        lassign $area x1 y1 x2 y2
-        for {set gx [expr {$x1 / $bucket_size}]} {$gx <= $x2 / $bucket_size} {incr gx} {
-            for {set gy [expr {$y1 / $bucket_size}]} {$gy <= $y2 / $bucket_size} {incr gy} {
-                dict lappend boxes $gx,$gy $area
-            }
+
+# A grid of boxes, for the question whether a shape lies on any of them.
+proc boxes_add {grid_name x1 y1 x2 y2} {
+    upvar #0 $grid_name grid
+    global bucket_size
+    for {set gx [expr {$x1 / $bucket_size}]} {$gx <= $x2 / $bucket_size} {incr gx} {
+        for {set gy [expr {$y1 / $bucket_size}]} {$gy <= $y2 / $bucket_size} {incr gy} {
+            dict lappend grid $gx,$gy [list $x1 $y1 $x2 $y2]
         }
     }
 }
-proc near_changed_pin {x1 y1 x2 y2} {
-    global boxes bucket_size
+proc boxes_hit {grid_name x1 y1 x2 y2} {
+    upvar #0 $grid_name grid
+    global bucket_size
     for {set gx [expr {$x1 / $bucket_size}]} {$gx <= $x2 / $bucket_size} {incr gx} {
         for {set gy [expr {$y1 / $bucket_size}]} {$gy <= $y2 / $bucket_size} {incr gy} {
-            if {![dict exists $boxes $gx,$gy]} {
+            if {![dict exists $grid $gx,$gy]} {
                 continue
             }
-            foreach area [dict get $boxes $gx,$gy] {
+            foreach area [dict get $grid $gx,$gy] {
                 lassign $area a1 b1 a2 b2
                 if {$x1 <= $a2 && $x2 >= $a1 && $y1 <= $b2 && $y2 >= $b1} {
                     return 1
@@ -74,32 +67,58 @@ proc near_changed_pin {x1 y1 x2 y2} {
     }
     return 0
 }
-set released 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
-            || [dict exists $route_nets [$net getName]]} {
-        continue
-    }
-    foreach shape [held_route_shapes [$net getWire]] {
-        if {[lindex $shape 0] eq "via"} {
-            lassign $shape - kind via xy
-            lassign $xy x y
-            if {[[$via getBottomLayer] getRoutingLevel] <= 2 && [near_changed_pin $x $y $x $y]} {
-                dict set route_nets [$net getName] 1
-                incr released
-                break
+# The held nets with a shape on the grid's boxes; with low_only, M1 shapes and vias from M1 alone.
+proc held_nets_on {grid_name low_only route_nets} {
+    global block
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
+                || [dict exists $route_nets [$net getName]]} {
+            continue
+        }
+        foreach shape [held_route_shapes [$net getWire]] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - kind via xy
+                lassign $xy x y
+                set level [[$via getBottomLayer] getRoutingLevel]
+                set box [list $x $y $x $y]
+            } else {
+                lassign $shape - layer x1 y1 x2 y2
+                set level [$layer getRoutingLevel]
+                set box [list $x1 $y1 $x2 $y2]
             }
-        } else {
-            lassign $shape - layer x1 y1 x2 y2
-            if {[$layer getRoutingLevel] <= 2 && [near_changed_pin $x1 $y1 $x2 $y2]} {
-                dict set route_nets [$net getName] 1
-                incr released
+            if {(!$low_only || $level == 1) && [boxes_hit $grid_name {*}$box]} {
+                lappend found [$net getName]
                 break
             }
         }
     }
+    return $found
 }
-puts "eco route: $released held nets with wires on M1 or M2 within $::env(RDS_ECO_HALO) um of [dict size $seen] cells on changed nets are routed again too"
+
+set new_cells 0
+set ::new_cell_grid {}
+set channel [open $::env(RDS_ECO_CELLS)]
+foreach line [split [string trim [read $channel]] \n] {
+    if {![regexp {^(added|moved) (\S+)$} $line - kind name]} {
+        error "eco_route: unparsed line in $::env(RDS_ECO_CELLS): $line"
+    }
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "eco_route: the patch's cell $name is not in the database"
+    }
+    set box [$inst getBBox]
+    boxes_add ::new_cell_grid [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+    incr new_cells
+}
+close $channel
+set released [held_nets_on ::new_cell_grid 1 $route_nets]
+foreach name $released {
+    dict set route_nets $name 1
+}
+set released [llength $released]
+puts "eco route: $released held nets with an M1 shape or a via from M1 within $::env(RDS_ECO_HALO) um of the $new_cells cells that the patch added or moved are routed again too"
 if {[info exists ::env(RDS_ECO_REROUTE)]} {
     foreach name $::env(RDS_ECO_REROUTE) {
         if {[$block findNet $name] eq "NULL"} {
@@ -109,17 +128,104 @@ if {[info exists ::env(RDS_ECO_REROUTE)]} {
     }
 }
 puts "eco route: $changed nets changed by the patch, [expr {[dict size $route_nets] - $changed - $released}] more named to route again"
-set channel [open $::env(RDS_ECO_REPORTS)/eco_route_nets.txt w]
-puts $channel [join [lsort [dict keys $route_nets]] \n]
-close $channel
-set held [held_route_hold $block $route_nets]
+
+# PASSES OF THE DETAILED ROUTE
+# Each pass routes its nets with every other wire held, for at most RDS_ECO_PASS_ITERATIONS iterations of the
+# router. Where markers remain, the next pass routes again only the nets that the markers name and every net
+# with a wire within RDS_ECO_MARKER_HALO um of a marker, held wires of rev A among them, and holds the rest,
+# the wires that the earlier passes laid included. A marker between a routed and a held wire is one that no
+# iteration of the router can clear, since it cannot move the held one.
+proc read_markers {report} {
+    set markers {}
+    if {![file exists $report]} {
+        return $markers
+    }
+    set channel [open $report]
+    set lines [split [read $channel] \n]
+    close $channel
+    set type ""
+    set sources {}
+    foreach line $lines {
+        if {[regexp {^violation type: (.*)$} $line - type]} {
+            set sources {}
+        } elseif {[regexp {^\s*srcs: (.*)$} $line - list]} {
+            set sources {}
+            foreach item [regexp -all -inline {\S+} $list] {
+                if {[string match net:* $item]} {
+                    lappend sources [string range $item 4 end]
+                }
+            }
+        } elseif {[regexp {bbox = \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) - \(\s*([-0-9.]+),\s*([-0-9.]+)\s*\) on Layer (\S+)} \
+                $line - x1 y1 x2 y2 layer]} {
+            lappend markers [list $type $sources $x1 $y1 $x2 $y2 $layer]
+        } elseif {[string trim $line] ne ""} {
+            error "eco_route: unparsed line in $report: $line"
+        }
+    }
+    return $markers
+}
+
+set passes $::env(RDS_ECO_PASSES)
+set pass_nets $route_nets
+set all_routed $route_nets
+set first_pass_nets [dict size $route_nets]
 set route_start [clock seconds]
-if {[catch {detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) \
-        -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
-    error "eco_route: the detailed route stopped: $message"
+set markers {}
+set pass_log {}
+for {set pass 1} {$pass <= $passes} {incr pass} {
+    # The router routes along the guides that the database holds; a net without them cannot be routed.
+    set unguided [lmap name [dict keys $pass_nets] {expr {[llength [[$block findNet $name] getGuides]] ? [continue] : $name}}]
+    if {[llength $unguided]} {
+        error "eco_route: [llength $unguided] nets to route in pass $pass have no guides: [lrange $unguided 0 9]"
+    }
+    set drc_report $::env(RDS_ECO_REPORTS)/eco_route_drc_$pass.rpt
+    file delete $drc_report
+    set pass_start [clock seconds]
+    set held [held_route_hold $block $pass_nets]
+    if {[catch {detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) \
+            -droute_end_iter $::env(RDS_ECO_PASS_ITERATIONS) -verbose 1} message]} {
+        error "eco_route: the detailed route stopped in pass $pass: $message"
+    }
+    if {$pass == 1} {
+        set held_first [llength $held]
+    }
+    held_route_release $held
+    set markers [read_markers $drc_report]
+    set line [format "pass %d: %d nets routed, %d held, %d markers, %.1f min" $pass [dict size $pass_nets] \
+        [llength $held] [llength $markers] [expr {([clock seconds] - $pass_start) / 60.0}]]
+    puts "eco route: $line"
+    lappend pass_log $line
+    if {![llength $markers] || $pass == $passes} {
+        break
+    }
+    set marker_halo [expr {round($::env(RDS_ECO_MARKER_HALO) * $dbu)}]
+    set ::marker_grid {}
+    set pass_nets {}
+    set kinds {}
+    foreach marker $markers {
+        lassign $marker type sources x1 y1 x2 y2 layer
+        dict incr kinds "$type on $layer"
+        foreach name $sources {
+            set net [$block findNet $name]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+                dict set pass_nets $name 1
+            }
+        }
+        boxes_add ::marker_grid [expr {round($x1 * $dbu) - $marker_halo}] [expr {round($y1 * $dbu) - $marker_halo}] \
+            [expr {round($x2 * $dbu) + $marker_halo}] [expr {round($y2 * $dbu) + $marker_halo}]
+    }
+    foreach name [held_nets_on ::marker_grid 0 {}] {
+        dict set pass_nets $name 1
+    }
+    puts "eco route: markers of pass $pass: [join [lmap {kind count} $kinds {expr {"$count $kind"}}] {, }]"
+    dict for {name -} $pass_nets {
+        dict set all_routed $name 1
+    }
 }
 set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
-held_route_release $held
+set route_nets $all_routed
+# Nets that kept every wire of rev A: those held in the first pass and never routed in a later one.
+set kept [expr {$held_first - ([dict size $all_routed] - $first_pass_nets)}]
 
 # Every signal net of more than one pin has its wire again.
 set unrouted {}
@@ -129,12 +235,7 @@ foreach net [$block getNets] {
         lappend unrouted [$net getName]
     }
 }
-set markers 0
-if {[file exists $drc_report]} {
-    set channel [open $drc_report]
-    set markers [llength [lsearch -all [split [read $channel] \n] "violation type:*"]]
-    close $channel
-}
+set markers [llength $markers]
 check_antennas -report_file $::env(RDS_ECO_REPORTS)/eco_route_antennas.log
 
 # FILL
@@ -144,7 +245,10 @@ global_connect
 
 set summary [open $::env(RDS_ECO_SUMMARY) w]
 puts $summary "eco detailed route, [clock format [clock seconds] -gmt 1 -format {%Y-%m-%d %H:%M UTC}]"
-puts $summary "nets routed [dict size $route_nets] ($changed changed by the patch, $released beside their pins), nets that kept every wire [llength $held]"
+puts $summary "nets routed [dict size $route_nets] ($changed changed by the patch, $released held nets in its new cells, [expr {[dict size $route_nets] - $first_pass_nets}] at markers of earlier passes), nets that kept every wire $kept"
+foreach line $pass_log {
+    puts $summary $line
+}
 puts $summary [format "detailed route %.1f min" $route_minutes]
 puts $summary "router markers $markers"
 puts $summary "nets without wire [llength $unrouted][expr {[llength $unrouted] ? ": [lrange $unrouted 0 9]" : ""}]"

@@ -5,8 +5,45 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 
 # ABSTRACT
-# Each layer that carries a shape is obstructed over the whole die, so the top routes around the block.
-write_abstract_lef -bloat_occupied_layers $::env(RDS_VIEWS)/rds_scanner.lef
+# Each routing and cut layer that carries a shape is obstructed over the whole die, so the top routes around
+# the block; the supply straps are the supply pins. write_abstract_lef obstructs every occupied layer, the
+# cells' Vt implant, well and gate layers too, which the top has no use for, so the obstructions on layers
+# other than routing and cut layers are taken out of its LEF.
+set lef $::env(RDS_VIEWS)/rds_scanner.lef
+write_abstract_lef -bloat_occupied_layers $lef.full
+set channel [open $lef.full]
+set lines [split [read $channel] \n]
+close $channel
+set kept {}
+set in_obs 0
+set skip 0
+set dropped {}
+foreach line $lines {
+    set words [regexp -all -inline {[^\s;]+} $line]
+    if {[lindex $words 0] eq "OBS"} {
+        set in_obs 1
+    } elseif {$in_obs && [lindex $words 0] eq "END" && [llength $words] == 1} {
+        set in_obs 0
+        set skip 0
+    } elseif {$in_obs && [lindex $words 0] eq "LAYER"} {
+        set layer [[ord::get_db_tech] findLayer [lindex $words 1]]
+        if {$layer eq "NULL"} {
+            error "views_layout: the abstract obstructs [lindex $words 1], which the technology lacks"
+        }
+        set skip [expr {[$layer getType] ni {ROUTING CUT}}]
+        if {$skip} {
+            lappend dropped [lindex $words 1]
+        }
+    }
+    if {!$skip} {
+        lappend kept $line
+    }
+}
+set channel [open $lef w]
+puts -nonewline $channel [join $kept \n]
+close $channel
+file delete $lef.full
+puts "views: obstructions on [join [lsort -unique $dropped] {, }] taken out of the abstract"
 
 # NETLIST
 write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $::env(RDS_VIEWS)/rds_scanner.v

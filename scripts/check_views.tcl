@@ -34,9 +34,17 @@ proc parse_lef {path} {
     set pins {}
     set supplies {}
     set pin ""
+    set obs 0
+    set obs_layers {}
     foreach line [lines_of $path] {
         set words [regexp -all -inline {[^\s;]+} $line]
+        if {$obs && [lindex $words 0] eq "LAYER"} {
+            lappend obs_layers [lindex $words 1]
+        }
         switch -- [lindex $words 0] {
+            OBS {
+                set obs 1
+            }
             MACRO {
                 if {$macro eq ""} {
                     set macro [lindex $words 1]
@@ -59,6 +67,9 @@ proc parse_lef {path} {
                 set use [lindex $words 1]
             }
             END {
+                if {$obs && [llength $words] == 1} {
+                    set obs 0
+                }
                 if {$pin ne "" && [lindex $words 1] eq $pin} {
                     if {$use in {POWER GROUND}} {
                         lappend supplies $pin
@@ -70,7 +81,7 @@ proc parse_lef {path} {
             }
         }
     }
-    return [list $macro $size $pins [lsort $supplies]]
+    return [list $macro $size $pins [lsort $supplies] [lsort -unique $obs_layers]]
 }
 
 # TIMING MODEL
@@ -286,9 +297,31 @@ set die_height [expr {double([$die dy]) / $dbu}]
 
 # VIEWS
 # The abstract and the models must also read in OpenROAD.
-lassign [parse_lef $views/$design.lef] macro size lef_pins lef_supplies
+lassign [parse_lef $views/$design.lef] macro size lef_pins lef_supplies obs_layers
 if {[file readable $views/$design.lef] && [catch {read_lef $views/$design.lef} message]} {
     fail abstract "OpenROAD cannot read the LEF: $message"
+}
+# An abstract for chip integration obstructs routing and cut layers only.
+set problems {}
+set routing_obs 0
+foreach name $obs_layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {$layer eq "NULL"} {
+        lappend problems "the LEF obstructs $name, which the technology lacks"
+    } elseif {[$layer getType] ni {ROUTING CUT}} {
+        lappend problems "the LEF obstructs $name, a layer of type [$layer getType]"
+    } elseif {[$layer getType] eq "ROUTING"} {
+        incr routing_obs
+    }
+}
+if {$routing_obs == 0} {
+    lappend problems "the LEF obstructs no routing layer"
+}
+foreach problem $problems {
+    fail obstructions $problem
+}
+if {[llength $problems] == 0} {
+    pass obstructions "routing and cut layers only: [join $obs_layers {, }]"
 }
 set ports [parse_netlist $views/$design.v $design]
 set order_pins [parse_pin_order $views/${design}_pins.csv]
