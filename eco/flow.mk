@@ -22,7 +22,7 @@ ECO_VARS = $(ECO_WORK)/objects/asap7/rds_scanner/$(ECO_VARIANT)/vars.sh
 ECO_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
 PATCH_INPUTS = flow/config.mk flow/route.mk flow/eco_patch.tcl flow/eco_logic.tcl flow/eco_load.tcl
-ECO_ROUTE_INPUTS = flow/config.mk flow/route.mk flow/eco_route.tcl flow/held_route.tcl
+ECO_ROUTE_INPUTS = flow/config.mk flow/route.mk flow/eco_route.sh flow/eco_route.tcl flow/held_route.tcl
 ECO_HOLD_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.tcl flow/via_resistance.tcl flow/eco_hold.tcl \
 	flow/held_route.tcl flow/eco_load.tcl
 
@@ -100,7 +100,7 @@ $(ECO_RESULTS)/5_2_eco.odb: $(ECO_STAMPS)/route.sha
 	$(call eco_guarded,RDS_ECO_INPUT=$(ECO_RESULTS)/5_1_eco.odb RDS_ECO_SDC=$(ECO_RESULTS)/5_1_eco.sdc \
 		RDS_ECO_REPORTS=$(ECO_REPORTS) RDS_ECO_CELLS=$(ECO_REPORTS)/eco_patch_cells.txt RDS_ECO_HALO=$(ECO_HALO) \
 		RDS_ECO_PASSES=$(ECO_PASSES) RDS_ECO_PASS_ITERATIONS=$(ECO_PASS_ITERATIONS) RDS_ECO_MARKER_HALO=$(ECO_MARKER_HALO) RDS_ECO_SUMMARY=$(ECO_REPORTS)/route_summary.txt RDS_ECO_OUTPUT=$(ECO_RESULTS)/5_2_eco.tmp.odb \
-		$(if $(ECO_REROUTE),RDS_ECO_REROUTE="$(ECO_REROUTE)") $(ECO_OPENROAD) flow/eco_route.tcl,$(ECO_REPORTS)/eco_route.log)
+		$(if $(ECO_REROUTE),RDS_ECO_REROUTE="$(ECO_REROUTE)") flow/eco_route.sh $(NUM_CORES),$(ECO_REPORTS)/eco_route.log)
 	cat $(ECO_REPORTS)/route_summary.txt
 	grep -q '^checks: all passed' $(ECO_REPORTS)/route_summary.txt
 	mv $(ECO_RESULTS)/5_2_eco.tmp.odb $@

@@ -14,7 +14,11 @@ source [file join [file dirname [info script]] held_route.tcl]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
-read_spef $::env(RDS_HOLD_SPEF)
+# Each corner reads the extraction for itself, as in the swaps of flow/hold_swap.tcl: read once in a two-corner
+# session, the fast corner's hold came out 3.8 ps worse than sign-off's there.
+foreach corner {WC BC} {
+    read_spef -corner $corner $::env(RDS_HOLD_SPEF)
+}
 # Both sign-off modes hold the scan enable constant, as rev A's post-route repair has it.
 set_false_path -from [get_ports scan_en]
 

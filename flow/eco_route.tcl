@@ -1,8 +1,37 @@
+# One pass of rev B's detailed route (flow/eco_route.sh runs the passes, each in a session of its own: a
+# second detailed_route in one session stopped on DRT-0218 for every held net that it was to route again).
+# Pass 1 reads the patched database and chooses its nets; a later pass reads the database of the pass before
+# and the nets that it named. A pass that leaves markers, short of the last, writes its database and the next
+# pass's nets; the pass that ends the route checks, fills and writes the summary and the routed database.
+set pass $::env(RDS_ECO_PASS)
+set reports $::env(RDS_ECO_REPORTS)
+proc pass_file {pass suffix} {
+    return [file join $::reports eco_route_pass$pass$suffix]
+}
+proc read_lines {path} {
+    set channel [open $path]
+    set lines [split [string trim [read $channel]] \n]
+    close $channel
+    return $lines
+}
+proc write_lines {path lines} {
+    set channel [open $path w]
+    puts $channel [join $lines \n]
+    close $channel
+}
+
 # LOAD
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
-read_db $::env(RDS_ECO_INPUT)
+if {$pass == 1} {
+    foreach old [glob -nocomplain [file join $reports eco_route_pass*]] {
+        file delete $old
+    }
+    read_db $::env(RDS_ECO_INPUT)
+} else {
+    read_db [pass_file [expr {$pass - 1}] .odb]
+}
 read_sdc $::env(RDS_ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(FASTROUTE_TCL)
@@ -18,17 +47,6 @@ source [file join [file dirname [info script]] held_route.tcl]
 # A route of the changed nets with rev A's wires left as regular wires stopped with no access point at
 # g_lane[5].u_count_lane.op_wdata[59]/SE (DRT-1231, run eco-b16-5); with the wires held, that pin's net is
 # special and its pins need no access of the router.
-set route_nets {}
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-        continue
-    }
-    if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-        dict set route_nets [$net getName] 1
-    }
-}
-set changed [dict size $route_nets]
-
 # Held wires in the new cells: a held net's M1 shape or M1-M2 via that lies within RDS_ECO_HALO um of a cell
 # that the patch added or moved (RDS_ECO_CELLS, written by the patch) shorts to that cell's pins or blocks them,
 # and the router cannot move a held shape, so such a net is routed again from the start. Releasing every held
@@ -96,38 +114,58 @@ proc held_nets_on {grid_name low_only route_nets} {
     return $found
 }
 
-set new_cells 0
-set ::new_cell_grid {}
-set channel [open $::env(RDS_ECO_CELLS)]
-foreach line [split [string trim [read $channel]] \n] {
-    if {![regexp {^(added|moved) (\S+)$} $line - kind name]} {
-        error "eco_route: unparsed line in $::env(RDS_ECO_CELLS): $line"
-    }
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "eco_route: the patch's cell $name is not in the database"
-    }
-    set box [$inst getBBox]
-    boxes_add ::new_cell_grid [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
-    incr new_cells
-}
-close $channel
-set released [held_nets_on ::new_cell_grid 1 $route_nets]
-foreach name $released {
-    dict set route_nets $name 1
-}
-set released [llength $released]
-puts "eco route: $released held nets with an M1 shape or a via from M1 within $::env(RDS_ECO_HALO) um of the $new_cells cells that the patch added or moved are routed again too"
-if {[info exists ::env(RDS_ECO_REROUTE)]} {
-    foreach name $::env(RDS_ECO_REROUTE) {
-        if {[$block findNet $name] eq "NULL"} {
-            error "eco_route: RDS_ECO_REROUTE names $name, which the database lacks"
+if {$pass == 1} {
+    set route_nets {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+            continue
         }
+        if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+            dict set route_nets [$net getName] 1
+        }
+    }
+    set changed [dict size $route_nets]
+
+    set new_cells 0
+    set ::new_cell_grid {}
+    set channel [open $::env(RDS_ECO_CELLS)]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {![regexp {^(added|moved) (\S+)$} $line - kind name]} {
+            error "eco_route: unparsed line in $::env(RDS_ECO_CELLS): $line"
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco_route: the patch's cell $name is not in the database"
+        }
+        set box [$inst getBBox]
+        boxes_add ::new_cell_grid [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
+        incr new_cells
+    }
+    close $channel
+    set released [held_nets_on ::new_cell_grid 1 $route_nets]
+    foreach name $released {
+        dict set route_nets $name 1
+    }
+    set released [llength $released]
+    puts "eco route: $released held nets with an M1 shape or a via from M1 within $::env(RDS_ECO_HALO) um of the $new_cells cells that the patch added or moved are routed again too"
+    if {[info exists ::env(RDS_ECO_REROUTE)]} {
+        foreach name $::env(RDS_ECO_REROUTE) {
+            if {[$block findNet $name] eq "NULL"} {
+                error "eco_route: RDS_ECO_REROUTE names $name, which the database lacks"
+            }
+            dict set route_nets $name 1
+        }
+    }
+    puts "eco route: $changed nets changed by the patch, [expr {[dict size $route_nets] - $changed - $released}] more named to route again"
+    write_lines [file join $reports eco_route_nets.txt] [lsort [dict keys $route_nets]]
+    write_lines [pass_file 1 _counts.txt] [list $changed $released [dict size $route_nets]]
+} else {
+    set route_nets {}
+    foreach name [read_lines [pass_file $pass _nets.txt]] {
         dict set route_nets $name 1
     }
 }
-puts "eco route: $changed nets changed by the patch, [expr {[dict size $route_nets] - $changed - $released}] more named to route again"
 
 # PASSES OF THE DETAILED ROUTE
 # Each pass routes its nets with every other wire held, for at most RDS_ECO_PASS_ITERATIONS iterations of the
@@ -166,41 +204,30 @@ proc read_markers {report} {
 }
 
 set passes $::env(RDS_ECO_PASSES)
-set pass_nets $route_nets
-set all_routed $route_nets
-set first_pass_nets [dict size $route_nets]
-set route_start [clock seconds]
-set markers {}
-set pass_log {}
-for {set pass 1} {$pass <= $passes} {incr pass} {
-    # The router routes along the guides that the database holds; a net without them cannot be routed.
-    set unguided [lmap name [dict keys $pass_nets] {expr {[llength [[$block findNet $name] getGuides]] ? [continue] : $name}}]
-    if {[llength $unguided]} {
-        error "eco_route: [llength $unguided] nets to route in pass $pass have no guides: [lrange $unguided 0 9]"
-    }
-    set drc_report $::env(RDS_ECO_REPORTS)/eco_route_drc_$pass.rpt
-    file delete $drc_report
-    set pass_start [clock seconds]
-    set held [held_route_hold $block $pass_nets]
-    if {[catch {detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) \
-            -droute_end_iter $::env(RDS_ECO_PASS_ITERATIONS) -verbose 1} message]} {
-        error "eco_route: the detailed route stopped in pass $pass: $message"
-    }
-    if {$pass == 1} {
-        set held_first [llength $held]
-    }
-    held_route_release $held
-    set markers [read_markers $drc_report]
-    set line [format "pass %d: %d nets routed, %d held, %d markers, %.1f min" $pass [dict size $pass_nets] \
-        [llength $held] [llength $markers] [expr {([clock seconds] - $pass_start) / 60.0}]]
-    puts "eco route: $line"
-    lappend pass_log $line
-    if {![llength $markers] || $pass == $passes} {
-        break
-    }
+# The router routes along the guides that the database holds; a net without them cannot be routed.
+set unguided [lmap name [dict keys $route_nets] {expr {[llength [[$block findNet $name] getGuides]] ? [continue] : $name}}]
+if {[llength $unguided]} {
+    error "eco_route: [llength $unguided] nets to route in pass $pass have no guides: [lrange $unguided 0 9]"
+}
+set drc_report [pass_file $pass _drc.rpt]
+set pass_start [clock seconds]
+set held [held_route_hold $block $route_nets]
+if {[catch {detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) \
+        -droute_end_iter $::env(RDS_ECO_PASS_ITERATIONS) -verbose 1} message]} {
+    error "eco_route: the detailed route stopped in pass $pass: $message"
+}
+held_route_release $held
+set markers [read_markers $drc_report]
+set line [format "pass %d: %d nets routed, %d held, %d markers, %.1f min" $pass [dict size $route_nets] \
+    [llength $held] [llength $markers] [expr {([clock seconds] - $pass_start) / 60.0}]]
+puts "eco route: $line"
+write_lines [pass_file $pass _summary.txt] [list $line [llength $held] [expr {[clock seconds] - $pass_start}]]
+
+if {[llength $markers] && $pass < $passes} {
+    # The next pass's nets: those that the markers name and those with a wire near one.
     set marker_halo [expr {round($::env(RDS_ECO_MARKER_HALO) * $dbu)}]
     set ::marker_grid {}
-    set pass_nets {}
+    set next_nets {}
     set kinds {}
     foreach marker $markers {
         lassign $marker type sources x1 y1 x2 y2 layer
@@ -208,24 +235,40 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
         foreach name $sources {
             set net [$block findNet $name]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
-                dict set pass_nets $name 1
+                dict set next_nets $name 1
             }
         }
         boxes_add ::marker_grid [expr {round($x1 * $dbu) - $marker_halo}] [expr {round($y1 * $dbu) - $marker_halo}] \
             [expr {round($x2 * $dbu) + $marker_halo}] [expr {round($y2 * $dbu) + $marker_halo}]
     }
     foreach name [held_nets_on ::marker_grid 0 {}] {
-        dict set pass_nets $name 1
+        dict set next_nets $name 1
     }
     puts "eco route: markers of pass $pass: [join [lmap {kind count} $kinds {expr {"$count $kind"}}] {, }]"
-    dict for {name -} $pass_nets {
-        dict set all_routed $name 1
+    puts "eco route: pass [expr {$pass + 1}] routes [dict size $next_nets] nets"
+    set all_routed [read_lines [file join $reports eco_route_nets.txt]]
+    write_lines [file join $reports eco_route_nets.txt] [lsort -unique [concat $all_routed [dict keys $next_nets]]]
+    write_db [pass_file $pass .odb]
+    write_lines [pass_file [expr {$pass + 1}] _nets.txt] [lsort [dict keys $next_nets]]
+    exit 0
+}
+
+# END OF THE ROUTE
+set all_routed [read_lines [file join $reports eco_route_nets.txt]]
+lassign [read_lines [pass_file 1 _counts.txt]] changed released first_pass_nets
+set pass_log {}
+set route_seconds 0
+for {set done 1} {$done <= $pass} {incr done} {
+    lassign [read_lines [pass_file $done _summary.txt]] line held_count seconds
+    lappend pass_log $line
+    incr route_seconds $seconds
+    if {$done == 1} {
+        set held_first $held_count
     }
 }
-set route_minutes [expr {([clock seconds] - $route_start) / 60.0}]
-set route_nets $all_routed
+set route_minutes [expr {$route_seconds / 60.0}]
 # Nets that kept every wire of rev A: those held in the first pass and never routed in a later one.
-set kept [expr {$held_first - ([dict size $all_routed] - $first_pass_nets)}]
+set kept [expr {$held_first - ([llength $all_routed] - $first_pass_nets)}]
 
 # Every signal net of more than one pin has its wire again.
 set unrouted {}
@@ -245,7 +288,7 @@ global_connect
 
 set summary [open $::env(RDS_ECO_SUMMARY) w]
 puts $summary "eco detailed route, [clock format [clock seconds] -gmt 1 -format {%Y-%m-%d %H:%M UTC}]"
-puts $summary "nets routed [dict size $route_nets] ($changed changed by the patch, $released held nets in its new cells, [expr {[dict size $route_nets] - $first_pass_nets}] at markers of earlier passes), nets that kept every wire $kept"
+puts $summary "nets routed [llength $all_routed] ($changed changed by the patch, $released held nets in its new cells, [expr {$first_pass_nets - $changed - $released}] more named, [expr {[llength $all_routed] - $first_pass_nets}] at markers of earlier passes), nets that kept every wire $kept"
 foreach line $pass_log {
     puts $summary $line
 }

@@ -97,7 +97,9 @@ proc held_route_release {held} {
         odb::dbSWire_destroy $swire
         $net clearSpecial
         odb::dbWire_attach $wire $net
-        foreach guide $guides {
+        # dbGuide_create puts each guide at the head of the net's list: in reverse, the list keeps its order. In
+        # another order, a second route of such a net stopped on DRT-0218 (guide not connected to the design).
+        foreach guide [lreverse $guides] {
             lassign $guide layer via_layer x1 y1 x2 y2 congested jumper connected
             set created [odb::dbGuide_create $net $layer $via_layer [odb::new_Rect $x1 $y1 $x2 $y2] $congested]
             $created setIsJumper $jumper

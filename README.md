@@ -104,10 +104,16 @@ failing test. Coverage runs in CI from the freeze on.
 - The held route trusts its copy of each held wire as special wires (rectangles and vias read by OpenROAD's
   own path iterator); it was checked on the flow's gcd example (every held wire and guide unchanged after the
   run, 0 markers) and ran on rev B's trials without a crash; only sign-off's DRC and LVS can judge it on rev B.
-- The swaps on the routed layout (flow/hold_swap.tcl) trust the script's own comparison of via boxes with the
-  new cells' pins and shapes; only sign-off's DRC and LVS judge the result, and the DRC deck samples windows
-  of the die. The swaps exchange only BUFx2 for HB2xp67 and RVT for LVT, so a hold path with no buffer and a
-  clock leaf of more than eight registers cannot be mended there.
+- The swaps on the routed layout (flow/hold_swap.tcl) choose a cell only where the script's own comparison of
+  via boxes with the new cell's pins and shapes finds no conflict. Three of sign-off's checks then judge them:
+  its routing check runs the router's checker over the whole die with every wire fixed (spacing and shorts
+  between a swapped cell's pins and shapes and the wires on M1 and above) and traces every wire, via and pin
+  (an open where a pin no longer meets its via, a short); its lvs holds each cell's layout to its library's
+  and traces the GDS's metal to every pin over the whole die; its drc runs the flow's KLayout deck on a
+  sample of windows (36 windows of 10 um or a fifth of them). None of them checks the rules of the layers
+  below M1 (wells, implants and the Vt layers at a swapped cell's edges) outside the sampled windows. The
+  swaps exchange only BUFx2 for HB2xp67 and RVT for LVT, so a hold path with no buffer and a clock leaf of
+  more than eight registers cannot be mended there.
 - Rev A's skew meets 80 ps at SS by 2.0 ps (78.0 ps), on the levelling of the post-route repair.
 - Rev B's chain as changed in this commit (rev A's final layout as start, a copy of a shared link buffer,
   links judged at SS and FF, the held route, hold repair on rev B's extraction) has not run on rev A's final
