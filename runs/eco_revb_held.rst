@@ -81,6 +81,74 @@ registers join, which is why 593 changed nets bring 2,635 cells and 8,153 more n
 step; the router's marker report per iteration (``-drc_report_iter_step``) would give the kinds of a stuck
 run's markers.
 
+The released nets and the passes (commits 798add2, fb2d093)
+-----------------------------------------------------------
+
+Releasing every held net beside any cell on a changed net took up far more than the pins need: the 2,635
+cells of eco-held-2 are mostly rev A's own flops, whose pins the held wires already reach as rev A laid them.
+A held wire can only block a cell that was not there when it was laid, so the route now releases a held net
+only where one of its M1 shapes, or a via from M1, lies within ``ECO_HALO`` (0.1 um) of a cell that the patch
+added or moved; the patch writes those cells' names (eco_patch_cells.txt). On eco-held-1's stand-in patch
+that is 346 nets beside the 339 new cells, so the first pass routes 939 nets and holds 69,945::
+
+    eco route: 346 held nets with an M1 shape or a via from M1 within 0.1 um of the 339 cells that the patch added or moved are routed again too
+    held route: 69945 nets held with 1272571 shapes, 11644 stored access points dropped
+
+Markers that stay are taken up by name: the route runs in passes (``ECO_PASSES``, 4) of at most
+``ECO_PASS_ITERATIONS`` (10) router iterations each. A pass that leaves markers writes its database, and the
+next pass routes again only the nets that its marker report names and every net with a wire within
+``ECO_MARKER_HALO`` (0.3 um) of a marker, held nets of rev A among them, holding everything else, the wires
+of the earlier passes included. The record of the route (route_summary.txt) gives each pass's nets, held nets,
+markers and time, the nets routed in all and the nets that kept every wire.
+
+Two traps came up on the flow's gcd example (six BUFx2 spliced in on top of routed wires, 12 changed nets, 14
+held nets released, 411 held):
+
+- A second ``detailed_route`` in one session stopped on DRT-0218 (guide not connected to the design) for each
+  held net that it was to route again, while the same nets routed in a fresh session from the database that
+  the first pass wrote. Each pass is therefore an OpenROAD session of its own (flow/eco_route.sh).
+- ``dbGuide_create`` puts each guide at the head of the net's list, so the held nets took their guides back
+  in reverse order. The order did not cause the DRT-0218 above, but the guides now go back in their own order.
+
+With one router iteration a pass, the gcd case ran three passes (26, 45 and 41 nets; 9, 9 and 11 markers);
+with ten it ended clean in its first pass (26 nets routed, 411 kept every wire, 0.7 min). A trial of the
+first pass on eco-held-1's stand-in at 3 threads beside rev A's post-route repair (trial eco-held-3) was
+stopped by its memory guard (under 3 GB available) at 70% of its first iteration, at 859 markers and 17.0 GB;
+the passes have not run on a database of rev B's size yet at the time of this section.
+
+Rev B's route on rev A's final layout (run clean-1, rev B)
+---------------------------------------------------------
+
+In run clean-1 (runs/make_signoff_1.rst), rev B's patch and route ran on the clone's own rev A final layout
+at commit fb2d093, at 12 threads, beside rev A's final checks and sign-off run (six jobs), which shared the
+cores. The patch::
+
+    instances: 339 added, 0 moved, 112 removed, of 69845 rev A standard cells (0.49% added or moved)
+    incremental global route: 586 nets changed
+    setup at SS on global-route estimates: WNS 55.1 ps, TNS 0.0 ps
+    hold at SS and FF on global-route estimates over 38 scan inputs of the new links: worst 21.9 ps at u_ring_node.retry_double/SI
+    link hold: 0 buffers added; worst 21.9 ps at u_ring_node.retry_double/SI at SS and FF
+
+The route (route_summary.txt)::
+
+    nets routed 1121 (593 changed by the patch, 342 held nets in its new cells, 0 more named, 186 at markers of earlier passes), nets that kept every wire 69804
+    pass 1: 935 nets routed, 69990 held, 17 markers, 38.8 min
+    pass 2: 258 nets routed, 70667 held, 0 markers, 21.7 min
+    detailed route 60.5 min
+    router markers 0
+    nets without wire 0
+    checks: all passed
+
+The first pass's markers fell from 1,734 after the first iteration to 210, 135, 27, 21, 21, 17 and 17 and
+stayed there: 8 shorts on M2, 1 on M3, 6 end-of-line keep-outs, a spacing and an end-of-line spacing on M2,
+each between a net of the patch and a held net of rev A (for example ``eco_net_53`` against ``_10988_``,
+``net11044``, the scan-enable leaf of op_wdata[59]/SE, against a clock leaf). The second pass routed those
+nets and every net with a wire within 0.3 um of a marker again, 258 nets, from 975 markers after its first
+iteration down to 0. So 1,121 nets were laid again, 1.6% of rev A's 70,925, and 69,804 kept every wire of rev
+A, where run eco-b16-9 laid all 70,340 again. The route took 60.5 minutes of detailed routing with the cores
+shared (two sessions of pin access among them, 5 to 6 minutes each), against 1 h 2 min to 1 h 36 min for the
+full reroute, and peaked at 20.5 GB by the router's own figures.
+
 Rev B's start: rev A's final layout
 -----------------------------------
 

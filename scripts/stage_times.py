@@ -39,7 +39,7 @@ MARKERS = [
     (r"final_picture\.tcl", "layout picture"),
     (r"write_final_netlist", "final netlist"),
     (r"eco_patch\.tcl", "rev B: patch and incremental global route"),
-    (r"flow/eco_route\.tcl", "rev B: detailed route of the changed nets"),
+    (r"flow/eco_route\.(tcl|sh)", "rev B: detailed route of the changed nets"),
     (r"RDS_SPEF=\S*5_2_eco\.spef", "rev B: extraction of the route"),
     (r"flow/eco_hold\.tcl", "rev B: hold repair and its route"),
     (r"^signoff run", "sign-off run"),
@@ -59,6 +59,17 @@ def parse_make(path, day):
     previous_time = None
     with open(path, errors="replace") as handle:
         for line in handle:
+            # The run's own lines: "end ISO-TIME rc=N ..." when make ended, "stopped ISO-TIME ..." when it was
+            # stopped by hand. Either ends the stage that was running; one that did not end with rc=0 is marked.
+            stop = re.match(r"^(end|stopped) (\d{4}-\d\d-\d\dT\d\d:\d\d:\d\d)(.*)$", line.rstrip("\n"))
+            if stop:
+                stamp = datetime.fromisoformat(stop[2])
+                if stages and len(stages[-1]) == 2:
+                    failed = stop[1] == "stopped" or "rc=0 " not in stop[3] + " "
+                    stages.append(["", stamp, "stopped" if failed else "ended"])
+                previous_time = stamp
+                last = stamp
+                continue
             match = re.match(r"^(\d\d):(\d\d):(\d\d) (.*)$", line.rstrip("\n"))
             if not match:
                 continue
@@ -69,24 +80,38 @@ def parse_make(path, day):
             text = match[4]
             for pattern, name in MARKERS:
                 if re.search(pattern, text):
-                    stages.append([name, stamp])
+                    # A stage whose command spans several echoed lines starts once.
+                    if not (stages and len(stages[-1]) == 2 and stages[-1][0] == name):
+                        stages.append([name, stamp])
                     break
             else:
                 check = CHECK.match(text)
-                if check:
-                    stages.append(["project check " + check[2] + " (" + check[1] + ")", None, stamp])
+                # The sign-off run's own lines of its checks belong to the sign-off run.
+                in_signoff = bool(stages) and stages[-1][0] == "sign-off run"
+                if check and not in_signoff:
+                    stages.append(["project check " + check[2] + " (" + check[1] + ")", None, stamp, last])
             last = stamp
     # A check's line marks its end: it starts where the stage before it ended.
     rows = []
     for index, stage in enumerate(stages):
-        if len(stage) == 3:
+        if stage[0] == "":
+            continue
+        following = stages[index + 1] if index + 1 < len(stages) else None
+        if following is not None and following[0] == "":
+            rows.append([stage[0] + (" (stopped)" if following[2] == "stopped" else ""), stage[1], following[1]])
+            continue
+        if len(stage) == 4:
+            # Where no line marks the end of the stage before the first check, it ends at its last line, and
+            # the check's time includes the rest of it.
+            if rows and rows[-1][2] is None:
+                rows[-1][2] = stage[3]
             start = rows[-1][2] if rows else stage[2]
             rows.append([stage[0], start, stage[2]])
         else:
             following = stages[index + 1] if index + 1 < len(stages) else None
             if following is None:
                 end = last
-            elif len(following) == 3:
+            elif len(following) == 4:
                 end = None  # closed by the first check's start below
             else:
                 end = following[1]
@@ -144,7 +169,7 @@ def main():
             peak = "%.1f (flow log)" % flow_peak(folder, name)
         avail = "%.1f" % (min(s[1] for s in inside) / 1024) if inside else "not sampled"
         print("   * - " + name)
-        print("     - " + start.strftime("%H:%M:%S"))
+        print("     - " + start.strftime("%m-%d %H:%M:%S"))
         print("     - %d:%02d:%02d" % (wall // 3600, wall % 3600 // 60, wall % 60))
         print("     - " + peak)
         print("     - " + avail)
