@@ -1,6 +1,7 @@
 BANKS ?= 16
 # The thread count of every stage. The router's result depends on it, and every recorded route ran at 12, so
-# it is the default and it is written into the route stages' stamps.
+# it is the default and it is written into the route stages' stamps. A command that names another NUM_CORES
+# therefore routes again, whatever its target: a check on the final layout takes a thread count of its own.
 NUM_CORES ?= 12
 VARIANT ?= banks$(BANKS)
 FLOW_HOME ?= /opt/orfs/flow
@@ -241,6 +242,8 @@ check-slew: $(REPORTS)/final_summary.txt
 # repair and of the final layout. A stage whose three corners give no result line stops the target.
 SKEW_STAGES = 4_cts.odb: 5_1_grt.odb:global_route 5_3_fillcell.odb:5_3_fillcell.spef 6_final.odb:6_final.spef
 
+# Its own thread count, since NUM_CORES=N on its command line would route again (see NUM_CORES).
+SKEW_THREADS ?= 4
 .PHONY: skew-stages
 skew-stages: $(REPORTS)/final_summary.txt
 	$(ORFS_ROUTE) vars >/dev/null
@@ -249,7 +252,7 @@ skew-stages: $(REPORTS)/final_summary.txt
 		case $$parasitics in global_route) mode=global_route ;; ?*) spef=$(RESULTS)/$$parasitics ;; esac; \
 		echo "=== $$odb $${parasitics:-placement}"; \
 		. $(WORK)/objects/asap7/rds_scanner/$(VARIANT)/vars.sh && RDS_ODB=$(RESULTS)/$$odb RDS_SPEF=$$spef \
-			RDS_PARASITICS=$$mode RDS_SDC=flow/rds_scanner.sdc openroad -no_init -threads $(NUM_CORES) -exit \
+			RDS_PARASITICS=$$mode RDS_SDC=flow/rds_scanner.sdc openroad -no_init -threads $(SKEW_THREADS) -exit \
 			scripts/clock_skew.tcl > $(REPORTS)/skew_$${odb%.odb}.txt 2>&1; \
 		grep -E '^clock_skew (WC|TC|BC)|registers on port paths' $(REPORTS)/skew_$${odb%.odb}.txt; \
 		test $$(grep -cE '^clock_skew (WC|TC|BC) (PASS|FAIL)' $(REPORTS)/skew_$${odb%.odb}.txt) -eq 3 || exit 1; \

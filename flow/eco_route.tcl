@@ -114,6 +114,152 @@ proc held_nets_on {grid_name low_only route_nets} {
     return $found
 }
 
+# The pin and obstruction shapes of a placed cell on the routing layers, each as {level net x1 y1 x2 y2}; net is
+# the pin's net, or empty for an obstruction. Standard cells stand in R0, MX, MY or R180, and getLocation is the
+# lower left corner of the placed cell.
+proc cell_shapes {inst} {
+    lassign [$inst getLocation] lx ly
+    set master [$inst getMaster]
+    set width [$master getWidth]
+    set height [$master getHeight]
+    set orient [$inst getOrient]
+    set boxes {}
+    foreach mterm [$master getMTerms] {
+        set net [[$inst findITerm [$mterm getName]] getNet]
+        set name [expr {$net eq "NULL" ? "" : [$net getName]}]
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                lappend boxes [list $box $name]
+            }
+        }
+    }
+    foreach box [$master getObstructions] {
+        lappend boxes [list $box ""]
+    }
+    set shapes {}
+    foreach entry $boxes {
+        lassign $entry box name
+        set layer [$box getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING"} {
+            continue
+        }
+        set x1 [$box xMin]
+        set y1 [$box yMin]
+        set x2 [$box xMax]
+        set y2 [$box yMax]
+        switch -- $orient {
+            R0 {}
+            MX { lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2 }
+            MY { lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2 }
+            R180 {
+                lassign [list [expr {$height - $y2}] [expr {$height - $y1}]] y1 y2
+                lassign [list [expr {$width - $x2}] [expr {$width - $x1}]] x1 x2
+            }
+            default { error "eco_route: [$inst getName] stands in $orient" }
+        }
+        lappend shapes [list [$layer getRoutingLevel] $name [expr {$lx + $x1}] [expr {$ly + $y1}] [expr {$lx + $x2}] [expr {$ly + $y2}]]
+    }
+    return $shapes
+}
+
+# The nets with a wire on a shape of the new cells (cells_grid, one grid a routing level: ::cells_grid_LEVEL,
+# boxes grown by the halo) on its own layer, other than the pin's own net; a via counts on both its layers.
+proc nets_on_cell_shapes {levels skip} {
+    global block
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"
+                || [dict exists $skip [$net getName]]} {
+            continue
+        }
+        set name [$net getName]
+        foreach shape [held_route_shapes [$net getWire]] {
+            if {[lindex $shape 0] eq "via"} {
+                lassign $shape - kind via xy
+                lassign $xy x y
+                set hits [list [list [[$via getBottomLayer] getRoutingLevel] $x $y $x $y] \
+                    [list [[$via getTopLayer] getRoutingLevel] $x $y $x $y]]
+            } else {
+                lassign $shape - layer x1 y1 x2 y2
+                set hits [list [list [$layer getRoutingLevel] $x1 $y1 $x2 $y2]]
+            }
+            set hit 0
+            foreach entry $hits {
+                lassign $entry level x1 y1 x2 y2
+                if {$level in $levels && [cell_shape_hit $level $name $x1 $y1 $x2 $y2]} {
+                    set hit 1
+                    break
+                }
+            }
+            if {$hit} {
+                lappend found $name
+                break
+            }
+        }
+    }
+    return $found
+}
+proc cell_shape_hit {level net x1 y1 x2 y2} {
+    upvar #0 ::cells_grid_$level grid
+    global bucket_size
+    for {set gx [expr {$x1 / $bucket_size}]} {$gx <= $x2 / $bucket_size} {incr gx} {
+        for {set gy [expr {$y1 / $bucket_size}]} {$gy <= $y2 / $bucket_size} {incr gy} {
+            if {![dict exists $grid $gx,$gy]} {
+                continue
+            }
+            foreach area [dict get $grid $gx,$gy] {
+                lassign $area a1 b1 a2 b2 pin_net
+                if {$pin_net ne $net && $x1 <= $a2 && $x2 >= $a1 && $y1 <= $b2 && $y2 >= $b1} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+# Reads the patch's list of new and moved cells into the bounding-box grid and the shape grids.
+proc read_new_cells {grow} {
+    global block bucket_size
+    set ::new_cell_grid {}
+    foreach grid [info globals cells_grid_*] {
+        unset ::$grid
+    }
+    set levels {}
+    set count 0
+    set channel [open $::env(RDS_ECO_CELLS)]
+    foreach line [split [string trim [read $channel]] \n] {
+        if {![regexp {^(added|moved) (\S+)$} $line - kind name]} {
+            error "eco_route: unparsed line in $::env(RDS_ECO_CELLS): $line"
+        }
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "eco_route: the patch's cell $name is not in the database"
+        }
+        set box [$inst getBBox]
+        boxes_add ::new_cell_grid [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] \
+            [expr {[$box xMax] + $grow}] [expr {[$box yMax] + $grow}]
+        foreach shape [cell_shapes $inst] {
+            lassign $shape level net x1 y1 x2 y2
+            if {![info exists ::cells_grid_$level]} {
+                set ::cells_grid_$level {}
+                lappend levels $level
+            }
+            set x1 [expr {$x1 - $grow}]
+            set y1 [expr {$y1 - $grow}]
+            set x2 [expr {$x2 + $grow}]
+            set y2 [expr {$y2 + $grow}]
+            for {set gx [expr {$x1 / $bucket_size}]} {$gx <= $x2 / $bucket_size} {incr gx} {
+                for {set gy [expr {$y1 / $bucket_size}]} {$gy <= $y2 / $bucket_size} {incr gy} {
+                    dict lappend ::cells_grid_$level $gx,$gy [list $x1 $y1 $x2 $y2 $net]
+                }
+            }
+        }
+        incr count
+    }
+    close $channel
+    return [list $count [lsort -integer $levels]]
+}
+
 if {$pass == 1} {
     set route_nets {}
     foreach net [$block getNets] {
@@ -126,29 +272,21 @@ if {$pass == 1} {
     }
     set changed [dict size $route_nets]
 
-    set new_cells 0
-    set ::new_cell_grid {}
-    set channel [open $::env(RDS_ECO_CELLS)]
-    foreach line [split [string trim [read $channel]] \n] {
-        if {![regexp {^(added|moved) (\S+)$} $line - kind name]} {
-            error "eco_route: unparsed line in $::env(RDS_ECO_CELLS): $line"
-        }
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            error "eco_route: the patch's cell $name is not in the database"
-        }
-        set box [$inst getBBox]
-        boxes_add ::new_cell_grid [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
-            [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]
-        incr new_cells
-    }
-    close $channel
+    lassign [read_new_cells $halo] new_cells levels
     set released [held_nets_on ::new_cell_grid 1 $route_nets]
+    # A held wire that crosses a new cell's pin or obstruction on its own layer (the scan flops have M2 inside)
+    # is a short that the router does not report, since both shapes are fixed for it: run clean-1's rev B
+    # routed clean and sign-off's LVS found 22 shorts there, 43 held M2 wires on 19 new scan flops.
+    foreach name [nets_on_cell_shapes $levels $route_nets] {
+        if {$name ni $released} {
+            lappend released $name
+        }
+    }
     foreach name $released {
         dict set route_nets $name 1
     }
     set released [llength $released]
-    puts "eco route: $released held nets with an M1 shape or a via from M1 within $::env(RDS_ECO_HALO) um of the $new_cells cells that the patch added or moved are routed again too"
+    puts "eco route: $released held nets with an M1 shape or a via from M1 within $::env(RDS_ECO_HALO) um of the $new_cells cells that the patch added or moved, or a wire on one of their pins or obstructions, are routed again too"
     if {[info exists ::env(RDS_ECO_REROUTE)]} {
         foreach name $::env(RDS_ECO_REROUTE) {
             if {[$block findNet $name] eq "NULL"} {
@@ -279,6 +417,10 @@ foreach net [$block getNets] {
     }
 }
 set markers [llength $markers]
+# No wire may lie on a pin or obstruction of a new cell other than its own pin's net: the router does not
+# report a held wire there.
+lassign [read_new_cells 0] - levels
+set on_cells [nets_on_cell_shapes $levels {}]
 check_antennas -report_file $::env(RDS_ECO_REPORTS)/eco_route_antennas.log
 
 # FILL
@@ -295,7 +437,8 @@ foreach line $pass_log {
 puts $summary [format "detailed route %.1f min" $route_minutes]
 puts $summary "router markers $markers"
 puts $summary "nets without wire [llength $unrouted][expr {[llength $unrouted] ? ": [lrange $unrouted 0 9]" : ""}]"
-set failed [expr {($markers != 0) + ([llength $unrouted] != 0)}]
+puts $summary "nets with a wire on a new cell's pin or obstruction [llength $on_cells][expr {[llength $on_cells] ? ": [lrange $on_cells 0 9]" : ""}]"
+set failed [expr {($markers != 0) + ([llength $unrouted] != 0) + ([llength $on_cells] != 0)}]
 puts $summary "checks: [expr {$failed == 0 ? "all passed" : "$failed failed"}]"
 close $summary
 write_db $::env(RDS_ECO_OUTPUT)

@@ -149,6 +149,32 @@ A, where run eco-b16-9 laid all 70,340 again. The route took 60.5 minutes of det
 shared (two sessions of pin access among them, 5 to 6 minutes each), against 1 h 2 min to 1 h 36 min for the
 full reroute, and peaked at 20.5 GB by the router's own figures.
 
+Rev B's sign-off run and its LVS shorts (clean-1 rev B)
+------------------------------------------------------
+
+Rev B's whole sign-off run (``signoff run signoff/rds_scanner_eco.toml -j 4 --record``, started by hand at
+04:43 UTC beside ``make eco-final-checks`` and rev A's release run, with the clone at commit bc39af2, which
+takes rev B's hold row out of signoff/pending) passes slack in both modes at every corner, frozen (9 of 9),
+equivalence and the electrical checks, and fails LVS::
+
+    FAIL  lvs          6 of 7 items passed, 488 s
+            fail shorts: 22 shorts: _00870_ to _00920_ to eco_net_342 to net10635, _00550_ to _05371_ to _10733_ to eco_net_341, _03588_ to the inside of g_lane[2].u_count_lane.lane_retry_double, _33563_ to net9561 to the inside of g_lane[3].u_count_lane.lane_retry_double, _00153_ to _00179_ to net10974 to the inside of g_lane[7].u_count_lane.lane_retry_double and 17 more
+
+A scratch session on rev B's final database read every signal wire against the pin and obstruction shapes of
+the patch's 339 new cells on the same layer: 43 wire rectangles of 30 nets lie on them, all on M2, all of nets
+that the route held and never routed again, on the new scan flops (``lane_retry_double`` of several lanes,
+``u_ring_node.retry_double``), whose pins and obstructions include M2 inside the cell. The router raised no
+marker, because a held wire and a cell's shape are both fixed shapes for it, and it checks no pair of fixed
+shapes. The first pass had released held nets only for M1 shapes and M1 vias in the new cells.
+
+The route (commit of this record) now also releases every held net with a wire or via on a new cell's pin or
+obstruction on its own layer (within ``ECO_HALO``), and its summary gives the nets with a wire on a new cell's
+pin or obstruction, which must be 0 for the route to pass. That check, run on clean-1's rev B route
+(5_2_eco.odb), reads 30 nets (``_00129_ _00130_ _00153_ _00179_ _02502_ _03324_ _03588_ _05371_ _09853_
+net10806`` and 20 more), so it fails there, as it should; on the flow's gcd example it reads 0 and the route
+ends clean in one pass. The changed route has not run on rev B's layout: rev B's route, hold repair, final
+stages and sign-off run are to be run again from the patch's stamp.
+
 Rev B's start: rev A's final layout
 -----------------------------------
 
@@ -197,7 +223,27 @@ cells legalised with every other cell locked, and only their nets routed again b
 margin stays under the +1.5 ps that rev A's final layout holds at FF on paths that rev B keeps, so that rev
 A's paths are not buffered. The same-outline swaps follow as before.
 
-Not run yet: it needs a finished route of rev B.
+In run clean-1 (rev B) the extraction of the held route read, with both corners in one session and each
+corner reading the extraction for itself::
+
+    eco hold before: WC setup 1.9 ps, hold 8.6 ps
+    eco hold before: BC setup 241.4 ps, hold -7.5 ps
+    [INFO RSZ-0046] Found 1 endpoints with hold violations.
+    [INFO RSZ-0032] Inserted 1 hold buffers.
+    eco hold: 1 delay cells added
+    eco hold: 2 nets to route again
+    eco hold: 0 router markers
+
+The one delay cell (``hold20769``, BUFx2) and its two nets routed clean beside the held wires. Rev B's swaps
+then read hold at SS, TT and FF with the extraction of that route::
+
+    hold swap: before: hold WNS 1.5 ps, 1 endpoints under 3.0 ps
+    hold swap: round 1: g_lane[7].u_count_lane.data_value[50]/SI (1.5 ps) has no buffer or clock leaf to swap
+    hold swap: after: 1 swaps, 1 of them for slew (0 buffers refused for their pins, 0 for setup), hold WNS 1.5 ps, 1 endpoints under 3.0 ps, 0 slew pins left
+
+and rev B's final report (func mode, the flow's own timing of the final extraction) gives setup +1.9 ps at SS
+and hold +1.5 ps at FF, 70,073 standard cells. The worst hold is rev A's own figure at a rev A scan input:
+rev A's final layout also holds +1.5 ps at FF.
 
 Rev A against rev B
 -------------------

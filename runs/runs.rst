@@ -327,15 +327,42 @@ figures rest on a typical-only view, so every slack here is an estimate.
 
    * - clean-1
      - ``make signoff-reva RECORD=--record`` on a fresh clone of commit 262c24c (each flow stage in a make call
-       of its own, 12 threads), build/ empty
-     - rev A's first detailed route (2 h 28 min, 20,936 to 0 markers, as route-b16-5); stopped in the
-       post-route repair's route to free the machine for rev B's trial; resumes from its stamps
-     -
-     -
-     -
+       of its own, 12 threads), build/ empty; resumed by its stamps on 2026-12-28 at commit 798add2 (the
+       abstract's obstructions), the clone later at fb2d093 and bc39af2, which change only rev B's scripts and
+       the records (runs/make_signoff_1.rst)
+     - rev A: first detailed route as route-b16-5 (2 h 28 min), post-route repair's route clean (2 h 26 min),
+       every project check passes, sign-off run SIGNOFF PASS (28 passed), runs/signoff.csv rewritten unchanged
+     - +7.2 (sign-off)
      - 0
-     - 0 router markers (first detailed route)
+     - +1.5 (FF, flow's report)
+     - 0
+     - 0 router markers; sign-off drc and lvs pass
+     - 9,979.8 (69,804 cells at global route; 69,845 routed)
+   * - eco-held-3
+     - eco-held-1's patched database, the route of commit 798add2: only the held nets with an M1 shape or a
+       via from M1 within 0.1 um of the patch's 339 new cells released (346; 939 routed, 69,945 held), first
+       pass of the passes, 3 threads beside rev A's post-route repair
+     - pin access 15.5 min, first iteration to 70% (859 markers, 17.0 GB), then stopped by its 3 GB memory
+       guard
      -
+     -
+     -
+     -
+     - not judged (stopped)
+     -
+   * - clean-1 rev B
+     - rev B's chain in clean-1's clone at commit fb2d093 on rev A's final layout of clean-1, 12 threads:
+       ``make eco-synth``, ``eco-patch``, ``eco-route``, ``eco`` (hold repair, swaps, final), then
+       ``eco-final-checks`` and rev B's sign-off run side by side at commit bc39af2 (runs/eco_revb_held.rst)
+     - patch 339 added, 0 moved, 112 removed (0.49%); held route in two passes (935 and 258 nets, 17 and 0
+       markers), 1,121 nets routed and 69,804 kept every wire (60.5 min); hold repair: one delay cell; one
+       slew swap; GDS
+     - +1.9 (flow's report, SS)
+     - 0
+     - +1.5 (FF, flow's report)
+     - 0
+     - 0 router markers
+     - 10,009.5 (70,073 cells)
    * - drt-pin-access-1
      - probe on clean-1's first detailed route: ``g_lane[5].u_count_lane.op_wdata[59]/SE``, its wires and
        neighbours, and the router's pin access with every wire kept and with every signal wire destroyed, 2

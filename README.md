@@ -12,42 +12,40 @@ Two revisions ship. Rev A is the frozen RTL (commit fb1bc69). Rev B is the retry
 read with its retry flag counts twice its page weight while RETRY_MODE bit 0 is set. It is built on rev A's
 routed layout and keeps its outline, pins, macros, clock tree and power grid.
 
-![Rev A, run repair-b16-8](runs/routed_reva.png)
+![Rev A, run clean-1](runs/routed_reva.png)
 
-![Rev B, run eco-b16-9](runs/routed_revb.png)
+![Rev B, run clean-1 (not signed off: LVS shorts)](runs/routed_revb.png)
 
-Release 1.0 (commit 77ac36e, doc/release.rst) was named before either revision was signed off, and it is not
-signed off. **Rev A is signed off**: its whole sign-off run ends SIGNOFF PASS (28 checks pass, 6 not
-applicable), its release run (`signoff run --release`) ends SIGNOFF PASS (29 pass), and every project check
-passes (`make final-checks`). Rev A's final layout is run repair-b16-8 (RTL of commit fb1bc69, flow and checks
-of commit 2d08a1e): the post-route repair (clock levelling, slew, setup and hold on the extraction of the routed
-wires) is in the chain, since its routing destroys every signal wire before the router's pin access and routes
-clean (runs/repair_b16_8.rst), and nine cell swaps of the same outline on the routed layout mend the last hold
-and slew misses without new wires. Skew is 78.0 ps at SS against 80, the port registers' window 43.5 ps
-against 55.6, setup +7.2 ps. Those figures come from the stages run one by one on this machine's build
-folder; one `make signoff` from a clean checkout (run clean-1, runs/make_signoff_1.rst) repeated rev A's first
-detailed route marker for marker and was stopped in rev A's post-route repair, so no sign-off figure comes
-from a clean run yet.
+Release 1.0 (commit 77ac36e) was named before either revision was signed off, and it is not signed off.
+Release 1.1 (commit fb2d093, doc/release.rst) signs off rev A from one `make signoff-reva` on a clean
+checkout; rev B is not signed off.
 
-**Rev B is not signed off.** Its last whole run is eco-b16-9 (ECO of commit 0788223): patched into rev A's
-repaired routed database within the instance budget (0.48%) and routed clean to GDS, setup (+8.9 ps),
-electrical, frozen, equivalence, LVS, DRC and every project check pass; hold misses at two scan inputs by
-6.6 ps at FF and at one by 0.3 ps at TT, where that route laid every rev A net again and moved rev A's links
-(signoff/pending). Rev B's chain has since changed (runs/eco_revb_held.rst): it starts from rev A's final
-layout, gives a new link that loses a shared buffer a copy of it, judges the new links at SS and FF, routes
-only the changed nets with every other wire held where rev A laid it, and repairs hold on its own extraction.
-That chain has run its patch and part of its route on a stand-in start (rev A's first detailed route of run
-clean-1, trials eco-held-1 and eco-held-2); neither route ended clean, and the chain has not run on rev A's
-final layout, so it has no sign-off figure.
+**Rev A is signed off.** Run clean-1 (runs/make_signoff_1.rst) built rev A from a fresh clone with build/
+empty, through `make signoff-reva RECORD=--record` at 12 threads, in two sessions that resumed by the content
+stamps: its whole sign-off run ends `SIGNOFF PASS rds_scanner: 28 passed` (lock compared), every project
+check of `make final-checks` passes, and the recorded figures of runs/signoff.csv came out unchanged, byte for
+byte. Those figures equal run repair-b16-8's: setup +7.2 ps, hold +1.5 ps at FF, skew 78.0 ps at SS against
+80, the port registers' window 43.5 ps against 55.6, IR drop 1.64%, 69,845 cells. Its release run
+(`signoff run --release`) is in runs/release_1_1.rst.
+
+**Rev B is not signed off.** In the same clone, rev B's chain ran on rev A's final layout of clean-1: the
+patch (339 cells added, 112 removed, 0.49%), the route of only the changed nets with every other wire held
+where rev A laid it (1,121 nets routed in two passes, 69,804 nets kept every wire), and the hold repair on its
+own extraction (one delay cell). Its sign-off run passes slack in both modes at every corner (hold +1.5 ps at
+FF, setup +1.9 ps at SS in the flow's report), which rev B's earlier runs missed, but fails LVS: 22 shorts
+where 43 of rev A's held M2 wires cross the M2 pins and obstructions of 19 new scan flops. The router reports
+no marker there, because the held wire and the cell's shape are both fixed for it. The route now also
+releases every held net with a wire on a new cell's pin or obstruction and fails when one remains; that
+change has run only on the flow's small example (runs/eco_revb_held.rst, signoff/pending).
 
 ## Targets
 
-Rev A's layout figures come from run repair-b16-8 and its whole sign-off run (`signoff run
-signoff/rds_scanner.toml -j 6 --record`, the command of `make signoff-reva`, after `make final-checks`, at
-commit 2d08a1e), which also wrote runs/signoff.csv. Rev B's come from run eco-b16-9 (ECO of commit 0788223),
-its project checks (`make eco-final-checks`) and its whole sign-off run (`signoff run
-signoff/rds_scanner_eco.toml -j 8 --record`, the command of `make signoff-eco`, after those checks), which ends
-SIGNOFF OPEN with slack open and wrote rev B's rows of runs/signoff.csv (runs/eco_revb.rst).
+Rev A's figures come from run clean-1, `make signoff-reva RECORD=--record` from a clean checkout (rev A's
+stages at commit 798add2, its sign-off run at commit fb2d093, which changes no input of rev A), whose whole
+sign-off run (`signoff run signoff/rds_scanner.toml -j 6 --record`) ends SIGNOFF PASS and wrote runs/signoff.csv
+unchanged: they equal those of run repair-b16-8. Rev B's figures come from the same clone's rev B chain
+(clean-1 rev B, runs/eco_revb_held.rst), its project checks (`make eco-final-checks`) and its whole sign-off
+run (`signoff run signoff/rds_scanner_eco.toml -j 4 --record`, by hand beside those checks), which fails LVS.
 Runs are listed in runs/runs.rst.
 
 | target | specification | rev A | rev B | run |
@@ -103,7 +101,11 @@ failing test. Coverage runs in CI from the freeze on.
   drt-pin-access-1). The held route avoids the question, since it never rips that net up.
 - The held route trusts its copy of each held wire as special wires (rectangles and vias read by OpenROAD's
   own path iterator); it was checked on the flow's gcd example (every held wire and guide unchanged after the
-  run, 0 markers) and ran on rev B's trials without a crash; only sign-off's DRC and LVS can judge it on rev B.
+  run, 0 markers). The router checks no pair of fixed shapes, so a held wire that crosses a new cell's pin or
+  obstruction raises no marker: rev B's route of run clean-1 ended at 0 markers and sign-off's LVS found 22
+  shorts there (43 held M2 wires on 19 new scan flops). The route's own summary now counts such wires and
+  fails on one (30 nets on that route); shorts between two held wires, or a held wire and a cell that were
+  apart in rev A, would also pass the router unseen, and only sign-off's LVS and routing check judge them.
 - The swaps on the routed layout (flow/hold_swap.tcl) choose a cell only where the script's own comparison of
   via boxes with the new cell's pins and shapes finds no conflict. Three of sign-off's checks then judge them:
   its routing check runs the router's checker over the whole die with every wire fixed (spacing and shorts
@@ -115,10 +117,12 @@ failing test. Coverage runs in CI from the freeze on.
   swaps exchange only BUFx2 for HB2xp67 and RVT for LVT, so a hold path with no buffer and a clock leaf of
   more than eight registers cannot be mended there.
 - Rev A's skew meets 80 ps at SS by 2.0 ps (78.0 ps), on the levelling of the post-route repair.
-- Rev B's chain as changed in this commit (rev A's final layout as start, a copy of a shared link buffer,
-  links judged at SS and FF, the held route, hold repair on rev B's extraction) has not run on rev A's final
-  layout, so rev B's figures are still eco-b16-9's, and the link margin (`ECO_LINK_MARGIN`, 15 ps at SS and
-  FF on the global route's estimate) is a first value that no routed run has measured yet.
+- Rev B's route as changed after run clean-1 (every held net with a wire on a new cell's pin or obstruction
+  released, and the route failing on one that remains) has run only on the flow's gcd example, so rev B's
+  figures are clean-1's, whose LVS fails. The link margin (`ECO_LINK_MARGIN`, 15 ps at SS and FF on the global
+  route's estimate) added no buffer in clean-1, and hold at sign-off passed after one delay cell of the
+  post-route hold repair, so the margin itself is not measured against a routed link yet.
+- Rev B's setup at SS is +1.9 ps in the flow's report of clean-1, against rev A's +7.2 ps.
 - The patch moves a new AND2 or OR2 cell to its gate's earliest input on placement estimates at SS alone.
 - The patch's input-buffer step also moves the new registers' scan enables behind scan_en's buffer and logs
   it; the chain step then gives each the scan-enable net of its neighbour, so those 19 log lines describe a
@@ -141,8 +145,8 @@ failing test. Coverage runs in CI from the freeze on.
   write, so the RTL avoids such writes (the ring's threshold registers are selected by comparison).
 - The timing models carry no derates, because write_timing_model sets them aside, so the 5% OCV and the
   SRAMs' 10% must be applied at the top. The handed-over SDC takes its port delays from register clock pins
-  inside the block, so it reads only with the block's netlist. The abstract obstructs every layer that
-  carries a shape over the whole die, the Vt implant layers too.
+  inside the block, so it reads only with the block's netlist. The abstract obstructs each routing and cut
+  layer that carries a shape over the whole die; the supply pins are the M9 straps.
 - Repair cannot resize scan flops, because the flow keeps `SDF*` in its don't-use list so that synthesis
   maps plain flops. The post-route repair gives a scan flop that drives a net over the slew limit the next drive strength
   of its family by a rule of its own.
@@ -161,7 +165,7 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `make cts`, `make route`, `make final` | clock tree, global routing (clock nets on M4 to M7), detailed routing, the post-route repair (clock levelling, slew, setup and hold on the extracted wires, then every net routed again; `REPAIR_STEP = none` leaves it out), swaps on the routed layout (`HOLD_SWAP_MARGIN`, 3 ps), fill and GDS; detailed routing starts only when the global route's checks pass (no overflow, setup nearly met, core_clk arrivals within 80 ps and clock pins within 60 ps) |
 | `make check-clocks` | core_clk skew, the port registers' window and clock-pin slew at every corner on the routed design |
-| `make skew-stages` | core_clk skew at every corner as each stage predicts it (placement estimate, global route, extraction of the detailed route and of the final layout) |
+| `make skew-stages` | core_clk skew at every corner as each stage predicts it (placement estimate, global route, extraction of the detailed route and of the final layout), at `SKEW_THREADS` (4) threads |
 | `make four-state`, `make scan-shift`, `make slvt-share`, `make utilization`, `make idle-power` | the project's own checks (`CHECK_ODB`, `CHECK_SPEF` or `NETLIST` name the design to check) |
 | `make signoff` | both revisions, one after the other: rev A's flow to GDS, the project's checks on the final layout and the hand-off views (`make final-checks`) and a whole `signoff run` in both modes with `SIGNOFF_JOBS` (6) jobs (`make signoff-reva`), then the same for rev B (`make signoff-eco`); every stage calls the flow's make once, so a `-j` given to the top make never runs two flow stages side by side; `RECORD=--record` renews runs/signoff.csv |
 | `make views` | rev A's hand-off views in build/flow/banks16/views: GDS, abstract LEF, one Liberty timing model a corner (SS, TT, FF), netlist, SPEF, the SDC of each mode and the pin order |
@@ -175,7 +179,7 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 | `make signoff-eco`, `make views-eco`, `make check-views-eco` | rev B's sign-off run (signoff/rds_scanner_eco.toml) and its hand-off views |
 | `make model` | the Murphi model of the count lane's ordering rules (needs rumur; not in CI) |
 
-`BANKS` (16) and `NUM_CORES` (12) can be set on the command line; every recorded route ran at 12 threads, the router's result depends on the count, and the route stages' stamps hold it. Results go to build/.
+`BANKS` (16) and `NUM_CORES` (12) can be set on the command line; every recorded route ran at 12 threads, the router's result depends on the count, and the route stages' stamps hold it, so any command that names another `NUM_CORES` routes again, whatever its target. Results go to build/.
 
 ## Layout of the repository
 
