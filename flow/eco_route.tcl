@@ -57,17 +57,18 @@ set dbu [$block getDbUnitsPerMicron]
 set halo [expr {round($::env(RDS_ECO_HALO) * $dbu)}]
 set bucket_size [expr {2 * $dbu}]
 
-# A grid of boxes, for the question whether a shape lies on any of them.
-proc boxes_add {grid_name x1 y1 x2 y2} {
+# A grid of boxes, for the question whether a shape lies on any of them. A box may name a net (the net of a
+# cell's pin), which a shape of that same net does not hit.
+proc boxes_add {grid_name x1 y1 x2 y2 {net ""}} {
     upvar #0 $grid_name grid
     global bucket_size
     for {set gx [expr {$x1 / $bucket_size}]} {$gx <= $x2 / $bucket_size} {incr gx} {
         for {set gy [expr {$y1 / $bucket_size}]} {$gy <= $y2 / $bucket_size} {incr gy} {
-            dict lappend grid $gx,$gy [list $x1 $y1 $x2 $y2]
+            dict lappend grid $gx,$gy [list $x1 $y1 $x2 $y2 $net]
         }
     }
 }
-proc boxes_hit {grid_name x1 y1 x2 y2} {
+proc boxes_hit {grid_name x1 y1 x2 y2 {net ""}} {
     upvar #0 $grid_name grid
     global bucket_size
     for {set gx [expr {$x1 / $bucket_size}]} {$gx <= $x2 / $bucket_size} {incr gx} {
@@ -76,8 +77,8 @@ proc boxes_hit {grid_name x1 y1 x2 y2} {
                 continue
             }
             foreach area [dict get $grid $gx,$gy] {
-                lassign $area a1 b1 a2 b2
-                if {$x1 <= $a2 && $x2 >= $a1 && $y1 <= $b2 && $y2 >= $b1} {
+                lassign $area a1 b1 a2 b2 box_net
+                if {($net eq "" || $box_net ne $net) && $x1 <= $a2 && $x2 >= $a1 && $y1 <= $b2 && $y2 >= $b1} {
                     return 1
                 }
             }
@@ -162,8 +163,8 @@ proc cell_shapes {inst} {
     return $shapes
 }
 
-# The nets with a wire on a shape of the new cells (cells_grid, one grid a routing level: ::cells_grid_LEVEL,
-# boxes grown by the halo) on its own layer, other than the pin's own net; a via counts on both its layers.
+# The nets with a wire on a shape of the new cells (one grid a routing level, ::cells_grid_LEVEL, its boxes
+# grown by the halo) on its own layer, other than the pin's own net; a via counts on both its layers.
 proc nets_on_cell_shapes {levels skip} {
     global block
     set found {}
@@ -186,7 +187,7 @@ proc nets_on_cell_shapes {levels skip} {
             set hit 0
             foreach entry $hits {
                 lassign $entry level x1 y1 x2 y2
-                if {$level in $levels && [cell_shape_hit $level $name $x1 $y1 $x2 $y2]} {
+                if {$level in $levels && [boxes_hit ::cells_grid_$level $x1 $y1 $x2 $y2 $name]} {
                     set hit 1
                     break
                 }
@@ -198,24 +199,6 @@ proc nets_on_cell_shapes {levels skip} {
         }
     }
     return $found
-}
-proc cell_shape_hit {level net x1 y1 x2 y2} {
-    upvar #0 ::cells_grid_$level grid
-    global bucket_size
-    for {set gx [expr {$x1 / $bucket_size}]} {$gx <= $x2 / $bucket_size} {incr gx} {
-        for {set gy [expr {$y1 / $bucket_size}]} {$gy <= $y2 / $bucket_size} {incr gy} {
-            if {![dict exists $grid $gx,$gy]} {
-                continue
-            }
-            foreach area [dict get $grid $gx,$gy] {
-                lassign $area a1 b1 a2 b2 pin_net
-                if {$pin_net ne $net && $x1 <= $a2 && $x2 >= $a1 && $y1 <= $b2 && $y2 >= $b1} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
 }
 # Reads the patch's list of new and moved cells into the bounding-box grid and the shape grids.
 proc read_new_cells {grow} {
@@ -244,15 +227,8 @@ proc read_new_cells {grow} {
                 set ::cells_grid_$level {}
                 lappend levels $level
             }
-            set x1 [expr {$x1 - $grow}]
-            set y1 [expr {$y1 - $grow}]
-            set x2 [expr {$x2 + $grow}]
-            set y2 [expr {$y2 + $grow}]
-            for {set gx [expr {$x1 / $bucket_size}]} {$gx <= $x2 / $bucket_size} {incr gx} {
-                for {set gy [expr {$y1 / $bucket_size}]} {$gy <= $y2 / $bucket_size} {incr gy} {
-                    dict lappend ::cells_grid_$level $gx,$gy [list $x1 $y1 $x2 $y2 $net]
-                }
-            }
+            boxes_add ::cells_grid_$level [expr {$x1 - $grow}] [expr {$y1 - $grow}] [expr {$x2 + $grow}] \
+                [expr {$y2 + $grow}] $net
         }
         incr count
     }

@@ -172,8 +172,10 @@ obstruction on its own layer (within ``ECO_HALO``), and its summary gives the ne
 pin or obstruction, which must be 0 for the route to pass. That check, run on clean-1's rev B route
 (5_2_eco.odb), reads 30 nets (``_00129_ _00130_ _00153_ _00179_ _02502_ _03324_ _03588_ _05371_ _09853_
 net10806`` and 20 more), so it fails there, as it should; on the flow's gcd example it reads 0 and the route
-ends clean in one pass. The changed route has not run on rev B's layout: rev B's route, hold repair, final
-stages and sign-off run are to be run again from the patch's stamp.
+ends clean in one pass. On clean-1's rev B patch (5_1_eco.odb), the first pass of the changed route releases 407 held nets
+(342 by the M1 rule, 406 with a wire or via on a new cell's pin or obstruction within 0.1 um), against 342
+before, so that it would route 1,000 nets. The changed route has not run on rev B's layout: rev B's route, hold
+repair, final stages and sign-off run are to be run again from the patch's stamp.
 
 Rev B's start: rev A's final layout
 -----------------------------------
