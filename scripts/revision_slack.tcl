@@ -37,6 +37,9 @@ if {[info exists ::env(RDS_REFERENCE)]} {
     close $channel
 }
 
+# llength on the dictionary would rebuild its list for every path.
+set have_reference [dict size $reference_insts]
+
 proc clock_net {inst} {
     foreach pin {CLK clk} {
         set iterm [$inst findITerm $pin]
@@ -73,7 +76,7 @@ foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000
         }
     }
     foreach inst [lsort -unique $insts] {
-        if {[llength $reference_insts] && ![dict exists $reference_insts [$inst getName]]} {
+        if {$have_reference && ![dict exists $reference_insts [$inst getName]]} {
             set unchanged 0
         }
     }
