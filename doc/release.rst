@@ -14,15 +14,17 @@ every later stage of rev A at commit 798add2, and the sign-off run with the clon
 in between changes an input that a stamp of rev A holds. Rev A's project checks (skew, clock-pin slew,
 utilization, SLVT share, scan shift, four-state, idle power, hand-off views) all pass, its whole sign-off run
 in both modes at SS, TT and FF ends ``SIGNOFF PASS rds_scanner: 28 passed`` with the locked limits compared,
-and ``--record`` wrote runs/signoff.csv unchanged. The release run (``signoff run --release``) is in
-runs/release_1_1.rst.
+and ``--record`` wrote runs/signoff.csv unchanged. The release run (``signoff run --release``), under which
+an open item fails, ends ``SIGNOFF PASS rds_scanner: 29 passed`` with its record check repeating all 22
+recorded figures (runs/release_1_1.rst).
 
 Rev B's chain ran in the same clone on clean-1's rev A final layout (runs/eco_revb_held.rst): the patch of the
 retry ECO (339 cells added, 112 removed, 0.49% of the 2% budget), the detailed route of only the changed nets
 with every other wire held where rev A laid it (1,121 nets routed, 69,804 kept every wire), and hold repair
 on its own extraction. Its sign-off run passes slack in both modes at every corner, frozen and equivalence,
-and fails LVS on 22 shorts between held rev A wires and new scan flops (signoff/pending). Its release run was
-not run, since its sign-off run already fails.
+and fails LVS (22 shorts between held rev A wires and new scan flops) and routing (those shorts and 83 spacing
+markers beside the routed nets), which the router did not raise against the held wires (signoff/pending). Its
+release run was not run, since its sign-off run already fails.
 
 What changed since release 1.0:
 
@@ -36,9 +38,9 @@ What changed since release 1.0:
 - The abstract obstructs routing and cut layers only, and the views check fails one that obstructs another
   layer (commit 798add2).
 
-Open in release 1.1: rev B's LVS (22 shorts, above). The route has since been changed to release every held
+Open in release 1.1: rev B's LVS and routing (above). The route has since been changed to release every held
 net with a wire on a new cell's pin or obstruction and to fail when one remains; that change has not run on
-rev B's layout.
+rev B's layout, and a check of the spacing to the held wires is still to be written.
 
 Release 1.0
 -----------

@@ -1,5 +1,5 @@
-Rev B on rev A's kept wires (probe drt-pin-access-1, trial eco-held-1)
-======================================================================
+Rev B on rev A's kept wires (probe drt-pin-access-1, trials eco-held-1 to -3, run clean-1 rev B)
+===============================================================================================
 
 Rev B's route of run eco-b16-9 destroyed every signal wire and laid all 70,340 nets again, because a route of
 the changed nets beside rev A's kept wires had stopped with no access point at
@@ -177,6 +177,22 @@ ends clean in one pass. On clean-1's rev B patch (5_1_eco.odb), the first pass o
 before, so that it would route 1,000 nets. The changed route has not run on rev B's layout: rev B's route, hold
 repair, final stages and sign-off run are to be run again from the patch's stamp.
 
+Sign-off's routing check, which runs the router's checker afresh over the whole die with every wire
+fixed and as a regular wire, fails on the same layout (4 of 13 items)::
+
+    fail rules/Corner_Spacing/M2: 33 ... _01092_ and _38521_ at 100.058 212.355 um, _01099_ and net10867 at 106.817 189.639 um, _01178_ and net9070 at 60.759 197.271 um and 30 more
+    fail rules/Corner_Spacing/M4: 8 ... _00647_ and net10767 at 91.231 141.108 um, _02213_ and clock_leaf_delay_673 at 31.980 74.388 um, ...
+    fail rules/Lef58EolKeepOut/M2: 9, /M3: 3, /M4: 18, /M5: 6 (for example _10926_ and eco_net_339 at 37.248 110.369 um on M5)
+    fail rules/Lef58SpacingEndOfLine/M4: 6 (for example _02573_ and _38343_ at 94.471 199.980 um)
+    fail rules/Short/M2: 43 ... _00129_ and inst:g_lane[0].u_count_lane.lane_retry_double at 33.237 208.053 um, ...
+
+The 43 shorts are the LVS shorts above. The corner-spacing and end-of-line markers lie between nets that the
+held route laid and held wires of rev A (and, for some, two nets whose kind was not read); the router raised
+none of them while it read the held wires as special wires. Which of its rules it leaves out against a
+special wire was not traced. So the held route's own marker count of 0 is no sign-off figure. The route's summary now counts wires on the new cells' shapes; the spacing rules between
+a routed and a held wire need the router's checker run on the released wires after the route (as sign-off's
+routing check does) and a further pass on the nets that it names, which is not written yet.
+
 Rev B's start: rev A's final layout
 -----------------------------------
 
@@ -253,4 +269,25 @@ Rev A against rev B
 ``make compare-revisions`` times both final layouts at every endpoint, setup at SS and hold at FF in both
 modes, each in a session of its own, and compares them at the endpoints whose paths rev B leaves as rev A
 laid them: no cell of the path is new, neither register's clock leaf was routed again, and no net of the path
-was (scripts/revision_slack.tcl, scripts/compare_revisions.tcl). It needs both final layouts and has not run.
+was (scripts/revision_slack.tcl, scripts/compare_revisions.tcl).
+
+On clean-1 the rev A sessions ran through make (03:01 UTC, commit fb2d093). The rev B sessions ran by hand
+with the same script and settings, after two slips: the first make of them ran for half an hour on a
+dictionary that the script turned into a list for every path (fixed in commit 829d76a), and its second start
+made rev B's route start again (runs/make_signoff_1.rst), whose first pass overwrote the route's list of the
+nets it routed. The nets routed again were therefore taken from the wires themselves: a digest of every signal
+net's wire shapes in both final databases gives 1,041 nets of rev B whose wire differs from rev A's or is new,
+69,895 whose wire is rev A's, shape for shape, and 112 rev A nets gone (the route had laid 1,121 nets again, so
+80 of them came out as rev A had them). With that list::
+
+    compare WC_func: 24390 endpoints in both, 20959 on rev A's layout: largest change +49.37 ps at g_lane[7].u_count_lane.g_ram.u_count_ram.write_data[53]/SI, mean -0.043 ps, 3928 moved by more than 1 ps; worst 20.53 ps on rev A, 20.20 ps on rev B
+    compare WC_shift: 553 endpoints in both, 163 on rev A's layout: largest change -2.48 ps at floor[4]/SI, mean -0.087 ps, 6 moved by more than 1 ps; worst 840.80 ps on rev A, 842.05 ps on rev B
+    compare BC_func: 24382 endpoints in both, 22388 on rev A's layout: largest change +26.31 ps at g_lane[1].u_count_lane.op_retry_sum[3]/D, mean -0.007 ps, 934 moved by more than 1 ps; worst 1.53 ps on rev A, 1.53 ps on rev B
+    compare BC_shift: 545 endpoints in both, 319 on rev A's layout: largest change +3.26 ps at u_config_sync.sweep_toggle_seen/D, mean -0.072 ps, 12 moved by more than 1 ps; worst 15.45 ps on rev A, 15.31 ps on rev B
+
+At the endpoints whose paths rev B kept, the worst hold at FF is the same 1.53 ps on both layouts, and the
+mean change is under 0.1 ps in each case. They do not all agree within the extraction's noise, though: at SS
+in func mode 3,928 of 20,959 moved by more than 1 ps, one by +49.4 ps, and at FF 934 of 22,388, one by +26.3
+ps. Those paths keep their cells and wires; what the comparison does not hold fixed is the clock above the
+leaves (a leaf that gained a register loads its driver and the tree above it) and the coupling to a neighbour
+that was routed again. Which of the two moves them was not traced.

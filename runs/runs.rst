@@ -356,12 +356,13 @@ figures rest on a typical-only view, so every slack here is an estimate.
        ``eco-final-checks`` and rev B's sign-off run side by side at commit bc39af2 (runs/eco_revb_held.rst)
      - patch 339 added, 0 moved, 112 removed (0.49%); held route in two passes (935 and 258 nets, 17 and 0
        markers), 1,121 nets routed and 69,804 kept every wire (60.5 min); hold repair: one delay cell; one
-       slew swap; GDS
-     - +1.9 (flow's report, SS)
+       slew swap; GDS; project checks pass (views and budget run by hand); sign-off run: slack passes, LVS
+       (22 shorts) and routing (43 shorts, 83 spacing markers beside the held wires) fail
+     - +1.9 (sign-off, SS)
      - 0
-     - +1.5 (FF, flow's report)
+     - +1.5 (sign-off, FF)
      - 0
-     - 0 router markers
+     - 0 router markers; sign-off routing: 126 markers
      - 10,009.5 (70,073 cells)
    * - drt-pin-access-1
      - probe on clean-1's first detailed route: ``g_lane[5].u_count_lane.op_wdata[59]/SE``, its wires and
@@ -403,4 +404,4 @@ run), route_b16_4.rst (the second whole pass), repair_b16.rst (the post-route re
 whole pass, its final layout and sign-off run), repair_b16_8.rst (the post-route repair in the chain, the swaps and
 rev A's sign-off), eco_revb.rst (rev B, the retry ECO), release_1_0.rst (the release runs of release 1.0),
 release_after_1_0.rst (the release runs of the later layouts), make_signoff_1.rst (make signoff from a clean
-checkout), eco_revb_held.rst (rev B on rev A's kept wires).
+checkout), eco_revb_held.rst (rev B on rev A's kept wires), release_1_1.rst (the release run of release 1.1).

@@ -50,7 +50,7 @@ FLOW_STEPS = {
     "floorplan, macros, power grid": "2_", "placement": "3_", "clock tree and its repair": "4_",
     "global route": "5_1_", "detailed route": "5_2_", "fill": "5_3_",
 }
-CHECK = re.compile(r"^(PASS|OPEN|FAIL)  (\S+)")
+CHECK = re.compile(r"^(PASS|OPEN|FAIL)  ([^\s,]+)")
 
 
 def parse_make(path, day):

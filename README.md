@@ -26,17 +26,21 @@ stamps: its whole sign-off run ends `SIGNOFF PASS rds_scanner: 28 passed` (lock 
 check of `make final-checks` passes, and the recorded figures of runs/signoff.csv came out unchanged, byte for
 byte. Those figures equal run repair-b16-8's: setup +7.2 ps, hold +1.5 ps at FF, skew 78.0 ps at SS against
 80, the port registers' window 43.5 ps against 55.6, IR drop 1.64%, 69,845 cells. Its release run
-(`signoff run --release`) is in runs/release_1_1.rst.
+(`signoff run --release`) ends `SIGNOFF PASS rds_scanner: 29 passed`, its record check repeating all 22
+recorded figures (runs/release_1_1.rst).
 
 **Rev B is not signed off.** In the same clone, rev B's chain ran on rev A's final layout of clean-1: the
 patch (339 cells added, 112 removed, 0.49%), the route of only the changed nets with every other wire held
 where rev A laid it (1,121 nets routed in two passes, 69,804 nets kept every wire), and the hold repair on its
 own extraction (one delay cell). Its sign-off run passes slack in both modes at every corner (hold +1.5 ps at
-FF, setup +1.9 ps at SS in the flow's report), which rev B's earlier runs missed, but fails LVS: 22 shorts
-where 43 of rev A's held M2 wires cross the M2 pins and obstructions of 19 new scan flops. The router reports
-no marker there, because the held wire and the cell's shape are both fixed for it. The route now also
-releases every held net with a wire on a new cell's pin or obstruction and fails when one remains; that
-change has run only on the flow's small example (runs/eco_revb_held.rst, signoff/pending).
+FF, setup +1.9 ps at SS in the flow's report), which rev B's earlier runs missed, but fails LVS and routing:
+22 shorts where 43 of rev A's held M2 wires cross the M2 pins and obstructions of 19 new scan flops, and 83
+spacing markers (corner and end-of-line rules on M2 to M5) beside the nets that the route laid. The router
+raised none of them while it held rev A's wires as special wires. The route now also releases every held net
+with a wire on a new cell's pin or obstruction and fails when one remains (run only on the flow's small
+example so far); a check of the spacing to the held wires is still to be written (runs/eco_revb_held.rst,
+signoff/pending). At the endpoints whose paths rev B keeps, rev A's and rev B's slack agree on average
+(mean change under 0.1 ps, worst hold 1.53 ps at FF on both), though some moved by up to 49 ps at SS.
 
 ## Targets
 
@@ -45,7 +49,8 @@ stages at commit 798add2, its sign-off run at commit fb2d093, which changes no i
 sign-off run (`signoff run signoff/rds_scanner.toml -j 6 --record`) ends SIGNOFF PASS and wrote runs/signoff.csv
 unchanged: they equal those of run repair-b16-8. Rev B's figures come from the same clone's rev B chain
 (clean-1 rev B, runs/eco_revb_held.rst), its project checks (`make eco-final-checks`) and its whole sign-off
-run (`signoff run signoff/rds_scanner_eco.toml -j 4 --record`, by hand beside those checks), which fails LVS.
+run (`signoff run signoff/rds_scanner_eco.toml -j 4 --record`, by hand beside those checks), which fails LVS
+and routing.
 Runs are listed in runs/runs.rst.
 
 | target | specification | rev A | rev B | run |
@@ -56,20 +61,20 @@ Runs are listed in runs/runs.rst.
 | bench on the RTL and both netlists | every run passes | every run on the RTL (16 of 16 items), and on the synthesised and final netlists (24 of 24) | every run on rev B's RTL with the bit clear and the retry runs (16 of 16), and on rev B's synthesised and final netlists (24 of 24) | sign-off bench, gatesim |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | pass (3 of 3 items) | sign-off coverage |
-| core_clk 1.111 ns, setup at SS with OCV | slack not negative | +7.2 ps | +8.9 ps | sign-off slack |
-| hold at SS, TT and FF | slack not negative | met at every corner in both modes (+1.5 ps at FF in the flow's report) | -6.6 ps at FF at `g_lane[2].u_count_lane.g_ram.u_count_ram.write_address[6]/SI` (2 endpoints, 10.9 ps in all) and -0.3 ps at TT at `g_lane[0].u_count_lane.threshold[25]/SI`, both modes; met at SS (open) | sign-off slack |
-| Liberty slew at SS | at most 320 ps | no pin over | no pin over (after 2 slew swaps); every port meets a buffer first | sign-off electrical |
-| size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,845 routed | 55,131 synthesised (rev B's own synthesis); 338 added, 112 removed (70,071 routed) | sign-off size, placement; `make check-eco` |
+| core_clk 1.111 ns, setup at SS with OCV | slack not negative | +7.2 ps | +1.9 ps (sign-off report of run clean-1 rev B, as the flow's) | sign-off slack |
+| hold at SS, TT and FF | slack not negative | met at every corner in both modes (+1.5 ps at FF in the flow's report) | met at every corner in both modes: +8.6 ps at SS, +4.2 at TT, +1.5 at FF (sign-off reports of run clean-1 rev B) | sign-off slack |
+| Liberty slew at SS | at most 320 ps | no pin over | no pin over (sign-off electrical, 13 of 13) | sign-off electrical |
+| size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,845 routed | 55,131 synthesised (rev B's own synthesis); 339 added by the patch and 1 delay cell by the hold repair, 112 removed (70,073 routed) | sign-off size, placement; `make check-eco` |
 | outline | 3:2, long edges west and east | die 180.36 x 270.54 um, core 176.04 x 266.22 um | rev A's, frozen | sign-off placement |
 | starting utilization | 53% | 52.7% (58.0% routed, without fill) | rev A's floorplan | `make utilization` |
 | signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 for the grid | M8 and M9 frozen | sign-off routing |
 | SLVT share | at most 32% | 0.44% (310 cells) | 0.44% (310 cells) | `make slvt-share` |
-| core_clk skew | at most 80 ps | 78.0 ps at SS, 58.6 at TT, 57.1 at FF; port registers at most 43.5 ps from their mean at SS (limit 55.6) | 77.3 ps at SS, 57.4 at TT, 56.1 at FF; port registers at most 43.7 ps from their mean at SS | `make check-skew`, sign-off clocks |
-| clock-pin slew at TT | at most 60 ps | 50.7 ps | 50.6 ps | `make check-slew` |
-| idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.20% (1.158 mW idle, 16.089 mW full load at TT) | `make idle-power` |
-| static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.9 mW | sign-off ir |
-| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,755 markers of 16 rules that stock blocks break are not judged) | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows (36,708 markers of the 16 unjudged rules) | sign-off drc, lvs |
-| instance budget of the ECO | at most 2% added or moved | | 0.48% (338 added, 0 moved, 112 removed of 69,845 rev A standard cells, patch report); `make check-eco` on the final layout: pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9 | `make check-eco` |
+| core_clk skew | at most 80 ps | 78.0 ps at SS, 58.6 at TT, 57.1 at FF; port registers at most 43.5 ps from their mean at SS (limit 55.6) | 77.6 ps at SS, 58.8 at TT, 57.2 at FF; port registers at most 42.4 ps from their mean at SS | `make check-skew`, sign-off clocks |
+| clock-pin slew at TT | at most 60 ps | 50.7 ps | 50.7 ps | `make check-slew` |
+| idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.20% (1.159 mW idle, 16.092 mW full load at TT) | `make idle-power` |
+| static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | 1.64% on VSS and 1.22% on VDD (11.5 mV worst) | sign-off ir |
+| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,755 markers of 16 rules that stock blocks break are not judged) | not clean: LVS fails on 22 shorts and sign-off's routing check on those 43 shorts and 83 spacing markers beside the held wires (signoff/pending); DRC: REVB_DRC | sign-off drc, lvs |
+| instance budget of the ECO | at most 2% added or moved | | 0.48% (338 added, 0 moved, 112 removed of 69,845 rev A standard cells, patch report); `make check-eco` on the final layout: pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9 | 0.49% (340 added, 0 moved, 112 removed of 69,845 rev A standard cells, `scripts/eco_budget.tcl` on the final layout, run by hand): pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9; 69,895 of rev A's nets keep every wire
 
 Open items stand in signoff/pending with their figures. Release 1.0 and its notes are in doc/release.rst.
 
@@ -104,8 +109,9 @@ failing test. Coverage runs in CI from the freeze on.
   run, 0 markers). The router checks no pair of fixed shapes, so a held wire that crosses a new cell's pin or
   obstruction raises no marker: rev B's route of run clean-1 ended at 0 markers and sign-off's LVS found 22
   shorts there (43 held M2 wires on 19 new scan flops). The route's own summary now counts such wires and
-  fails on one (30 nets on that route); shorts between two held wires, or a held wire and a cell that were
-  apart in rev A, would also pass the router unseen, and only sign-off's LVS and routing check judge them.
+  fails on one (30 nets on that route). The router also raised none of the 83 spacing markers (corner and
+  end-of-line rules) that sign-off's routing check found between the routed nets and the held wires; until
+  the route runs the router's checker on the released wires, only sign-off's LVS and routing check judge it.
 - The swaps on the routed layout (flow/hold_swap.tcl) choose a cell only where the script's own comparison of
   via boxes with the new cell's pins and shapes finds no conflict. Three of sign-off's checks then judge them:
   its routing check runs the router's checker over the whole die with every wire fixed (spacing and shorts
