@@ -22,8 +22,9 @@ Rev B's chain ran in the same clone on clean-1's rev A final layout (runs/eco_re
 retry ECO (339 cells added, 112 removed, 0.49% of the 2% budget), the detailed route of only the changed nets
 with every other wire held where rev A laid it (1,121 nets routed, 69,804 kept every wire), and hold repair
 on its own extraction. Its sign-off run passes slack in both modes at every corner, frozen and equivalence,
-and fails LVS (22 shorts between held rev A wires and new scan flops) and routing (those shorts and 83 spacing
-markers beside the routed nets), which the router did not raise against the held wires (signoff/pending). Its
+and fails LVS (22 shorts between held rev A wires and new scan flops), routing (those shorts and 83 spacing
+markers beside the routed nets) and DRC (5 of those spacing markers in the deck's sampled windows), which the
+router did not raise against the held wires (signoff/pending). Its
 release run was not run, since its sign-off run already fails.
 
 What changed since release 1.0:
@@ -38,7 +39,7 @@ What changed since release 1.0:
 - The abstract obstructs routing and cut layers only, and the views check fails one that obstructs another
   layer (commit 798add2).
 
-Open in release 1.1: rev B's LVS and routing (above). The route has since been changed to release every held
+Open in release 1.1: rev B's LVS, routing and DRC (above). The route has since been changed to release every held
 net with a wire on a new cell's pin or obstruction and to fail when one remains; that change has not run on
 rev B's layout, and a check of the spacing to the held wires is still to be written.
 

@@ -193,6 +193,10 @@ special wire was not traced. So the held route's own marker count of 0 is no sig
 a routed and a held wire need the router's checker run on the released wires after the route (as sign-off's
 routing check does) and a further pass on the nets that it names, which is not written yet.
 
+Sign-off's DRC, on the 107 of 532 windows that it samples, finds 1 M2.S.6 (corner to corner, 20 nm) and 4
+M4.S.2 (40 nm) markers, at places of the routing check's spacing markers (60.76, 197.27 um; 88.05, 148.14 um;
+94.49, 199.98 um).
+
 Rev B's start: rev A's final layout
 -----------------------------------
 

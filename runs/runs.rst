@@ -357,7 +357,7 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - patch 339 added, 0 moved, 112 removed (0.49%); held route in two passes (935 and 258 nets, 17 and 0
        markers), 1,121 nets routed and 69,804 kept every wire (60.5 min); hold repair: one delay cell; one
        slew swap; GDS; project checks pass (views and budget run by hand); sign-off run: slack passes, LVS
-       (22 shorts) and routing (43 shorts, 83 spacing markers beside the held wires) fail
+       (22 shorts), routing (43 shorts, 83 spacing markers beside the held wires) and DRC (5 of those) fail
      - +1.9 (sign-off, SS)
      - 0
      - +1.5 (sign-off, FF)

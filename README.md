@@ -33,7 +33,7 @@ recorded figures (runs/release_1_1.rst).
 patch (339 cells added, 112 removed, 0.49%), the route of only the changed nets with every other wire held
 where rev A laid it (1,121 nets routed in two passes, 69,804 nets kept every wire), and the hold repair on its
 own extraction (one delay cell). Its sign-off run passes slack in both modes at every corner (hold +1.5 ps at
-FF, setup +1.9 ps at SS in the flow's report), which rev B's earlier runs missed, but fails LVS and routing:
+FF, setup +1.9 ps at SS in its reports), which rev B's earlier runs missed, but fails LVS, routing and DRC:
 22 shorts where 43 of rev A's held M2 wires cross the M2 pins and obstructions of 19 new scan flops, and 83
 spacing markers (corner and end-of-line rules on M2 to M5) beside the nets that the route laid. The router
 raised none of them while it held rev A's wires as special wires. The route now also releases every held net
@@ -45,12 +45,13 @@ signoff/pending). At the endpoints whose paths rev B keeps, rev A's and rev B's 
 ## Targets
 
 Rev A's figures come from run clean-1, `make signoff-reva RECORD=--record` from a clean checkout (rev A's
-stages at commit 798add2, its sign-off run at commit fb2d093, which changes no input of rev A), whose whole
+stages up to the first detailed route at commit 262c24c and from the post-route repair on at 798add2, its
+sign-off run at commit fb2d093; no commit in between changes an input of rev A's stages), whose whole
 sign-off run (`signoff run signoff/rds_scanner.toml -j 6 --record`) ends SIGNOFF PASS and wrote runs/signoff.csv
 unchanged: they equal those of run repair-b16-8. Rev B's figures come from the same clone's rev B chain
 (clean-1 rev B, runs/eco_revb_held.rst), its project checks (`make eco-final-checks`) and its whole sign-off
-run (`signoff run signoff/rds_scanner_eco.toml -j 4 --record`, by hand beside those checks), which fails LVS
-and routing.
+run (`signoff run signoff/rds_scanner_eco.toml -j 4 --record`, by hand beside those checks), which fails LVS,
+routing and DRC.
 Runs are listed in runs/runs.rst.
 
 | target | specification | rev A | rev B | run |
@@ -73,7 +74,7 @@ Runs are listed in runs/runs.rst.
 | clock-pin slew at TT | at most 60 ps | 50.7 ps | 50.7 ps | `make check-slew` |
 | idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.20% (1.159 mW idle, 16.092 mW full load at TT) | `make idle-power` |
 | static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | 1.64% on VSS and 1.22% on VDD (11.5 mV worst) | sign-off ir |
-| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,755 markers of 16 rules that stock blocks break are not judged) | not clean: LVS fails on 22 shorts and sign-off's routing check on those 43 shorts and 83 spacing markers beside the held wires (signoff/pending); DRC: REVB_DRC | sign-off drc, lvs |
+| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,755 markers of 16 rules that stock blocks break are not judged) | not clean: LVS fails on 22 shorts and sign-off's routing check on those 43 shorts and 83 spacing markers beside the held wires (signoff/pending); DRC: 1 M2.S.6 and 4 M4.S.2 markers in the 107 of 532 windows that the deck sampled, at the spacing markers | sign-off drc, lvs |
 | instance budget of the ECO | at most 2% added or moved | | 0.48% (338 added, 0 moved, 112 removed of 69,845 rev A standard cells, patch report); `make check-eco` on the final layout: pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9 | 0.49% (340 added, 0 moved, 112 removed of 69,845 rev A standard cells, `scripts/eco_budget.tcl` on the final layout, run by hand): pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9; 69,895 of rev A's nets keep every wire
 
 Open items stand in signoff/pending with their figures. Release 1.0 and its notes are in doc/release.rst.
