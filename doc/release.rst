@@ -24,8 +24,9 @@ with every other wire held where rev A laid it (1,121 nets routed, 69,804 kept e
 on its own extraction. Its sign-off run passes slack in both modes at every corner, frozen and equivalence,
 and fails LVS (22 shorts between held rev A wires and new scan flops), routing (those shorts and 83 spacing
 markers beside the routed nets) and DRC (5 of those spacing markers in the deck's sampled windows), which the
-router did not raise against the held wires (signoff/pending). Its
-release run was not run, since its sign-off run already fails.
+router did not raise against the held wires (signoff/pending): ``SIGNOFF FAIL rds_scanner_eco (not signed
+off): 26 passed; failed: routing, drc, lvs``. Its release run was not run, since its sign-off run already
+fails.
 
 What changed since release 1.0:
 

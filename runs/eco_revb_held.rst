@@ -197,6 +197,14 @@ Sign-off's DRC, on the 107 of 532 windows that it samples, finds 1 M2.S.6 (corne
 M4.S.2 (40 nm) markers, at places of the routing check's spacing markers (60.76, 197.27 um; 88.05, 148.14 um;
 94.49, 199.98 um).
 
+The run ended at 05:56 UTC::
+
+    SIGNOFF FAIL rds_scanner_eco (not signed off): 26 passed; failed: routing, drc, lvs; not applicable: antenna, rebuilt, levels, faults, record
+
+Every other check passed (bench, gatesim, mutants, coverage, equivalence, rtl, slack, electrical, clocks,
+power, IR, frozen among them), and ``--record`` rewrote rev B's rows of runs/signoff.csv (setup +1.94 ps, hold
++1.53 ps, 10,009.5 um2 of cells, 600,562 um of wire).
+
 Rev B's start: rev A's final layout
 -----------------------------------
 

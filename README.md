@@ -50,8 +50,9 @@ sign-off run at commit fb2d093; no commit in between changes an input of rev A's
 sign-off run (`signoff run signoff/rds_scanner.toml -j 6 --record`) ends SIGNOFF PASS and wrote runs/signoff.csv
 unchanged: they equal those of run repair-b16-8. Rev B's figures come from the same clone's rev B chain
 (clean-1 rev B, runs/eco_revb_held.rst), its project checks (`make eco-final-checks`) and its whole sign-off
-run (`signoff run signoff/rds_scanner_eco.toml -j 4 --record`, by hand beside those checks), which fails LVS,
-routing and DRC.
+run (`signoff run signoff/rds_scanner_eco.toml -j 4 --record`, by hand beside those checks), which ends
+`SIGNOFF FAIL rds_scanner_eco (not signed off): 26 passed; failed: routing, drc, lvs` and wrote rev B's rows of
+runs/signoff.csv.
 Runs are listed in runs/runs.rst.
 
 | target | specification | rev A | rev B | run |
