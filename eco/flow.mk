@@ -24,7 +24,7 @@ ECO_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 PATCH_INPUTS = flow/config.mk flow/route.mk flow/eco_patch.tcl flow/eco_logic.tcl flow/eco_load.tcl
 ECO_ROUTE_INPUTS = flow/config.mk flow/route.mk flow/eco_route.sh flow/eco_route.tcl flow/held_route.tcl
 ECO_HOLD_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.tcl flow/via_resistance.tcl flow/eco_hold.tcl \
-	flow/held_route.tcl flow/eco_load.tcl
+	flow/eco_route.sh flow/eco_route.tcl flow/held_route.tcl flow/eco_load.tcl
 
 define eco_stamp
 	@mkdir -p $(dir $(1))
@@ -93,13 +93,13 @@ define eco_guarded
 endef
 
 $(ECO_STAMPS)/route.sha: $(ECO_RESULTS)/5_1_eco.odb FORCE
-	$(call eco_stamp,$@,NUM_CORES=$(NUM_CORES) REROUTE=$(ECO_REROUTE) HALO=$(ECO_HALO) PASSES=$(ECO_PASSES) ITERATIONS=$(ECO_PASS_ITERATIONS) MARKER_HALO=$(ECO_MARKER_HALO),$(ECO_ROUTE_INPUTS) $(ECO_RESULTS)/5_1_eco.odb $(ECO_RESULTS)/5_1_eco.sdc)
+	$(call eco_stamp,$@,NUM_CORES=$(NUM_CORES) REROUTE=$(ECO_REROUTE) HALO=$(ECO_HALO) PASSES=$(ECO_PASSES) ITERATIONS=$(ECO_PASS_ITERATIONS) MARKER_HALO=$(ECO_MARKER_HALO) CHECK=$(ECO_CHECK_GCELLS)/$(ECO_CHECK_STRIP),$(ECO_ROUTE_INPUTS) $(ECO_RESULTS)/5_1_eco.odb $(ECO_RESULTS)/5_1_eco.sdc)
 
 $(ECO_RESULTS)/5_2_eco.odb: $(ECO_STAMPS)/route.sha
 	$(ECO_ORFS_ROUTE) vars >/dev/null
 	$(call eco_guarded,RDS_ECO_INPUT=$(ECO_RESULTS)/5_1_eco.odb RDS_ECO_SDC=$(ECO_RESULTS)/5_1_eco.sdc \
 		RDS_ECO_REPORTS=$(ECO_REPORTS) RDS_ECO_CELLS=$(ECO_REPORTS)/eco_patch_cells.txt RDS_ECO_HALO=$(ECO_HALO) \
-		RDS_ECO_PASSES=$(ECO_PASSES) RDS_ECO_PASS_ITERATIONS=$(ECO_PASS_ITERATIONS) RDS_ECO_MARKER_HALO=$(ECO_MARKER_HALO) RDS_ECO_SUMMARY=$(ECO_REPORTS)/route_summary.txt RDS_ECO_OUTPUT=$(ECO_RESULTS)/5_2_eco.tmp.odb \
+		RDS_ECO_PASSES=$(ECO_PASSES) RDS_ECO_PASS_ITERATIONS=$(ECO_PASS_ITERATIONS) RDS_ECO_MARKER_HALO=$(ECO_MARKER_HALO) RDS_ECO_CHECK_GCELLS=$(ECO_CHECK_GCELLS) RDS_ECO_CHECK_STRIP=$(ECO_CHECK_STRIP) RDS_ECO_SUMMARY=$(ECO_REPORTS)/route_summary.txt RDS_ECO_OUTPUT=$(ECO_RESULTS)/5_2_eco.tmp.odb \
 		$(if $(ECO_REROUTE),RDS_ECO_REROUTE="$(ECO_REROUTE)") flow/eco_route.sh $(NUM_CORES),$(ECO_REPORTS)/eco_route.log)
 	cat $(ECO_REPORTS)/route_summary.txt
 	grep -q '^checks: all passed' $(ECO_REPORTS)/route_summary.txt
@@ -109,12 +109,17 @@ $(ECO_RESULTS)/5_2_eco.odb: $(ECO_STAMPS)/route.sha
 # shape or a via from M1 within ECO_HALO um of a cell that the patch added or moved (flow/eco_route.tcl). The
 # route runs in up to ECO_PASSES passes of at most ECO_PASS_ITERATIONS router iterations; each later pass routes
 # again only the nets that the markers left by the pass before name or that have a wire within ECO_MARKER_HALO
-# um of one, and holds the rest.
+# um of one, and holds the rest. A pass that ends with no router marker is checked by the router's checker over
+# the whole die, with every wire regular, on a grid of ECO_CHECK_GCELLS of the route's grid cells a side and in
+# strips ECO_CHECK_STRIP um wide; the nets that its markers name are the next pass's (a marker that names none
+# adds the nets within ECO_MARKER_HALO um). Rev B's hold repair routes its delay cells' nets so too.
 ECO_REROUTE ?=
 ECO_HALO = 0.1
-ECO_PASSES = 4
+ECO_PASSES = 6
 ECO_PASS_ITERATIONS = 10
 ECO_MARKER_HALO = 0.3
+ECO_CHECK_GCELLS = 5
+ECO_CHECK_STRIP = 30
 
 # HOLD REPAIR ON THE ROUTED WIRES
 # As rev A's post-route repair, on rev B's own extraction: delay cells where hold slack lies under
@@ -130,14 +135,28 @@ $(ECO_RESULTS)/5_2_eco.spef: $(ECO_RESULTS)/5_2_eco.odb flow/extract.tcl flow/vi
 		> $(basename $@)_extract.log 2>&1 || { tail -n 30 $(basename $@)_extract.log; exit 1; }
 
 $(ECO_STAMPS)/hold.sha: $(ECO_RESULTS)/5_2_eco.odb FORCE
-	$(call eco_stamp,$@,NUM_CORES=$(NUM_CORES) HOLD=$(ECO_HOLD_MARGIN) SETUP=$(ECO_HOLD_SETUP_MARGIN),$(ECO_HOLD_INPUTS) $(ECO_RESULTS)/5_2_eco.odb $(ECO_RESULTS)/5_1_eco.sdc)
+	$(call eco_stamp,$@,NUM_CORES=$(NUM_CORES) HOLD=$(ECO_HOLD_MARGIN) SETUP=$(ECO_HOLD_SETUP_MARGIN) HALO=$(ECO_HALO) PASSES=$(ECO_PASSES) ITERATIONS=$(ECO_PASS_ITERATIONS) MARKER_HALO=$(ECO_MARKER_HALO) CHECK=$(ECO_CHECK_GCELLS)/$(ECO_CHECK_STRIP),$(ECO_HOLD_INPUTS) $(ECO_RESULTS)/5_2_eco.odb $(ECO_RESULTS)/5_1_eco.sdc)
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/hold.sha $(ECO_RESULTS)/5_2_eco.spef
+	rm -f $(ECO_RESULTS)/5_2_hold.odb $(ECO_RESULTS)/5_route.tmp.odb $(ECO_REPORTS)/eco_hold_cells.txt \
+		$(ECO_REPORTS)/eco_hold_route_nets.txt $(ECO_REPORTS)/eco_hold_route_summary.txt
 	$(call eco_guarded,RDS_HOLD_INPUT=$(ECO_RESULTS)/5_2_eco.odb RDS_HOLD_SDC=$(ECO_RESULTS)/5_1_eco.sdc \
 		RDS_HOLD_SPEF=$(ECO_RESULTS)/5_2_eco.spef RDS_HOLD_REPORTS=$(ECO_REPORTS) RDS_HOLD_MARGIN=$(ECO_HOLD_MARGIN) \
 		RDS_SETUP_MARGIN=$(ECO_HOLD_SETUP_MARGIN) RDS_HOLD_OUTPUT=$(ECO_RESULTS)/5_route.tmp.odb \
+		RDS_HOLD_ROUTE_INPUT=$(ECO_RESULTS)/5_2_hold.odb RDS_HOLD_CELLS=$(ECO_REPORTS)/eco_hold_cells.txt \
 		$(ECO_OPENROAD) flow/eco_hold.tcl,$(ECO_REPORTS)/eco_hold.log)
 	grep '^eco hold' $(ECO_REPORTS)/eco_hold.log
+	$(call eco_guarded,RDS_ECO_INPUT=$(ECO_RESULTS)/5_2_hold.odb RDS_ECO_INPUT_OPTIONAL=1 RDS_ECO_PREFIX=eco_hold_route \
+		RDS_ECO_SDC=$(ECO_RESULTS)/5_1_eco.sdc RDS_ECO_REPORTS=$(ECO_REPORTS) RDS_ECO_CELLS=$(ECO_REPORTS)/eco_hold_cells.txt \
+		RDS_ECO_HALO=$(ECO_HALO) RDS_ECO_PASSES=$(ECO_PASSES) RDS_ECO_PASS_ITERATIONS=$(ECO_PASS_ITERATIONS) \
+		RDS_ECO_MARKER_HALO=$(ECO_MARKER_HALO) RDS_ECO_CHECK_GCELLS=$(ECO_CHECK_GCELLS) RDS_ECO_CHECK_STRIP=$(ECO_CHECK_STRIP) RDS_ECO_SUMMARY=$(ECO_REPORTS)/eco_hold_route_summary.txt \
+		RDS_ECO_OUTPUT=$(ECO_RESULTS)/5_route.tmp.odb flow/eco_route.sh $(NUM_CORES),$(ECO_REPORTS)/eco_hold_route.log)
+	if [ -e $(ECO_RESULTS)/5_2_hold.odb ]; then \
+		cat $(ECO_REPORTS)/eco_hold_route_summary.txt; \
+		grep -q '^checks: all passed' $(ECO_REPORTS)/eco_hold_route_summary.txt; \
+	else \
+		: > $(ECO_REPORTS)/eco_hold_route_nets.txt; \
+	fi
 	cp $(ECO_RESULTS)/5_1_eco.sdc $(ECO_RESULTS)/5_route.sdc
 	mv $(ECO_RESULTS)/5_route.tmp.odb $@
 
@@ -273,7 +292,7 @@ eco-final-checks: $(ECO_REPORTS)/final_summary.txt $(ECO_REPORTS)/final.png
 # (scripts/revision_slack.tcl, scripts/compare_revisions.tcl). The sessions can run side by side (make -j4).
 COMPARE = $(ECO_REPORTS)/compare
 COMPARE_CASES = WC_func WC_shift BC_func BC_shift
-COMPARE_ROUTED = $(ECO_REPORTS)/eco_route_nets.txt $(ECO_REPORTS)/eco_hold_nets.txt
+COMPARE_ROUTED = $(ECO_REPORTS)/eco_route_nets.txt $(ECO_REPORTS)/eco_hold_nets.txt $(ECO_REPORTS)/eco_hold_route_nets.txt
 
 .PHONY: compare-revisions
 

@@ -1,8 +1,8 @@
 # REV B HOLD REPAIR ON THE ROUTED WIRES
 # Rev B's routed layout, with its extraction, at the slow and the fast corner together: hold is repaired with
 # delay cells where an endpoint misses by less than the margin, the new cells are legalised with every other
-# cell locked, and only the nets that they change are routed again, with every other wire held
-# (flow/held_route.tcl). Setup keeps its margin, which repair_timing protects. With no miss the routed database
+# cell locked, and only the nets that they change are routed again, with every other wire held (the route of
+# flow/eco_route.tcl, run after this session). Setup keeps its margin, which repair_timing protects. With no miss the routed database
 # passes unchanged but for its fill.
 
 # LOAD
@@ -10,7 +10,6 @@ source [file join [file dirname [info script]] eco_load.tcl]
 eco_load $::env(RDS_HOLD_INPUT) $::env(RDS_HOLD_SDC)
 source [file join [file dirname [info script]] derates.tcl]
 source [file join [file dirname [info script]] via_resistance.tcl]
-source [file join [file dirname [info script]] held_route.tcl]
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 set block [ord::get_db_block]
@@ -76,28 +75,28 @@ puts $channel [join [lsort [dict keys $route_nets]] \n]
 close $channel
 
 # ROUTE
-set markers 0
-if {[dict size $route_nets]} {
-    set drc_report $::env(RDS_HOLD_REPORTS)/eco_hold_drc.rpt
-    set held [held_route_hold $block $route_nets]
-    if {[catch {detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) \
-            -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) -verbose 1} message]} {
-        error "eco_hold: the detailed route stopped: $message"
-    }
-    held_route_release $held
-    if {[file exists $drc_report]} {
-        set channel [open $drc_report]
-        set markers [llength [lsearch -all [split [read $channel] \n] "violation type:*"]]
-        close $channel
-    }
-}
-puts "eco hold: $markers router markers"
-if {$markers != 0} {
-    error "eco_hold: $markers router markers (see $drc_report)"
-}
-filler_placement $::env(FILL_CELLS)
-global_connect
+# The delay cells' nets lose their wires and are routed as rev B's route routes the patch's nets
+# (flow/eco_route.tcl, prefix eco_hold_route): held nets on the new cells' shapes are routed again too, every
+# other wire is held, and the router's checker judges the result. This session writes the database to route
+# and the list of new cells; with no delay cell it writes the routed database itself, filled.
 foreach inst $added {
     puts "eco hold: added [$inst getName] [[$inst getMaster] getName]"
 }
-write_db $::env(RDS_HOLD_OUTPUT)
+if {[llength $added]} {
+    foreach name [dict keys $route_nets] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+    set channel [open $::env(RDS_HOLD_CELLS) w]
+    foreach inst $added {
+        puts $channel "added [$inst getName]"
+    }
+    close $channel
+    write_db $::env(RDS_HOLD_ROUTE_INPUT)
+} else {
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    write_db $::env(RDS_HOLD_OUTPUT)
+}

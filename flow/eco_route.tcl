@@ -1,12 +1,32 @@
-# One pass of rev B's detailed route (flow/eco_route.sh runs the passes, each in a session of its own: a
-# second detailed_route in one session stopped on DRT-0218 for every held net that it was to route again).
-# Pass 1 reads the patched database and chooses its nets; a later pass reads the database of the pass before
-# and the nets that it named. A pass that leaves markers, short of the last, writes its database and the next
-# pass's nets; the pass that ends the route checks, fills and writes the summary and the routed database.
+# One session of rev B's detailed route (flow/eco_route.sh runs the sessions in turn: a second detailed_route
+# in one session stopped on DRT-0218 for every held net that it was to route again). RDS_ECO_STEP names the
+# session's step and RDS_ECO_PASS its pass:
+#   route  routes the pass's nets with every other wire held. Pass 1 reads the patched database and chooses its
+#          nets; a later pass reads the database of the pass before and the nets that it named.
+#   check  runs the router's checker over the whole die on the pass's database, every wire regular again: the
+#          router does not raise every rule between a wire that it lays and a held one (run clean-1's rev B
+#          routed to 0 markers, and sign-off's routing check then found 83 corner and end-of-line spacing
+#          markers beside the routed nets).
+#   end    checks, fills and writes the summary and the routed database.
+# Each session writes the next step into PREFIX_next.txt ("route N", "check N", "end N" or "done"). PREFIX is
+# RDS_ECO_PREFIX (default eco_route), so that rev B's hold repair can route its delay cells' nets the same way.
+set step $::env(RDS_ECO_STEP)
 set pass $::env(RDS_ECO_PASS)
 set reports $::env(RDS_ECO_REPORTS)
+set prefix [expr {[info exists ::env(RDS_ECO_PREFIX)] ? $::env(RDS_ECO_PREFIX) : "eco_route"}]
+if {$step ni {route check end}} {
+    error "eco_route: unknown step $step"
+}
 proc pass_file {pass suffix} {
-    return [file join $::reports eco_route_pass$pass$suffix]
+    return [file join $::reports $::prefix\_pass$pass$suffix]
+}
+proc nets_file {} {
+    return [file join $::reports $::prefix\_nets.txt]
+}
+proc set_next {text} {
+    set channel [open [file join $::reports $::prefix\_next.txt] w]
+    puts $channel $text
+    close $channel
 }
 proc read_lines {path} {
     set channel [open $path]
@@ -24,13 +44,15 @@ proc write_lines {path lines} {
 foreach lib $::env(LIB_FILES) {
     read_liberty $lib
 }
-if {$pass == 1} {
-    foreach old [glob -nocomplain [file join $reports eco_route_pass*]] {
+if {$step eq "route" && $pass == 1} {
+    foreach old [glob -nocomplain [file join $reports $prefix\_pass*]] {
         file delete $old
     }
     read_db $::env(RDS_ECO_INPUT)
-} else {
+} elseif {$step eq "route"} {
     read_db [pass_file [expr {$pass - 1}] .odb]
+} else {
+    read_db [pass_file $pass .odb]
 }
 read_sdc $::env(RDS_ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
@@ -236,7 +258,7 @@ proc read_new_cells {grow} {
     return [list $count [lsort -integer $levels]]
 }
 
-if {$pass == 1} {
+if {$step eq "route" && $pass == 1} {
     set route_nets {}
     foreach net [$block getNets] {
         if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
@@ -272,9 +294,9 @@ if {$pass == 1} {
         }
     }
     puts "eco route: $changed nets changed by the patch, [expr {[dict size $route_nets] - $changed - $released}] more named to route again"
-    write_lines [file join $reports eco_route_nets.txt] [lsort [dict keys $route_nets]]
+    write_lines [nets_file] [lsort [dict keys $route_nets]]
     write_lines [pass_file 1 _counts.txt] [list $changed $released [dict size $route_nets]]
-} else {
+} elseif {$step eq "route"} {
     set route_nets {}
     foreach name [read_lines [pass_file $pass _nets.txt]] {
         dict set route_nets $name 1
@@ -286,7 +308,8 @@ if {$pass == 1} {
 # router. Where markers remain, the next pass routes again only the nets that the markers name and every net
 # with a wire within RDS_ECO_MARKER_HALO um of a marker, held wires of rev A among them, and holds the rest,
 # the wires that the earlier passes laid included. A marker between a routed and a held wire is one that no
-# iteration of the router can clear, since it cannot move the held one.
+# iteration of the router can clear, since it cannot move the held one. A pass that ends with no marker is
+# checked (step check), and the markers of that check choose the next pass's nets in the same way.
 proc read_markers {report} {
     set markers {}
     if {![file exists $report]} {
@@ -316,59 +339,177 @@ proc read_markers {report} {
     }
     return $markers
 }
-
-set passes $::env(RDS_ECO_PASSES)
-# The router routes along the guides that the database holds; a net without them cannot be routed.
-set unguided [lmap name [dict keys $route_nets] {expr {[llength [[$block findNet $name] getGuides]] ? [continue] : $name}}]
-if {[llength $unguided]} {
-    error "eco_route: [llength $unguided] nets to route in pass $pass have no guides: [lrange $unguided 0 9]"
+proc write_markers {path markers} {
+    set channel [open $path w]
+    foreach marker $markers {
+        lassign $marker type sources x1 y1 x2 y2 layer
+        puts $channel "violation type: $type"
+        puts $channel "\tsrcs: [join [lmap name $sources {expr {"net:$name"}}]]"
+        puts $channel "\tbbox = ( $x1, $y1 ) - ( $x2, $y2 ) on Layer $layer"
+    }
+    close $channel
 }
-set drc_report [pass_file $pass _drc.rpt]
-set pass_start [clock seconds]
-set held [held_route_hold $block $route_nets]
-if {[catch {detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) \
-        -droute_end_iter $::env(RDS_ECO_PASS_ITERATIONS) -verbose 1} message]} {
-    error "eco_route: the detailed route stopped in pass $pass: $message"
+proc marker_kinds {markers} {
+    set kinds {}
+    foreach marker $markers {
+        dict incr kinds "[lindex $marker 0] on [lindex $marker 6]"
+    }
+    return [join [lmap {kind count} $kinds {expr {"$count $kind"}}] {, }]
 }
-held_route_release $held
-set markers [read_markers $drc_report]
-set line [format "pass %d: %d nets routed, %d held, %d markers, %.1f min" $pass [dict size $route_nets] \
-    [llength $held] [llength $markers] [expr {([clock seconds] - $pass_start) / 60.0}]]
-puts "eco route: $line"
-write_lines [pass_file $pass _summary.txt] [list $line [llength $held] [expr {[clock seconds] - $pass_start}]]
-
-if {[llength $markers] && $pass < $passes} {
-    # The next pass's nets: those that the markers name and those with a wire near one.
+# Writes the next pass's nets, those that the markers name and those with a wire near one, and adds them to
+# the list of every net routed. With halo "named", a marker's neighbours count only where it names no net: a
+# checker's marker names both nets, and once both are routed the router sees the rule between them (on run
+# clean-1's rev B layout the checker's 127 markers named 145 nets, and 1,408 had a wire within 0.3 um).
+proc next_pass_nets {markers halo} {
+    global block dbu pass
     set marker_halo [expr {round($::env(RDS_ECO_MARKER_HALO) * $dbu)}]
     set ::marker_grid {}
     set next_nets {}
-    set kinds {}
     foreach marker $markers {
         lassign $marker type sources x1 y1 x2 y2 layer
-        dict incr kinds "$type on $layer"
+        set named 0
         foreach name $sources {
             set net [$block findNet $name]
             if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
                 dict set next_nets $name 1
+                incr named
             }
+        }
+        if {$halo eq "named" && $named} {
+            continue
         }
         boxes_add ::marker_grid [expr {round($x1 * $dbu) - $marker_halo}] [expr {round($y1 * $dbu) - $marker_halo}] \
             [expr {round($x2 * $dbu) + $marker_halo}] [expr {round($y2 * $dbu) + $marker_halo}]
     }
-    foreach name [held_nets_on ::marker_grid 0 {}] {
-        dict set next_nets $name 1
+    if {[dict size $::marker_grid]} {
+        foreach name [held_nets_on ::marker_grid 0 {}] {
+            dict set next_nets $name 1
+        }
     }
-    puts "eco route: markers of pass $pass: [join [lmap {kind count} $kinds {expr {"$count $kind"}}] {, }]"
     puts "eco route: pass [expr {$pass + 1}] routes [dict size $next_nets] nets"
-    set all_routed [read_lines [file join $reports eco_route_nets.txt]]
-    write_lines [file join $reports eco_route_nets.txt] [lsort -unique [concat $all_routed [dict keys $next_nets]]]
-    write_db [pass_file $pass .odb]
+    set all_routed [read_lines [nets_file]]
+    write_lines [nets_file] [lsort -unique [concat $all_routed [dict keys $next_nets]]]
     write_lines [pass_file [expr {$pass + 1}] _nets.txt] [lsort [dict keys $next_nets]]
+}
+
+set passes $::env(RDS_ECO_PASSES)
+if {$step eq "route"} {
+    # The router routes along the guides that the database holds; a net without them cannot be routed.
+    set unguided [lmap name [dict keys $route_nets] {expr {[llength [[$block findNet $name] getGuides]] ? [continue] : $name}}]
+    if {[llength $unguided]} {
+        error "eco_route: [llength $unguided] nets to route in pass $pass have no guides: [lrange $unguided 0 9]"
+    }
+    set drc_report [pass_file $pass _drc.rpt]
+    set pass_start [clock seconds]
+    set held [held_route_hold $block $route_nets]
+    if {[catch {detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) \
+            -droute_end_iter $::env(RDS_ECO_PASS_ITERATIONS) -verbose 1} message]} {
+        error "eco_route: the detailed route stopped in pass $pass: $message"
+    }
+    held_route_release $held
+    set markers [read_markers $drc_report]
+    set line [format "pass %d: %d nets routed, %d held, %d router markers, %.1f min" $pass [dict size $route_nets] \
+        [llength $held] [llength $markers] [expr {([clock seconds] - $pass_start) / 60.0}]]
+    puts "eco route: $line"
+    write_lines [pass_file $pass _summary.txt] [list $line [llength $held] [expr {[clock seconds] - $pass_start}]]
+    write_db [pass_file $pass .odb]
+    if {[llength $markers] == 0} {
+        set_next "check $pass"
+    } elseif {$pass < $passes} {
+        puts "eco route: router markers of pass $pass: [marker_kinds $markers]"
+        next_pass_nets $markers all
+        set_next "route [expr {$pass + 1}]"
+    } else {
+        set_next "end $pass"
+    }
+    exit 0
+}
+
+# CHECK OF THE PASS
+# The router's checker (drt::check_drc) over the whole die, every wire regular. It works in tiles of the
+# global-route grid and also reports markers where a tile's edge cuts a shape (on rev B's layout of run clean-1,
+# 126 in one 60 um square on the route's own grid of 0.57 um, most of them one net's "Metal Spacing" along a
+# tile's edge). So the check lays a coarser grid (RDS_ECO_CHECK_GCELLS of the route's cells a side) and, where
+# it finds markers, checks again on a grid of another step, with strips shifted by half a strip, that shares no
+# tile edge with the first inside the die; only the markers that both find (same rule, layer and overlapping
+# box) count. The die is checked in strips RDS_ECO_CHECK_STRIP um wide, one call each, since the checker keeps
+# what it reads: one call over the whole die passed 35 GB, one strip 30 um wide took 8 GB and under two minutes
+# at eight threads. This session does not write its database, so the route's grid stays as it was.
+proc check_die {name step_x step_y offset} {
+    global block dbu
+    set grid [$block getGCellGrid]
+    set die [$block getDieArea]
+    $grid resetGrid
+    $grid addGridPatternX [$die xMin] [expr {[$die dx] / $step_x + 1}] $step_x
+    $grid addGridPatternY [$die yMin] [expr {[$die dy] / $step_y + 1}] $step_y
+    set width [expr {round($::env(RDS_ECO_CHECK_STRIP) * $dbu)}]
+    set markers {}
+    set strip 0
+    for {set x [expr {[$die xMin] - $offset}]} {$x < [$die xMax]} {incr x $width} {
+        incr strip
+        set box [list [expr {max($x, [$die xMin])}] [$die yMin] [expr {min($x + $width, [$die xMax])}] [$die yMax]]
+        set report [pass_file $::pass _$name-$strip.rpt]
+        file delete $report
+        drt::check_drc -box $box -output_file $report -marker_name $name-$strip
+        set found [read_markers $report]
+        set category [$block findMarkerCategory $name-$strip]
+        set count [expr {$category eq "NULL" ? 0 : [$category getMarkerCount]}]
+        if {$count != [llength $found]} {
+            error "eco_route: the checker counted $count markers and $report holds [llength $found]"
+        }
+        lappend markers {*}$found
+    }
+    puts "eco route: check $name of pass $::pass: [llength $markers] markers in $strip strips"
+    return $markers
+}
+if {$step eq "check"} {
+    set check_start [clock seconds]
+    set grid [$block getGCellGrid]
+    if {$grid eq "NULL"} {
+        error "eco_route: the database of pass $pass has no global-route grid"
+    }
+    foreach net [$block getNets] {
+        $net clearGuides
+    }
+    set xs [$grid getGridX]
+    set ys [$grid getGridY]
+    set gcells $::env(RDS_ECO_CHECK_GCELLS)
+    set step_x [expr {$gcells * ([lindex $xs 1] - [lindex $xs 0])}]
+    set step_y [expr {$gcells * ([lindex $ys 1] - [lindex $ys 0])}]
+    set first [check_die check1 $step_x $step_y 0]
+    set markers {}
+    if {[llength $first]} {
+        set second [check_die check2 [expr {$step_x + $step_x / 3 + 7}] [expr {$step_y + $step_y / 3 + 7}] \
+            [expr {round($::env(RDS_ECO_CHECK_STRIP) * $dbu / 2)}]]
+        foreach marker $first {
+            lassign $marker type - x1 y1 x2 y2 layer
+            foreach other $second {
+                lassign $other other_type - a1 b1 a2 b2 other_layer
+                if {$type eq $other_type && $layer eq $other_layer && $x1 <= $a2 && $x2 >= $a1 && $y1 <= $b2 && $y2 >= $b1} {
+                    lappend markers $marker
+                    break
+                }
+            }
+        }
+        puts "eco route: check of pass $pass: [llength $first] markers on the first grid, [llength $second] on the second, [llength $markers] on both"
+    }
+    write_markers [pass_file $pass _check.rpt] $markers
+    set line [format "check of pass %d: %d markers, %.1f min" $pass [llength $markers] \
+        [expr {([clock seconds] - $check_start) / 60.0}]]
+    puts "eco route: $line"
+    write_lines [pass_file $pass _check.txt] [list $line [llength $markers] [expr {[clock seconds] - $check_start}]]
+    if {[llength $markers] && $pass < $passes} {
+        puts "eco route: checker markers of pass $pass: [marker_kinds $markers]"
+        next_pass_nets $markers named
+        set_next "route [expr {$pass + 1}]"
+    } else {
+        set_next "end $pass"
+    }
     exit 0
 }
 
 # END OF THE ROUTE
-set all_routed [read_lines [file join $reports eco_route_nets.txt]]
+set all_routed [read_lines [nets_file]]
 lassign [read_lines [pass_file 1 _counts.txt]] changed released first_pass_nets
 set pass_log {}
 set route_seconds 0
@@ -378,6 +519,11 @@ for {set done 1} {$done <= $pass} {incr done} {
     incr route_seconds $seconds
     if {$done == 1} {
         set held_first $held_count
+    }
+    if {[file exists [pass_file $done _check.txt]]} {
+        lassign [read_lines [pass_file $done _check.txt]] line - seconds
+        lappend pass_log $line
+        incr route_seconds $seconds
     }
 }
 set route_minutes [expr {$route_seconds / 60.0}]
@@ -392,12 +538,20 @@ foreach net [$block getNets] {
         lappend unrouted [$net getName]
     }
 }
-set markers [llength $markers]
+set router_markers [llength [read_markers [pass_file $pass _drc.rpt]]]
+# The last pass's check; a pass that ended with router markers was not checked, which fails too.
+if {[file exists [pass_file $pass _check.rpt]]} {
+    set checker_markers [llength [read_markers [pass_file $pass _check.rpt]]]
+    set checker_line "checker markers $checker_markers"
+} else {
+    set checker_markers -1
+    set checker_line "checker markers: not run, since the last pass left router markers"
+}
 # No wire may lie on a pin or obstruction of a new cell other than its own pin's net: the router does not
 # report a held wire there.
 lassign [read_new_cells 0] - levels
 set on_cells [nets_on_cell_shapes $levels {}]
-check_antennas -report_file $::env(RDS_ECO_REPORTS)/eco_route_antennas.log
+check_antennas -report_file [file join $reports $prefix\_antennas.log]
 
 # FILL
 filler_placement $::env(FILL_CELLS)
@@ -405,16 +559,18 @@ check_placement
 global_connect
 
 set summary [open $::env(RDS_ECO_SUMMARY) w]
-puts $summary "eco detailed route, [clock format [clock seconds] -gmt 1 -format {%Y-%m-%d %H:%M UTC}]"
-puts $summary "nets routed [llength $all_routed] ($changed changed by the patch, $released held nets in its new cells, [expr {$first_pass_nets - $changed - $released}] more named, [expr {[llength $all_routed] - $first_pass_nets}] at markers of earlier passes), nets that kept every wire $kept"
+puts $summary "eco detailed route ($prefix), [clock format [clock seconds] -gmt 1 -format {%Y-%m-%d %H:%M UTC}]"
+puts $summary "nets routed [llength $all_routed] ($changed changed, $released held nets in the new cells, [expr {$first_pass_nets - $changed - $released}] more named, [expr {[llength $all_routed] - $first_pass_nets}] at markers of earlier passes), nets that kept every wire $kept"
 foreach line $pass_log {
     puts $summary $line
 }
-puts $summary [format "detailed route %.1f min" $route_minutes]
-puts $summary "router markers $markers"
+puts $summary [format "detailed route and checks %.1f min" $route_minutes]
+puts $summary "router markers $router_markers"
+puts $summary $checker_line
 puts $summary "nets without wire [llength $unrouted][expr {[llength $unrouted] ? ": [lrange $unrouted 0 9]" : ""}]"
 puts $summary "nets with a wire on a new cell's pin or obstruction [llength $on_cells][expr {[llength $on_cells] ? ": [lrange $on_cells 0 9]" : ""}]"
-set failed [expr {($markers != 0) + ([llength $unrouted] != 0) + ([llength $on_cells] != 0)}]
+set failed [expr {($router_markers != 0) + ($checker_markers != 0) + ([llength $unrouted] != 0) + ([llength $on_cells] != 0)}]
 puts $summary "checks: [expr {$failed == 0 ? "all passed" : "$failed failed"}]"
 close $summary
 write_db $::env(RDS_ECO_OUTPUT)
+set_next done
