@@ -1,10 +1,11 @@
 # ENDPOINT SLACK OF ONE REVISION AT ONE CORNER
 # One corner and one mode in a session of their own, as sign-off times them: the worst path to every endpoint,
 # setup at the slow corner (WC) or hold at the fast one (BC). Each line of RDS_OUT gives the endpoint, its
-# slack in ps and whether its path is the same layout as rev A's: no cell of the path, and neither register's
-# clock leaf, is new, and no net of the path was routed again. RDS_REFERENCE names rev A's own output at the
-# same corner, whose endpoints give rev A's instances; RDS_ROUTED_AGAIN names files that list the nets that
-# rev B routed again. Without them every path counts as the same.
+# slack in ps and whether its path is the same layout as rev A's: no cell of the path is new or of another
+# master, neither register's clock leaf is new, and no net of the path was routed again. RDS_REFERENCE names
+# rev A's own output at the same corner, whose list of instances and masters (RDS_OUT.insts) gives rev A's
+# cells; RDS_ROUTED_AGAIN names files that list the nets that rev B routed again. Without them every path
+# counts as the same.
 set script_dir [file dirname [file normalize [info script]]]
 set corner $::env(RDS_CORNER)
 set delay [dict get {WC max BC min} $corner]
@@ -31,8 +32,11 @@ if {[info exists ::env(RDS_ROUTED_AGAIN)]} {
 set reference_insts {}
 if {[info exists ::env(RDS_REFERENCE)]} {
     set channel [open $::env(RDS_REFERENCE).insts]
-    foreach name [split [string trim [read $channel]] \n] {
-        dict set reference_insts $name 1
+    foreach line [split [string trim [read $channel]] \n] {
+        if {[llength $line] != 2} {
+            error "revision_slack: unparsed line in $::env(RDS_REFERENCE).insts: $line"
+        }
+        dict set reference_insts [lindex $line 0] [lindex $line 1]
     }
     close $channel
 }
@@ -75,8 +79,11 @@ foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000
             set unchanged 0
         }
     }
+    # A cell of the path that rev A lacks, or that rev B's swaps gave another master (a Vt or a drive swap on
+    # the routed layout), makes the path another one.
     foreach inst [lsort -unique $insts] {
-        if {$have_reference && ![dict exists $reference_insts [$inst getName]]} {
+        if {$have_reference && (![dict exists $reference_insts [$inst getName]]
+                || [dict get $reference_insts [$inst getName]] ne [[$inst getMaster] getName])} {
             set unchanged 0
         }
     }
@@ -92,7 +99,7 @@ foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000
 close $out
 set channel [open $::env(RDS_OUT).insts w]
 foreach inst [$block getInsts] {
-    puts $channel [$inst getName]
+    puts $channel [list [$inst getName] [[$inst getMaster] getName]]
 }
 close $channel
 puts "revision slack: $corner $::env(RDS_MODE) [expr {$delay eq "max" ? "setup" : "hold"}]: $count endpoints, $same with rev A's layout on their paths"

@@ -39,9 +39,10 @@ MARKERS = [
     (r"final_picture\.tcl", "layout picture"),
     (r"write_final_netlist", "final netlist"),
     (r"eco_patch\.tcl", "rev B: patch and incremental global route"),
-    (r"flow/eco_route\.(tcl|sh)", "rev B: detailed route of the changed nets"),
+    (r"RDS_ECO_PREFIX=eco_hold_route", "rev B: route of the hold repair's nets and its checks"),
+    (r"flow/eco_route\.(tcl|sh)", "rev B: detailed route of the changed nets and its checks"),
     (r"RDS_SPEF=\S*5_2_eco\.spef", "rev B: extraction of the route"),
-    (r"flow/eco_hold\.tcl", "rev B: hold repair and its route"),
+    (r"flow/eco_hold\.tcl", "rev B: hold repair"),
     (r"^signoff run", "sign-off run"),
 ]
 # The flow's own log files of a stage, by the prefix of their names.
