@@ -164,8 +164,13 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/hold.sha $(ECO_RESULTS)/5_2_eco.spef
 # The flow's own finishing writes rev B's database, netlist, SPEF and GDS in its variant folder, as for rev A.
 # Rev B's own swaps on its routed layout, as for rev A, but with its clock cells left as they are, since the
 # ECO keeps rev A's clock tree.
+# Then rev B's setup swaps (flow/setup_swap.tcl): cells on the data paths of endpoints under
+# ECO_SETUP_SWAP_MARGIN ps of setup slack at SS take their LVT flavour of the same metal layout, since rev B
+# keeps rev A's clock tree and wires and so can mend setup only on the cells.
+ECO_SETUP_SWAP_MARGIN = 2
+
 $(ECO_STAMPS)/swaps.sha: $(ECO_RESULTS)/5_route.odb FORCE
-	$(call eco_stamp,$@,HOLD_SWAP_MARGIN=$(HOLD_SWAP_MARGIN),$(SWAP_INPUTS) $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc)
+	$(call eco_stamp,$@,HOLD_SWAP_MARGIN=$(HOLD_SWAP_MARGIN) SETUP_SWAP_MARGIN=$(ECO_SETUP_SWAP_MARGIN),$(SWAP_INPUTS) flow/setup_swap.tcl $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc)
 
 $(ECO_RESULTS)/5_route.spef: $(ECO_RESULTS)/5_route.odb flow/extract.tcl flow/via_resistance.tcl
 	. $(ECO_VARS) && RDS_ODB=$< RDS_SPEF=$@ $(ECO_OPENROAD) flow/extract.tcl \
@@ -174,9 +179,14 @@ $(ECO_RESULTS)/5_route.spef: $(ECO_RESULTS)/5_route.odb flow/extract.tcl flow/vi
 $(ECO_RESULTS)/5_route_swaps.txt: $(ECO_STAMPS)/swaps.sha $(ECO_RESULTS)/5_route.spef
 	. $(ECO_VARS) && RDS_HOLD_ODB=$(ECO_RESULTS)/5_route.odb \
 		RDS_HOLD_SDC=$(ECO_RESULTS)/5_route.sdc RDS_HOLD_SPEF=$(ECO_RESULTS)/5_route.spef RDS_SWAP_CLOCK=0 \
-		RDS_HOLD_SWAP_MARGIN=$(HOLD_SWAP_MARGIN) RDS_HOLD_SWAPS=$@ $(ECO_OPENROAD) flow/hold_swap.tcl \
+		RDS_HOLD_SWAP_MARGIN=$(HOLD_SWAP_MARGIN) RDS_HOLD_SWAPS=$(ECO_RESULTS)/5_route_hold_swaps.txt $(ECO_OPENROAD) flow/hold_swap.tcl \
 		> $(ECO_REPORTS)/hold_swap.log 2>&1 || { tail -n 30 $(ECO_REPORTS)/hold_swap.log; exit 1; }
 	grep '^hold swap' $(ECO_REPORTS)/hold_swap.log
+	. $(ECO_VARS) && RDS_SWAP_ODB=$(ECO_RESULTS)/5_route.odb RDS_SWAP_SDC=$(ECO_RESULTS)/5_route.sdc \
+		RDS_SWAP_SPEF=$(ECO_RESULTS)/5_route.spef RDS_SETUP_SWAP_MARGIN=$(ECO_SETUP_SWAP_MARGIN) \
+		RDS_SWAPS_IN=$(ECO_RESULTS)/5_route_hold_swaps.txt RDS_SWAPS_OUT=$@ $(ECO_OPENROAD) flow/setup_swap.tcl \
+		> $(ECO_REPORTS)/setup_swap.log 2>&1 || { tail -n 30 $(ECO_REPORTS)/setup_swap.log; exit 1; }
+	grep '^setup swap' $(ECO_REPORTS)/setup_swap.log
 
 $(ECO_STAMPS)/final.sha: $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route_swaps.txt FORCE
 	$(call eco_stamp,$@,,$(FINAL_INPUTS) $(ECO_RESULTS)/5_route.odb $(ECO_RESULTS)/5_route.sdc $(ECO_RESULTS)/5_route_swaps.txt)

@@ -33,6 +33,7 @@ MARKERS = [
     (r"routed_repair\.tcl", "post-route repair and its detailed route"),
     (r"RDS_SPEF=\S*5_route\.spef", "extraction of the repaired route"),
     (r"hold_swap\.tcl", "swaps on the routed layout"),
+    (r"setup_swap\.tcl", "rev B: setup swaps"),
     (r" do-finish$", "final report of the flow, fill"),
     (r" do-gds$", "GDS"),
     (r"SIGNOFF_MODE=shift RDS_SUMMARY", "final figures, both modes"),
