@@ -140,18 +140,23 @@ proc endpoint_slack {pin} {
 set kept 0
 set tried 0
 for {set round 1} {$round <= $rounds} {incr round} {
-    set ends [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin -sort_by_slack]
+    # A path end object lapses with the next search (reading one after it crashed the session), so each
+    # endpoint and its path's cells are taken first.
+    set ends {}
+    foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 -slack_max $margin -sort_by_slack] {
+        lappend ends [list [get_property $path_end endpoint] [path_cells $path_end]]
+    }
     if {![llength $ends]} {
         break
     }
     set changed 0
-    foreach path_end $ends {
-        set endpoint [get_property $path_end endpoint]
+    foreach end $ends {
+        lassign $end endpoint cells
         set slack [endpoint_slack $endpoint]
         if {$slack >= $margin} {
             continue
         }
-        foreach entry [path_cells $path_end] {
+        foreach entry $cells {
             set cell [lindex $entry 0]
             set inst [sta::sta_to_db_inst $cell]
             set name [$inst getName]

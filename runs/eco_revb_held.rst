@@ -205,6 +205,78 @@ Every other check passed (bench, gatesim, mutants, coverage, equivalence, rtl, s
 power, IR, frozen among them), and ``--record`` rewrote rev B's rows of runs/signoff.csv (setup +1.94 ps, hold
 +1.53 ps, 10,009.5 um2 of cells, 600,562 um of wire).
 
+The router's check and rev B's second route (clean-1, second rev B route; commits 8a34d59 to 01dd923)
+-----------------------------------------------------------------------------------------------------
+
+The router's checker (``drt::check_drc``) sees what the held route does not: on clean-1's first rev B route
+(5_2_eco.odb, every wire regular again) one check over the whole die found the same markers as sign-off's
+routing check, kind for kind (33 corner spacings on M2, 8 on M4, 44 shorts on M2, 9, 3, 18 and 6 end-of-line
+keep-outs on M2 to M5, 6 end-of-line spacings on M4: 127 against sign-off's 126). Two traps came up in trials
+on that database:
+
+- One call over the whole die passed 35 GB at four threads and was stopped; a second such call beside it was
+  ended by the kernel for memory. A strip 30 um wide and the die's height took 8.5 GB and under two minutes,
+  a square of 2 um 8 s and 1.3 GB. The check therefore runs in strips, one call each (``ECO_CHECK_STRIP``).
+- On the route's own grid (0.57 um cells) the checker reported 126 markers in one 60 um square of that
+  database, most of them one net's "Metal Spacing" along its tiles' edges (x or y a multiple of 3.99 um). The
+  check lays a coarser grid of 5 cells a side (``ECO_CHECK_GCELLS``) and, where it finds markers, checks again
+  on a grid of another step with the strips shifted by half a strip; only the markers that both find count.
+  On the first route that kept 127 of 234 and 162.
+
+The route (flow/eco_route.tcl, flow/eco_route.sh) now runs sessions of three kinds: a pass of the router
+beside the held wires; after a pass with no router marker, the check; and the end, which fills and writes the
+summary. The next pass routes the nets that the router's markers name and those within 0.3 um of one, or
+those that the checker's markers name (each names both nets, and once both are regular the router sees the
+rule between them: on the first route the checker's 127 markers named 145 nets, against 1,408 with a wire
+within 0.3 um). The route fails unless its last pass ends with no router marker, the checker finds none, every
+net has its wire and no wire lies on a new cell's pin or obstruction. Rev B's hold repair now routes its
+delay cells' nets with the same script (prefix eco_hold_route), so they are checked the same way.
+
+Rev B's route ran again in the clone of run clean-1 (``make signoff-eco RECORD=--record`` at commit 8a34d59,
+12 threads, 2026-12-28 from 06:52 UTC, nothing else on the machine but short trials; the patch's stamp held,
+so the patch is clean-1's). Its summary (route_summary.txt)::
+
+    nets routed 1157 (593 changed, 407 held nets in the new cells, 0 more named, 157 at markers of earlier passes), nets that kept every wire 69768
+    pass 1: 1000 nets routed, 69925 held, 6 router markers, 31.1 min
+    pass 2: 137 nets routed, 70788 held, 4 router markers, 18.4 min
+    pass 3: 38 nets routed, 70887 held, 0 router markers, 6.0 min
+    check of pass 3: 63 markers, 6.6 min
+    pass 4: 86 nets routed, 70839 held, 0 router markers, 14.2 min
+    check of pass 4: 9 markers, 8.4 min
+    pass 5: 6 nets routed, 70919 held, 0 router markers, 3.0 min
+    check of pass 5: 0 markers, 7.7 min
+    detailed route and checks 95.4 min
+    router markers 0
+    checker markers 0
+    nets without wire 0
+    nets with a wire on a new cell's pin or obstruction 0
+    checks: all passed
+
+Releasing the held nets on the new cells' shapes (407) took the shorts away: the first pass's 6 markers were
+shorts on M2 between routed nets, and no check found a short after it. The checker's markers came down from
+63 (30 corner spacings on M2, 7 on M4, end-of-line rules on M3 to M5) to 9 and then 0, each pass laying only
+the nets that they named. The route's process tree peaked at 21.1 GB (memory samples every 15 s), with 26.5 GB
+available at the least. 1,157 nets were laid again, 1.6% of rev A's, and 69,768 kept every wire of rev A.
+
+The hold repair on that route's extraction read setup -1.5 ps and hold +6.7 ps at SS, and hold -7.2 ps at
+FF; it added one delay cell (``hold20769``, BUFx2, as on the first route), whose two nets routed clean in one
+pass and one check (9.6 min)::
+
+    eco detailed route (eco_hold_route)
+    nets routed 2 (2 changed, 0 held nets in the new cells, 0 more named, 0 at markers of earlier passes), nets that kept every wire 70924
+    pass 1: 2 nets routed, 70924 held, 0 router markers, 1.6 min
+    check of pass 1: 0 markers, 8.0 min
+
+Setup at SS then missed by 1.5 ps at one endpoint, the clock-gating check of
+``u_queue_gate.u_icg_level_1/ENA`` from ``core_reset_n`` through the reset's buffers (the first route had
++1.9 ps there). Every cell of that path is LVT or SLVT but the launching register, and rev B keeps rev A's
+clock tree and wires, so rev B's chain gained setup swaps on the routed layout (flow/setup_swap.tcl, after the
+hold swaps): a cell on the data path of an endpoint under ``ECO_SETUP_SWAP_MARGIN`` (2 ps) of setup slack
+takes its next faster flavour of the same metal layout, kept only where the endpoint gains, the worst setup
+slack falls no lower and hold near it keeps 1 ps. The make was stopped at 08:47 UTC when the swap stage
+started, since its recipe had changed after the make began, and started again at 08:56 at commit 01dd923;
+the route and hold stamps held.
+
 Rev B's start: rev A's final layout
 -----------------------------------
 
