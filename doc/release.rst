@@ -44,6 +44,27 @@ Open in release 1.1: rev B's LVS, routing and DRC (above). The route has since b
 net with a wire on a new cell's pin or obstruction and to fail when one remains; that change has not run on
 rev B's layout, and a check of the spacing to the held wires is still to be written.
 
+State after release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 stays as named above. Since then (commits 8a34d59 to the commit of these notes):
+
+- Rev B's route checks itself: after each pass that ends with no router marker, the router's checker runs
+  over the whole die with every wire regular, and the nets that its markers name are routed again in a
+  further pass; rev B's hold repair routes its delay cells' nets the same way (runs/eco_revb_held.rst).
+- Rev B's chain gains setup swaps on the routed layout (flow/setup_swap.tcl): a cell on the data path of an
+  endpoint under 2 ps of setup slack takes a faster flavour of the same metal layout.
+- The revision comparison holds each cell's master to rev A's.
+
+With these, rev B's chain ran again in run clean-1's clone (``make signoff-eco RECORD=--record``, 2026-12-28,
+runs/make_signoff_1.rst): 1,157 nets routed, 69,768 kept every wire of rev A, 0 router and 0 checker markers;
+its whole sign-off run ends ``SIGNOFF PASS rds_scanner_eco: 29 passed`` (setup +11.0 ps, hold +1.5 ps at FF,
+LVS, routing and DRC clean) and rewrote rev B's rows of runs/signoff.csv. Its release run is in
+runs/release_1_1.rst. One project check of rev B misses: core_clk skew at SS is 80.0 ps against 80
+(signoff/pending, ``eco_skew``), since the clock trunk came about 3 ps later where the route laid clock nets
+again. The make itself ended on that check, and its sign-off run was started by hand with the make's own
+command. So rev B is not yet signed off as the requirements define it, and no new release is named.
+
 Release 1.0
 -----------
 

@@ -275,7 +275,92 @@ hold swaps): a cell on the data path of an endpoint under ``ECO_SETUP_SWAP_MARGI
 takes its next faster flavour of the same metal layout, kept only where the endpoint gains, the worst setup
 slack falls no lower and hold near it keeps 1 ps. The make was stopped at 08:47 UTC when the swap stage
 started, since its recipe had changed after the make began, and started again at 08:56 at commit 01dd923;
-the route and hold stamps held.
+the route and hold stamps held. That first setup-swap session crashed (signal 11 in OpenSTA's expansion of a
+path end read after a later timing search); with the path ends read first (commit e39146d) the make, started
+again at 09:00, ran it::
+
+    hold swap: after: 7 swaps, 1 of them for slew (8 buffers refused for their pins, 0 for setup), hold WNS 1.5 ps, 2 endpoints under 3.0 ps, 0 slew pins left
+    setup swap: before: 7 earlier swaps applied, setup WNS -1.5 ps
+    setup swap: round 1: core_reset_n takes SDFHx1_ASAP7_75t_L, u_queue_gate.u_icg_level_1/ENA -1.5 to 11.0 ps, hold near it 11.9 ps
+    setup swap: after: 1 setup swaps of 1 tried, setup WNS 11.0 ps, 0 endpoints under 2.0 ps, hold WNS 1.5 ps
+
+Rev B's final report (func mode, the flow's timing of the final extraction)::
+
+    WC  setup WNS     11.0 ps, TNS        0.0 ps, hold WNS      6.7 ps
+    BC  setup WNS    250.7 ps, TNS        0.0 ps, hold WNS      1.5 ps
+    standard cells 70073 (10009.5 um2, without fill, decap and taps)
+
+Rev B's project checks (``make eco-final-checks`` in the same make) pass but one: clock-pin slew 50.7 ps at TT,
+utilization, SLVT share (310 cells, 0.44%), scan shift (17 chains), four-state, idle power (7.21%: 1.160 mW
+idle, 16.093 mW full load), the hand-off views and the instance budget; ``eco_skew`` fails at SS by under
+0.05 ps::
+
+    clock_skew WC FAIL skew 80.0 ps (limit 80), 10882 flops, latency 697.4 to 777.4 ps, mean 732.7 ps, SPEF 6_final.spef
+      earliest u_patrol_sweeper.entry_count[1][34]/CLK, latest u_dma_engine.request_ready/CLK
+    clock_skew TC PASS skew 58.8 ps (limit 80), 10882 flops, latency 481.9 to 540.7 ps, mean 513.1 ps, SPEF 6_final.spef
+    clock_skew BC PASS skew 57.2 ps (limit 80), 10882 flops, latency 359.3 to 416.6 ps, mean 387.7 ps, SPEF 6_final.spef
+
+Rev A's final layout has the same earliest and latest registers at 696.0 and 774.0 ps (78.0 ps). The latest
+register's clock path, read at SS on both final layouts, agrees to 0.2 ps down to ``clkbuf_0_core_clk_regs``
+and then falls behind: +0.95 ps at that buffer's output, +2.8 ps at ``clkbuf_1_1_0_core_clk_regs`` and +3.1
+ps at the register, with the same cells. Rev B's route laid 64 clock nets again (those with a wire on a new
+cell's shape or at a checker's marker, ``clknet_3_7_0_core_clk_regs`` among them, and the leaves that the new
+registers joined), and those nets and the new registers load the trunk; which of them moves it most was not
+traced. Rev B keeps rev A's clock cells, and no stage of rev B levels the tree, so the miss stands in
+signoff/pending (``eco_skew``), with 77.6 ps from the first rev B route of clean-1 as the best figure. Releasing
+no clock net in the route (and moving a new cell off a clock wire instead) is the change that would hold the
+trunk, and has not been tried.
+
+
+Rev B's sign-off run on the second route (clean-1, 2026-12-28)
+--------------------------------------------------------------
+
+``signoff run signoff/rds_scanner_eco.toml -j 6 --record --out build/signoff/rds_scanner_eco`` (the command of
+``make signoff-eco``, started by hand at 09:29 UTC with the clone at commit e39146d, beside the make's last
+three project checks, since the make was to end on ``eco_skew``), ended at 10:09 UTC. Its verdict lines, as
+printed::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    N/A   antenna      the kit has no antenna rules
+    PASS  placement    4 of 4 items passed, 87 s
+    PASS  size         2 of 2 items passed, 94 s
+    PASS  structure    7 of 7 items passed, 112 s
+    PASS  design       14 of 14 items passed, 211 s
+    PASS  frozen       9 of 9 items passed, 292 s
+    PASS  crossings    6 of 6 items passed, 313 s
+    PASS  grid         7 of 7 items passed, 336 s
+    PASS  parasitics   3 of 3 items passed, 414 s
+    PASS  electrical   13 of 13 items passed, 415 s
+    PASS  slack        36 of 36 items passed, 428 s
+    PASS  corners      11 of 11 items passed, 434 s
+    PASS  coverage     3 of 3 items passed, 467 s
+    PASS  lvs          7 of 7 items passed, 518 s
+    PASS  bench        16 of 16 items passed, 524 s
+    PASS  equiv        6 of 6 items passed, 534 s
+    PASS  power        4 of 4 items passed, 798 s
+    PASS  exceptions   3 of 3 items passed, 1182 s
+    PASS  constrained  19 of 19 items passed, 1182 s
+    PASS  clocks       16 of 16 items passed, 1183 s
+    PASS  sdc          23 of 23 items passed, 1183 s
+    PASS  ir           2 of 2 items passed, 1310 s
+    PASS  routing      6 of 6 items passed, 1372 s
+    PASS  macros       15 of 15 items passed, 1413 s
+    PASS  gatesim      24 of 24 items passed, 1658 s
+    PASS  mutants      2 of 2 items passed, 2238 s
+    PASS  drc          3 of 3 items passed, 2277 s
+    PASS  rtl          6 of 6 items passed, 2394 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        4 of 4 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       20 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS rds_scanner_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+``--record`` rewrote rev B's rows of runs/signoff.csv: setup +10.97 ps, hold +1.53 ps, power 98.91 mW,
+600,565 um of wire. Its figures give hold +6.7 / +2.8 / +1.5 ps at SS / TT / FF in both modes, setup
++11.0 ps at SS in func mode, the port registers' skew 44.7 ps, clock skew 80.016 ps (which sign-off reports but
+does not bound; the project's ``eco_skew`` bounds it at 80 and fails), router violations 0, DRC violations 0,
+nets_rerouted 1,186 and 8 cells resized (the swaps).
 
 Rev B's start: rev A's final layout
 -----------------------------------
@@ -375,3 +460,29 @@ in func mode 3,928 of 20,959 moved by more than 1 ps, one by +49.4 ps, and at FF
 ps. Those paths keep their cells and wires; what the comparison does not hold fixed is the clock above the
 leaves (a leaf that gained a register loads its driver and the tree above it) and the coupling to a neighbour
 that was routed again. Which of the two moves them was not traced.
+
+The comparison on rev B's second route (clean-1, 2026-12-28)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The largest setup change of the first comparison, +49.4 ps at
+``g_lane[7].u_count_lane.g_ram.u_count_ram.write_data[53]/SI``, was traced: its launching register,
+``write_data[51]``, had been swapped from RVT to LVT by rev B's slew swap (its clock-to-output fell from 196.6
+to 152.7 ps), while the comparison counted a path as rev A's whenever its cells' names were rev A's. The
+comparison (scripts/revision_slack.tcl, commit 7857c9c) now also holds each cell's master to rev A's, so a
+swapped cell makes its paths another layout. The clock above the leaves is not held fixed by it: on this
+route the latest register's clock arrives 3.1 ps later at SS than on rev A (above).
+
+With the route's own lists of the nets that it laid again (eco_route_nets.txt, eco_hold_nets.txt,
+eco_hold_route_nets.txt), rev A's sessions again by hand at commit 7857c9c and rev B's by hand beside rev B's
+sign-off run (both with the Makefile's command lines, since the clone's make was running rev B's chain)::
+
+    compare WC_func: 24390 endpoints in both, 20798 on rev A's layout: largest change -30.82 ps at g_lane[0].u_count_lane.issue_weight[1]/D, mean -0.212 ps, 4895 moved by more than 1 ps; worst 20.53 ps on rev A, 17.45 ps on rev B
+    compare WC_shift: 553 endpoints in both, 177 on rev A's layout: largest change +6.70 ps at u_config_sync.settle_count[4]/D, mean -0.286 ps, 38 moved by more than 1 ps; worst 840.80 ps on rev A, 842.25 ps on rev B
+    compare BC_func: 24382 endpoints in both, 22329 on rev A's layout: largest change +26.32 ps at g_lane[1].u_count_lane.op_retry_sum[3]/D, mean +0.040 ps, 1180 moved by more than 1 ps; worst 1.53 ps on rev A, 1.53 ps on rev B
+    compare BC_shift: 545 endpoints in both, 349 on rev A's layout: largest change +3.27 ps at u_config_sync.sweep_toggle_seen/D, mean -0.111 ps, 37 moved by more than 1 ps; worst 15.45 ps on rev A, 15.32 ps on rev B
+
+At the endpoints whose paths rev B kept, the worst hold at FF is 1.53 ps on both layouts and the mean change
+is under 0.3 ps in every case; setup at SS lost 0.2 ps on average and up to 30.8 ps at one endpoint, and 4,895
+of 20,798 moved by more than 1 ps, more than on the first route (3,928), as the trunk's later arrival would
+move them. So the kept paths do not agree within the extraction's noise: their cells and wires are rev A's,
+but their clocks are not. The endpoints with the largest changes other than the traced one were not traced.

@@ -364,6 +364,20 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 0
      - 0 router markers; sign-off routing: 126 markers
      - 10,009.5 (70,073 cells)
+   * - clean-1 rev B, second route
+     - ``make signoff-eco RECORD=--record`` in clean-1's clone, 2026-12-28, commits 8a34d59 (route with the
+       router's check) to e39146d (setup swaps), on clean-1's rev A final layout and patch, 12 threads; its
+       sign-off run by hand with the make's command (runs/eco_revb_held.rst, runs/make_signoff_1.rst)
+     - route in five passes and three checks (1,157 nets routed, 69,768 kept every wire, 95.4 min, 0 router
+       and 0 checker markers); hold repair: one delay cell, routed and checked; 6 hold and 1 slew swaps, 1
+       setup swap (core_reset_n to LVT: -1.5 to +11.0 ps); GDS; project checks pass but eco_skew (80.0 ps at
+       SS, limit 80); sign-off run SIGNOFF PASS, 29 passed
+     - +11.0 (sign-off, SS)
+     - 0
+     - +1.5 (sign-off, FF)
+     - 0
+     - 0 router and checker markers; sign-off routing: 0; DRC and LVS clean
+     - 10,009.5 (70,073 cells)
    * - drt-pin-access-1
      - probe on clean-1's first detailed route: ``g_lane[5].u_count_lane.op_wdata[59]/SE``, its wires and
        neighbours, and the router's pin access with every wire kept and with every signal wire destroyed, 2

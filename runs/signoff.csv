@@ -31,11 +31,11 @@ rds_scanner_eco,core_area_um2,46865.4
 rds_scanner_eco,die_area_um2,48794.6
 rds_scanner_eco,excepted_endpoints,540
 rds_scanner_eco,exceptions,8
-rds_scanner_eco,hold_slack_ns,0.001527
+rds_scanner_eco,hold_slack_ns,0.001526
 rds_scanner_eco,max_delays_ns,1.111
 rds_scanner_eco,period_ns,1.111
-rds_scanner_eco,power_mw,98.9116
-rds_scanner_eco,setup_slack_ns,0.00194
+rds_scanner_eco,power_mw,98.913
+rds_scanner_eco,setup_slack_ns,0.010971
 rds_scanner_eco,synth_cells,55131
 rds_scanner_eco,timed_endpoints,48856
-rds_scanner_eco,wire_length_um,600562
+rds_scanner_eco,wire_length_um,600565

@@ -10,15 +10,16 @@ one flat hardened block in ASAP7 at 900 MHz with 21 SRAMs.
 
 Two revisions ship. Rev A is the frozen RTL (commit fb1bc69). Rev B is the retry ECO of the requirements: a
 read with its retry flag counts twice its page weight while RETRY_MODE bit 0 is set. It is built on rev A's
-routed layout and keeps its outline, pins, macros, clock tree and power grid.
+routed layout and keeps its outline, pins, macros, clock tree cells and power grid.
 
 ![Rev A, run clean-1](runs/routed_reva.png)
 
-![Rev B, run clean-1 (not signed off: LVS shorts)](runs/routed_revb.png)
+![Rev B, run clean-1, second rev B route](runs/routed_revb.png)
 
 Release 1.0 (commit 77ac36e) was named before either revision was signed off, and it is not signed off.
 Release 1.1 (commit fb2d093, doc/release.rst) signs off rev A from one `make signoff-reva` on a clean
-checkout; rev B is not signed off.
+checkout; rev B was not signed off at that commit. Since then rev B's sign-off run passes on a second route
+(below), but one project check of rev B misses by a hair, so no further release is named.
 
 **Rev A is signed off.** Run clean-1 (runs/make_signoff_1.rst) built rev A from a fresh clone with build/
 empty, through `make signoff-reva RECORD=--record` at 12 threads, in two sessions that resumed by the content
@@ -29,18 +30,21 @@ byte. Those figures equal run repair-b16-8's: setup +7.2 ps, hold +1.5 ps at FF,
 (`signoff run --release`) ends `SIGNOFF PASS rds_scanner: 29 passed`, its record check repeating all 22
 recorded figures (runs/release_1_1.rst).
 
-**Rev B is not signed off.** In the same clone, rev B's chain ran on rev A's final layout of clean-1: the
-patch (339 cells added, 112 removed, 0.49%), the route of only the changed nets with every other wire held
-where rev A laid it (1,121 nets routed in two passes, 69,804 nets kept every wire), and the hold repair on its
-own extraction (one delay cell). Its sign-off run passes slack in both modes at every corner (hold +1.5 ps at
-FF, setup +1.9 ps at SS in its reports), which rev B's earlier runs missed, but fails LVS, routing and DRC:
-22 shorts where 43 of rev A's held M2 wires cross the M2 pins and obstructions of 19 new scan flops, and 83
-spacing markers (corner and end-of-line rules on M2 to M5) beside the nets that the route laid. The router
-raised none of them while it held rev A's wires as special wires. The route now also releases every held net
-with a wire on a new cell's pin or obstruction and fails when one remains (run only on the flow's small
-example so far); a check of the spacing to the held wires is still to be written (runs/eco_revb_held.rst,
-signoff/pending). At the endpoints whose paths rev B keeps, rev A's and rev B's slack agree on average
-(mean change under 0.1 ps, worst hold 1.53 ps at FF on both), though some moved by up to 49 ps at SS.
+**Rev B passes sign-off and misses one project check.** In the same clone, `make signoff-eco
+RECORD=--record` ran rev B's chain again on clean-1's rev A final layout and clean-1's patch (339 cells
+added, 112 removed, 0.49%), with the route that now checks itself (runs/eco_revb_held.rst): only the changed
+nets and the held nets on the new cells' shapes are routed, every other wire is held where rev A laid it, and
+after each clean pass the router's checker runs over the whole die and the nets that its markers name are
+routed again. It laid 1,157 nets in five passes and three checks and ended with 0 router and 0 checker
+markers; 69,768 nets kept every wire of rev A (sign-off's nets_rerouted: 1,186). One delay cell mends hold
+and one register swapped to LVT mends setup. Its whole sign-off run ends `SIGNOFF PASS rds_scanner_eco: 29
+passed` (lock compared; LVS, routing and DRC, which failed on the first route, pass): setup +11.0 ps at SS,
+hold +6.7 / +2.8 / +1.5 ps at SS / TT / FF. Every project check of rev B passes but `eco_skew`: core_clk
+skew 80.0 ps at SS against the limit of 80 (sign-off's own figure 80.016 ps), because the clock trunk of the
+registers arrives about 3 ps later than on rev A where the route laid clock nets again (signoff/pending).
+The make itself ended on that check, and its sign-off run was started by hand with the make's command. At the
+endpoints whose paths rev B keeps, worst hold at FF is 1.53 ps on both layouts, but thousands of them moved by
+more than 1 ps at SS, since their clocks moved.
 
 ## Targets
 
@@ -48,11 +52,11 @@ Rev A's figures come from run clean-1, `make signoff-reva RECORD=--record` from 
 stages up to the first detailed route at commit 262c24c and from the post-route repair on at 798add2, its
 sign-off run at commit fb2d093; no commit in between changes an input of rev A's stages), whose whole
 sign-off run (`signoff run signoff/rds_scanner.toml -j 6 --record`) ends SIGNOFF PASS and wrote runs/signoff.csv
-unchanged: they equal those of run repair-b16-8. Rev B's figures come from the same clone's rev B chain
-(clean-1 rev B, runs/eco_revb_held.rst), its project checks (`make eco-final-checks`) and its whole sign-off
-run (`signoff run signoff/rds_scanner_eco.toml -j 4 --record`, by hand beside those checks), which ends
-`SIGNOFF FAIL rds_scanner_eco (not signed off): 26 passed; failed: routing, drc, lvs` and wrote rev B's rows of
-runs/signoff.csv.
+unchanged: they equal those of run repair-b16-8. Rev B's figures come from the same clone's second rev B
+chain (clean-1 rev B, second route, `make signoff-eco RECORD=--record` from 2026-12-28 06:52 UTC at commits
+8a34d59 to e39146d, runs/eco_revb_held.rst and runs/make_signoff_1.rst), its project checks and its whole
+sign-off run (`signoff run signoff/rds_scanner_eco.toml -j 6 --record`, by hand at commit e39146d), which ends
+`SIGNOFF PASS rds_scanner_eco: 29 passed` and wrote rev B's rows of runs/signoff.csv.
 Runs are listed in runs/runs.rst.
 
 | target | specification | rev A | rev B | run |
@@ -63,20 +67,20 @@ Runs are listed in runs/runs.rst.
 | bench on the RTL and both netlists | every run passes | every run on the RTL (16 of 16 items), and on the synthesised and final netlists (24 of 24) | every run on rev B's RTL with the bit clear and the retry runs (16 of 16), and on rev B's synthesised and final netlists (24 of 24) | sign-off bench, gatesim |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | pass (3 of 3 items) | sign-off coverage |
-| core_clk 1.111 ns, setup at SS with OCV | slack not negative | +7.2 ps | +1.9 ps (sign-off report of run clean-1 rev B, as the flow's) | sign-off slack |
-| hold at SS, TT and FF | slack not negative | met at every corner in both modes (+1.5 ps at FF in the flow's report) | met at every corner in both modes: +8.6 ps at SS, +4.2 at TT, +1.5 at FF (sign-off reports of run clean-1 rev B) | sign-off slack |
+| core_clk 1.111 ns, setup at SS with OCV | slack not negative | +7.2 ps | +11.0 ps (sign-off, clean-1 second rev B route; one register swapped to LVT after the route read -1.5 ps) | sign-off slack |
+| hold at SS, TT and FF | slack not negative | met at every corner in both modes (+1.5 ps at FF in the flow's report) | met at every corner in both modes: +6.7 ps at SS, +2.8 at TT, +1.5 at FF (sign-off, clean-1 second rev B route) | sign-off slack |
 | Liberty slew at SS | at most 320 ps | no pin over | no pin over (sign-off electrical, 13 of 13) | sign-off electrical |
 | size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,845 routed | 55,131 synthesised (rev B's own synthesis); 339 added by the patch and 1 delay cell by the hold repair, 112 removed (70,073 routed) | sign-off size, placement; `make check-eco` |
 | outline | 3:2, long edges west and east | die 180.36 x 270.54 um, core 176.04 x 266.22 um | rev A's, frozen | sign-off placement |
 | starting utilization | 53% | 52.7% (58.0% routed, without fill) | rev A's floorplan | `make utilization` |
 | signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 for the grid | M8 and M9 frozen | sign-off routing |
 | SLVT share | at most 32% | 0.44% (310 cells) | 0.44% (310 cells) | `make slvt-share` |
-| core_clk skew | at most 80 ps | 78.0 ps at SS, 58.6 at TT, 57.1 at FF; port registers at most 43.5 ps from their mean at SS (limit 55.6) | 77.6 ps at SS, 58.8 at TT, 57.2 at FF; port registers at most 42.4 ps from their mean at SS | `make check-skew`, sign-off clocks |
+| core_clk skew | at most 80 ps | 78.0 ps at SS, 58.6 at TT, 57.1 at FF; port registers at most 43.5 ps from their mean at SS (limit 55.6) | **missed**: 80.0 ps at SS (sign-off's figure 80.016 ps; signoff/pending), 58.8 at TT, 57.2 at FF; port registers at most 44.7 ps from their mean at SS | `make check-skew`, sign-off clocks |
 | clock-pin slew at TT | at most 60 ps | 50.7 ps | 50.7 ps | `make check-slew` |
-| idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.20% (1.159 mW idle, 16.092 mW full load at TT) | `make idle-power` |
-| static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | 1.64% on VSS and 1.22% on VDD (11.5 mV worst) | sign-off ir |
-| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,755 markers of 16 rules that stock blocks break are not judged) | not clean: LVS fails on 22 shorts and sign-off's routing check on those 43 shorts and 83 spacing markers beside the held wires (signoff/pending); DRC: 1 M2.S.6 and 4 M4.S.2 markers in the 107 of 532 windows that the deck sampled, at the spacing markers | sign-off drc, lvs |
-| instance budget of the ECO | at most 2% added or moved | | 0.48% (338 added, 0 moved, 112 removed of 69,845 rev A standard cells, patch report); `make check-eco` on the final layout: pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9 | 0.49% (340 added, 0 moved, 112 removed of 69,845 rev A standard cells, `scripts/eco_budget.tcl` on the final layout, run by hand): pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9; 69,895 of rev A's nets keep every wire
+| idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.21% (1.160 mW idle, 16.093 mW full load at TT) | `make idle-power` |
+| static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | 1.64% (11.5 mV worst) | sign-off ir |
+| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,755 markers of 16 rules that stock blocks break are not judged) | clean: LVS 7 of 7, sign-off's routing check 0 markers over the whole die; DRC has no marker in the windows that the deck sampled (36,843 markers of the rules that stock blocks break are not judged) | sign-off drc, lvs |
+| instance budget of the ECO | at most 2% added or moved | | 0.49% (340 added, 0 moved, 112 removed of 69,845 rev A standard cells, `make check-eco` on the final layout of clean-1's second rev B route): pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9 (8 cells resized: the swaps); 69,768 of rev A's nets keep every wire (route summary), sign-off's nets_rerouted 1,186 | `make check-eco`, sign-off frozen |
 
 Open items stand in signoff/pending with their figures. Release 1.0 and its notes are in doc/release.rst.
 
@@ -108,12 +112,19 @@ failing test. Coverage runs in CI from the freeze on.
   drt-pin-access-1). The held route avoids the question, since it never rips that net up.
 - The held route trusts its copy of each held wire as special wires (rectangles and vias read by OpenROAD's
   own path iterator); it was checked on the flow's gcd example (every held wire and guide unchanged after the
-  run, 0 markers). The router checks no pair of fixed shapes, so a held wire that crosses a new cell's pin or
-  obstruction raises no marker: rev B's route of run clean-1 ended at 0 markers and sign-off's LVS found 22
-  shorts there (43 held M2 wires on 19 new scan flops). The route's own summary now counts such wires and
-  fails on one (30 nets on that route). The router also raised none of the 83 spacing markers (corner and
-  end-of-line rules) that sign-off's routing check found between the routed nets and the held wires; until
-  the route runs the router's checker on the released wires, only sign-off's LVS and routing check judge it.
+  run, 0 markers). The router checks no pair of fixed shapes and raises no corner-spacing or end-of-line
+  marker between a wire that it lays and a held wire (which of its rules it leaves out against a special wire
+  was not traced in its source). The route therefore releases every held net with a wire on a new cell's pin
+  or obstruction, and checks each clean pass with the router's checker over the whole die with every wire
+  regular (in strips, on two grids, keeping only the markers that both find, since the checker also marks its
+  tiles' edges), routing again the nets that it names. The check's grids and strips are the route's own
+  choice, not sign-off's; on clean-1's second rev B route it ended at 0 markers and sign-off's routing check
+  agreed. Each check takes 7 to 8 minutes at 12 threads and about 10 GB.
+- Rev B's route lays clock nets again where their wires lie on a new cell's shape or at a checker's marker
+  (64 on clean-1's second rev B route), and nothing levels the tree afterwards, since rev B keeps rev A's
+  clock cells: the registers' trunk came about 3 ps later, skew at SS reached 80.0 ps (limit 80) and
+  thousands of kept paths moved by more than 1 ps. Holding every clock wire, and moving a new cell that one
+  crosses, has not been tried.
 - The swaps on the routed layout (flow/hold_swap.tcl) choose a cell only where the script's own comparison of
   via boxes with the new cell's pins and shapes finds no conflict. Three of sign-off's checks then judge them:
   its routing check runs the router's checker over the whole die with every wire fixed (spacing and shorts
@@ -125,12 +136,13 @@ failing test. Coverage runs in CI from the freeze on.
   swaps exchange only BUFx2 for HB2xp67 and RVT for LVT, so a hold path with no buffer and a clock leaf of
   more than eight registers cannot be mended there.
 - Rev A's skew meets 80 ps at SS by 2.0 ps (78.0 ps), on the levelling of the post-route repair.
-- Rev B's route as changed after run clean-1 (every held net with a wire on a new cell's pin or obstruction
-  released, and the route failing on one that remains) has run only on the flow's gcd example, so rev B's
-  figures are clean-1's, whose LVS fails. The link margin (`ECO_LINK_MARGIN`, 15 ps at SS and FF on the global
-  route's estimate) added no buffer in clean-1, and hold at sign-off passed after one delay cell of the
-  post-route hold repair, so the margin itself is not measured against a routed link yet.
-- Rev B's setup at SS is +1.9 ps in the flow's report of clean-1, against rev A's +7.2 ps.
+- The link margin (`ECO_LINK_MARGIN`, 15 ps at SS and FF on the global route's estimate) added no buffer in
+  clean-1, and hold at sign-off passed after one delay cell of the post-route hold repair, so the margin
+  itself is not measured against a routed link yet.
+- Rev B's setup at SS came out at -1.5 ps after its second route (the clock-gating check of
+  u_queue_gate.u_icg_level_1 from core_reset_n) and is met only through a swap of core_reset_n to LVT on the
+  routed layout (+11.0 ps at sign-off); rev B's setup swaps judge one corner's setup and the hold near the
+  swapped cell, not a new run of hold repair.
 - The patch moves a new AND2 or OR2 cell to its gate's earliest input on placement estimates at SS alone.
 - The patch's input-buffer step also moves the new registers' scan enables behind scan_en's buffer and logs
   it; the chain step then gives each the scan-enable net of its neighbour, so those 19 log lines describe a
@@ -181,7 +193,7 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 | `make integration-figures`, `make integration-figures-eco`, `make check-integration-cases` | each revision's clock latency, port budgets and scan chains at every corner, written as the tables that doc/integration.rst includes; the third needs the script to fail on a missing SPEF, a truncated database and unclocked registers |
 | `make bumps` | writes the IR-drop feed points of the bump sites into signoff/rds_scanner.bumps.toml |
 | `make revb-src` | rev B's sources: rtl/, tb/ and model/ with the patches in eco/ applied to a copy in build/revb/src |
-| `make eco` | rev B on rev A's final database: synthesis of the patched RTL, the changed cones copied in, new registers on existing clock leaves and chains, the new scan links judged at SS and FF with delay cells where short (`ECO_LINK_MARGIN`), detailed routing of the changed nets only with rev A's other wires held (`make eco-route`), hold repaired on rev B's own extraction with delay cells and only their nets routed again (`make eco-hold`), swaps, fill and GDS, in build/flow/revb |
+| `make eco` | rev B on rev A's final database: synthesis of the patched RTL, the changed cones copied in, new registers on existing clock leaves and chains, the new scan links judged at SS and FF with delay cells where short (`ECO_LINK_MARGIN`), detailed routing of the changed nets only with rev A's other wires held, in passes, each clean pass checked by the router's checker over the whole die (`make eco-route`), hold repaired on rev B's own extraction with delay cells and only their nets routed and checked the same way (`make eco-hold`), hold and slew swaps, setup swaps to a faster flavour of the same layout (`ECO_SETUP_SWAP_MARGIN`, 2 ps), fill and GDS, in build/flow/revb |
 | `make compare-revisions` | setup at SS and hold at FF, in both modes, at every endpoint of both final layouts, each corner and mode in a session of its own, and rev B against rev A at the endpoints whose paths rev B left as rev A laid them |
 | `make check-eco`, `make check-eco-cases` | the instance budget (at most 2% of rev A's standard cells added or moved), macros unchanged, new registers on rev A's clock leaves and on a chain; the second needs the check to fail on four spoilt copies |
 | `make signoff-eco`, `make views-eco`, `make check-views-eco` | rev B's sign-off run (signoff/rds_scanner_eco.toml) and its hand-off views |
