@@ -59,8 +59,8 @@ Release 1.1 stays as named above. Since then (commits 8a34d59 to the commit of t
 With these, rev B's chain ran again in run clean-1's clone (``make signoff-eco RECORD=--record``, 2026-12-28,
 runs/make_signoff_1.rst): 1,157 nets routed, 69,768 kept every wire of rev A, 0 router and 0 checker markers;
 its whole sign-off run ends ``SIGNOFF PASS rds_scanner_eco: 29 passed`` (setup +11.0 ps, hold +1.5 ps at FF,
-LVS, routing and DRC clean) and rewrote rev B's rows of runs/signoff.csv. Its release run is in
-runs/release_1_1.rst. One project check of rev B misses: core_clk skew at SS is 80.0 ps against 80
+LVS, routing and DRC clean) and rewrote rev B's rows of runs/signoff.csv. Its release run ends ``SIGNOFF PASS
+rds_scanner_eco: 30 passed`` with the record check 22 of 22 (runs/release_1_1.rst). One project check of rev B misses: core_clk skew at SS is 80.0 ps against 80
 (signoff/pending, ``eco_skew``), since the clock trunk came about 3 ps later where the route laid clock nets
 again. The make itself ended on that check, and its sign-off run was started by hand with the make's own
 command. So rev B is not yet signed off as the requirements define it, and no new release is named.

@@ -42,7 +42,8 @@ passed` (lock compared; LVS, routing and DRC, which failed on the first route, p
 hold +6.7 / +2.8 / +1.5 ps at SS / TT / FF. Every project check of rev B passes but `eco_skew`: core_clk
 skew 80.0 ps at SS against the limit of 80 (sign-off's own figure 80.016 ps), because the clock trunk of the
 registers arrives about 3 ps later than on rev A where the route laid clock nets again (signoff/pending).
-The make itself ended on that check, and its sign-off run was started by hand with the make's command. At the
+The make itself ended on that check, and its sign-off run was started by hand with the make's command. Its
+release run ends `SIGNOFF PASS rds_scanner_eco: 30 passed`, the record check 22 of 22 (runs/release_1_1.rst). At the
 endpoints whose paths rev B keeps, worst hold at FF is 1.53 ps on both layouts, but thousands of them moved by
 more than 1 ps at SS, since their clocks moved.
 
