@@ -93,13 +93,13 @@ define eco_guarded
 endef
 
 $(ECO_STAMPS)/route.sha: $(ECO_RESULTS)/5_1_eco.odb FORCE
-	$(call eco_stamp,$@,NUM_CORES=$(NUM_CORES) REROUTE=$(ECO_REROUTE) HALO=$(ECO_HALO) PASSES=$(ECO_PASSES) ITERATIONS=$(ECO_PASS_ITERATIONS) MARKER_HALO=$(ECO_MARKER_HALO) CHECK=$(ECO_CHECK_GCELLS)/$(ECO_CHECK_STRIP),$(ECO_ROUTE_INPUTS) $(ECO_RESULTS)/5_1_eco.odb $(ECO_RESULTS)/5_1_eco.sdc)
+	$(call eco_stamp,$@,NUM_CORES=$(NUM_CORES) REROUTE=$(ECO_REROUTE) HALO=$(ECO_HALO) PASSES=$(ECO_PASSES) ITERATIONS=$(ECO_PASS_ITERATIONS) MARKER_HALO=$(ECO_MARKER_HALO) CHECK=$(ECO_CHECK_GCELLS)/$(ECO_CHECK_STRIP) KEEPOUT=$(ECO_CLOCK_KEEPOUT),$(ECO_ROUTE_INPUTS) $(ECO_RESULTS)/5_1_eco.odb $(ECO_RESULTS)/5_1_eco.sdc)
 
 $(ECO_RESULTS)/5_2_eco.odb: $(ECO_STAMPS)/route.sha
 	$(ECO_ORFS_ROUTE) vars >/dev/null
 	$(call eco_guarded,RDS_ECO_INPUT=$(ECO_RESULTS)/5_1_eco.odb RDS_ECO_SDC=$(ECO_RESULTS)/5_1_eco.sdc \
 		RDS_ECO_REPORTS=$(ECO_REPORTS) RDS_ECO_CELLS=$(ECO_REPORTS)/eco_patch_cells.txt RDS_ECO_HALO=$(ECO_HALO) \
-		RDS_ECO_PASSES=$(ECO_PASSES) RDS_ECO_PASS_ITERATIONS=$(ECO_PASS_ITERATIONS) RDS_ECO_MARKER_HALO=$(ECO_MARKER_HALO) RDS_ECO_CHECK_GCELLS=$(ECO_CHECK_GCELLS) RDS_ECO_CHECK_STRIP=$(ECO_CHECK_STRIP) RDS_ECO_SUMMARY=$(ECO_REPORTS)/route_summary.txt RDS_ECO_OUTPUT=$(ECO_RESULTS)/5_2_eco.tmp.odb \
+		RDS_ECO_PASSES=$(ECO_PASSES) RDS_ECO_PASS_ITERATIONS=$(ECO_PASS_ITERATIONS) RDS_ECO_MARKER_HALO=$(ECO_MARKER_HALO) RDS_ECO_CHECK_GCELLS=$(ECO_CHECK_GCELLS) RDS_ECO_CHECK_STRIP=$(ECO_CHECK_STRIP) RDS_ECO_CLOCK_KEEPOUT=$(ECO_CLOCK_KEEPOUT) RDS_ECO_SUMMARY=$(ECO_REPORTS)/route_summary.txt RDS_ECO_OUTPUT=$(ECO_RESULTS)/5_2_eco.tmp.odb \
 		$(if $(ECO_REROUTE),RDS_ECO_REROUTE="$(ECO_REROUTE)") flow/eco_route.sh $(NUM_CORES),$(ECO_REPORTS)/eco_route.log)
 	cat $(ECO_REPORTS)/route_summary.txt
 	grep -q '^checks: all passed' $(ECO_REPORTS)/route_summary.txt
@@ -112,14 +112,20 @@ $(ECO_RESULTS)/5_2_eco.odb: $(ECO_STAMPS)/route.sha
 # um of one, and holds the rest. A pass that ends with no router marker is checked by the router's checker over
 # the whole die, with every wire regular, on a grid of ECO_CHECK_GCELLS of the route's grid cells a side and in
 # strips ECO_CHECK_STRIP um wide; the nets that its markers name are the next pass's (a marker that names none
-# adds the nets within ECO_MARKER_HALO um). Rev B's hold repair routes its delay cells' nets so too.
+# adds the nets within ECO_MARKER_HALO um). Rev B's hold repair routes its delay cells' nets so too. Trial
+# keepout-1 (clock keep-out, 8 threads) needed all six passes of the limit that stood before, the sixth's check
+# ending at 0 markers, so the limit is eight.
 ECO_REROUTE ?=
 ECO_HALO = 0.1
-ECO_PASSES = 6
+ECO_PASSES = 8
 ECO_PASS_ITERATIONS = 10
 ECO_MARKER_HALO = 0.3
 ECO_CHECK_GCELLS = 5
 ECO_CHECK_STRIP = 30
+# Held clock wires on this routing level and above keep the next track free of the wires that the route lays
+# (flow/held_route.tcl); 0 lays no keep-out. On clean-1's patch, trial keepout-1 (8 threads) read core_clk skew
+# 78.6 ps at SS on the route's extraction, against 80.0 ps without the keep-out (runs/eco_revb_held.rst).
+ECO_CLOCK_KEEPOUT = 4
 
 # HOLD REPAIR ON THE ROUTED WIRES
 # As rev A's post-route repair, on rev B's own extraction: delay cells where hold slack lies under
@@ -135,7 +141,7 @@ $(ECO_RESULTS)/5_2_eco.spef: $(ECO_RESULTS)/5_2_eco.odb flow/extract.tcl flow/vi
 		> $(basename $@)_extract.log 2>&1 || { tail -n 30 $(basename $@)_extract.log; exit 1; }
 
 $(ECO_STAMPS)/hold.sha: $(ECO_RESULTS)/5_2_eco.odb FORCE
-	$(call eco_stamp,$@,NUM_CORES=$(NUM_CORES) HOLD=$(ECO_HOLD_MARGIN) SETUP=$(ECO_HOLD_SETUP_MARGIN) HALO=$(ECO_HALO) PASSES=$(ECO_PASSES) ITERATIONS=$(ECO_PASS_ITERATIONS) MARKER_HALO=$(ECO_MARKER_HALO) CHECK=$(ECO_CHECK_GCELLS)/$(ECO_CHECK_STRIP),$(ECO_HOLD_INPUTS) $(ECO_RESULTS)/5_2_eco.odb $(ECO_RESULTS)/5_1_eco.sdc)
+	$(call eco_stamp,$@,NUM_CORES=$(NUM_CORES) HOLD=$(ECO_HOLD_MARGIN) SETUP=$(ECO_HOLD_SETUP_MARGIN) HALO=$(ECO_HALO) PASSES=$(ECO_PASSES) ITERATIONS=$(ECO_PASS_ITERATIONS) MARKER_HALO=$(ECO_MARKER_HALO) CHECK=$(ECO_CHECK_GCELLS)/$(ECO_CHECK_STRIP) KEEPOUT=$(ECO_CLOCK_KEEPOUT),$(ECO_HOLD_INPUTS) $(ECO_RESULTS)/5_2_eco.odb $(ECO_RESULTS)/5_1_eco.sdc)
 
 $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/hold.sha $(ECO_RESULTS)/5_2_eco.spef
 	rm -f $(ECO_RESULTS)/5_2_hold.odb $(ECO_RESULTS)/5_route.tmp.odb $(ECO_REPORTS)/eco_hold_cells.txt \
@@ -149,7 +155,7 @@ $(ECO_RESULTS)/5_route.odb: $(ECO_STAMPS)/hold.sha $(ECO_RESULTS)/5_2_eco.spef
 	$(call eco_guarded,RDS_ECO_INPUT=$(ECO_RESULTS)/5_2_hold.odb RDS_ECO_INPUT_OPTIONAL=1 RDS_ECO_PREFIX=eco_hold_route \
 		RDS_ECO_SDC=$(ECO_RESULTS)/5_1_eco.sdc RDS_ECO_REPORTS=$(ECO_REPORTS) RDS_ECO_CELLS=$(ECO_REPORTS)/eco_hold_cells.txt \
 		RDS_ECO_HALO=$(ECO_HALO) RDS_ECO_PASSES=$(ECO_PASSES) RDS_ECO_PASS_ITERATIONS=$(ECO_PASS_ITERATIONS) \
-		RDS_ECO_MARKER_HALO=$(ECO_MARKER_HALO) RDS_ECO_CHECK_GCELLS=$(ECO_CHECK_GCELLS) RDS_ECO_CHECK_STRIP=$(ECO_CHECK_STRIP) RDS_ECO_SUMMARY=$(ECO_REPORTS)/eco_hold_route_summary.txt \
+		RDS_ECO_MARKER_HALO=$(ECO_MARKER_HALO) RDS_ECO_CHECK_GCELLS=$(ECO_CHECK_GCELLS) RDS_ECO_CHECK_STRIP=$(ECO_CHECK_STRIP) RDS_ECO_CLOCK_KEEPOUT=$(ECO_CLOCK_KEEPOUT) RDS_ECO_SUMMARY=$(ECO_REPORTS)/eco_hold_route_summary.txt \
 		RDS_ECO_OUTPUT=$(ECO_RESULTS)/5_route.tmp.odb flow/eco_route.sh $(NUM_CORES),$(ECO_REPORTS)/eco_hold_route.log)
 	if [ -e $(ECO_RESULTS)/5_2_hold.odb ]; then \
 		cat $(ECO_REPORTS)/eco_hold_route_summary.txt; \

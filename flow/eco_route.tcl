@@ -402,10 +402,12 @@ if {$step eq "route"} {
     set drc_report [pass_file $pass _drc.rpt]
     set pass_start [clock seconds]
     set held [held_route_hold $block $route_nets]
+    set keepout [held_route_keepout $block $held $::env(RDS_ECO_CLOCK_KEEPOUT)]
     if {[catch {detailed_route -output_drc $drc_report -or_seed $::env(OR_SEED) \
             -droute_end_iter $::env(RDS_ECO_PASS_ITERATIONS) -verbose 1} message]} {
         error "eco_route: the detailed route stopped in pass $pass: $message"
     }
+    held_route_keepout_remove $keepout
     held_route_release $held
     set markers [read_markers $drc_report]
     set line [format "pass %d: %d nets routed, %d held, %d router markers, %.1f min" $pass [dict size $route_nets] \

@@ -91,6 +91,76 @@ proc held_route_hold {block route_nets} {
     return $held
 }
 
+# CLOCK KEEP-OUT
+# Held clock wires on routing level min_level and above get a routing obstruction on their own layer, grown
+# on every side by one pitch less half the layer's width, so that no wire that the router lays runs on the
+# track next to a held clock wire; the second track stays free. On run clean-1's second rev B route the
+# trunk clknet_0_core_clk_regs kept every wire and still gained 1.2 fF, 1.4 fF of it coupling to net9085,
+# a net routed again at a checker's marker that ran on the M5 tracks on both sides of the trunk for about
+# 14 um, and the trunk's latest register came 3.1 ps later at SS. Clock wires within a macro's outline grown
+# by one micron keep no keep-out, since the macros' pins sit on M4 side by side with their clock pin.
+# A min_level of 0 lays no keep-out. Returns the obstructions, for held_route_keepout_remove.
+proc held_route_keepout {block held min_level} {
+    if {$min_level <= 0} {
+        return {}
+    }
+    set tech [$block getTech]
+    set dbu [$block getDbUnitsPerMicron]
+    set macros {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            set box [$inst getBBox]
+            lappend macros [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
+                [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+        }
+    }
+    set obstructions {}
+    set nets 0
+    foreach entry $held {
+        lassign $entry net wire
+        if {[$net getSigType] ne "CLOCK"} {
+            continue
+        }
+        set count 0
+        foreach shape [held_route_shapes $wire] {
+            if {[lindex $shape 0] ne "rect"} {
+                continue
+            }
+            lassign $shape - layer x1 y1 x2 y2
+            if {[$layer getRoutingLevel] < $min_level} {
+                continue
+            }
+            set in_macro 0
+            foreach box $macros {
+                lassign $box a1 b1 a2 b2
+                if {$x1 <= $a2 && $x2 >= $a1 && $y1 <= $b2 && $y2 >= $b1} {
+                    set in_macro 1
+                    break
+                }
+            }
+            if {$in_macro} {
+                continue
+            }
+            set grow [expr {[$layer getPitch] - [$layer getWidth] / 2}]
+            lappend obstructions [odb::dbObstruction_create $block $layer [expr {$x1 - $grow}] [expr {$y1 - $grow}] \
+                [expr {$x2 + $grow}] [expr {$y2 + $grow}]]
+            incr count
+        }
+        if {$count} {
+            incr nets
+        }
+    }
+    puts "held route: clock keep-out of [llength $obstructions] obstructions along $nets held clock nets, routing level $min_level and above"
+    return $obstructions
+}
+
+proc held_route_keepout_remove {obstructions} {
+    foreach obstruction $obstructions {
+        odb::dbObstruction_destroy $obstruction
+    }
+    puts "held route: [llength $obstructions] keep-out obstructions removed"
+}
+
 proc held_route_release {held} {
     foreach entry $held {
         lassign $entry net wire swire guides
