@@ -60,10 +60,18 @@ With these, rev B's chain ran again in run clean-1's clone (``make signoff-eco R
 runs/make_signoff_1.rst): 1,157 nets routed, 69,768 kept every wire of rev A, 0 router and 0 checker markers;
 its whole sign-off run ends ``SIGNOFF PASS rds_scanner_eco: 29 passed`` (setup +11.0 ps, hold +1.5 ps at FF,
 LVS, routing and DRC clean) and rewrote rev B's rows of runs/signoff.csv. Its release run ends ``SIGNOFF PASS
-rds_scanner_eco: 30 passed`` with the record check 22 of 22 (runs/release_1_1.rst). One project check of rev B misses: core_clk skew at SS is 80.0 ps against 80
-(signoff/pending, ``eco_skew``), since the clock trunk came about 3 ps later where the route laid clock nets
-again. The make itself ended on that check, and its sign-off run was started by hand with the make's own
-command. So rev B is not yet signed off as the requirements define it, and no new release is named.
+rds_scanner_eco: 30 passed`` with the record check 22 of 22 (runs/release_1_1.rst). One project check of rev B
+misses: core_clk skew at SS is 80.0 ps against 80 (signoff/pending, ``eco_skew``), since the clock trunk came
+about 3 ps later through coupling to nets that the route laid on the tracks beside it. That make ended on
+the check, and its sign-off run was started by hand with the make's own command.
+
+Then ``make signoff RECORD=--record`` at commit 005aed1 ran once to its end on the same build folder, every
+stage held by its content stamp (runs/make_signoff_1.rst): rev A ``SIGNOFF PASS rds_scanner: 28 passed``, rev B
+``SIGNOFF PASS rds_scanner_eco: 29 passed``, every project check passing but rev B's ``eco_skew`` (open, as
+listed), runs/signoff.csv rewritten unchanged. From commit 7f97e13 on, rev B's route keeps the track beside
+each held clock wire on M4 and above free (``ECO_CLOCK_KEEPOUT``); trial keepout-1 of that route read 78.6 ps
+at SS on its own extraction (runs/eco_revb_held.rst), but rev B's chain has not yet run with it. So rev B is
+not yet signed off as the requirements define it, and no new release is named.
 
 Release 1.0
 -----------

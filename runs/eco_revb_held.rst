@@ -486,3 +486,86 @@ is under 0.3 ps in every case; setup at SS lost 0.2 ps on average and up to 30.8
 of 20,798 moved by more than 1 ps, more than on the first route (3,928), as the trunk's later arrival would
 move them. So the kept paths do not agree within the extraction's noise: their cells and wires are rev A's,
 but their clocks are not. The endpoints with the largest changes other than the traced one were not traced.
+
+
+Cause of rev B's skew miss (clean-1, second rev B route)
+--------------------------------------------------------
+
+Read on 2026-12-28 from clean-1's final extractions of both revisions (6_final.spef of rev A's final layout and
+of rev B's second route) with scripts/spef_compare.py, and from rev B's final database by an OpenROAD session
+that lists the wires of two nets within 0.2 um of each other.
+
+The trunk nets of core_clk_regs kept every wire of rev A: of the 67 clock nets that rev B's route laid again,
+19 are the leaves that the new registers joined (the patch took their wires) and 48 were released for a
+wire on or beside a new cell or at a marker (12 of them in the later passes); none of the 22 nets on the
+clock path of the latest register (u_dma_engine.request_ready, from core_clk through the levelling chain
+delaybuf_228 to delaybuf_241 and the trunk down to its leaf) is among them. The trunk's wires gained capacitance from their neighbours
+instead::
+
+    clknet_0_core_clk_regs        8.613 fF -> 9.788 fF  +1.175  (coupling to net9085 +1.439 fF)
+    clknet_1_1_0_core_clk_regs    7.908 fF -> 8.510 fF  +0.602  (coupling to clknet_4_3_0_ring_clk_regs +0.301,
+                                                                 ring_config[64] +0.249, net10615 +0.181)
+    clknet_1_0_0_core_clk_regs    8.048 fF -> 8.299 fF  +0.251  (coupling to net10087 +0.350)
+
+net9085 is a signal net that the patch did not change; the router's check of pass 3 named it and pass 4 laid
+it again, on the M5 tracks on both sides of the trunk's M5 wire for about 14 um in all. clknet_4_3_0_ring_clk_regs
+and ring_config[64] were laid again in pass 1 and now run on the M4 track next to clknet_1_1_0_core_clk_regs
+for about 3 um. These are the two buffers whose output the latest register's clock path lost 0.95 and 1.85 ps
+at (above), so the miss comes from neighbours that the route laid beside the held trunk, not from clock nets
+that it laid again.
+
+Figures from ``scripts/spef_compare.py <rev A 6_final.spef> <rev B 6_final.spef> --nets 'core_clk_regs$'``; the
+tracks from the wire listing. Rev B's 6_final.spef and its route's 5_2_eco.spef give the same skew (80.0 / 58.8
+/ 57.2 ps, ``scripts/clock_skew.tcl`` on each), so the hold repair, swaps and fill after the route add nothing to
+the miss.
+
+The clock keep-out (trial keepout-1)
+------------------------------------
+
+Holding the clock nets alone would not have helped, since the trunk kept its wires; the wires laid beside it
+did the harm. flow/held_route.tcl now lays a routing obstruction along every held clock wire on M4 and above
+(``ECO_CLOCK_KEEPOUT = 4``; the clock routes on M4 to M7), on the wire's own layer and grown on every side by
+one pitch less half the layer's width, so that the track next to a held clock wire stays free of the wires
+that the route lays and the second track stays usable; the obstructions go before the pass's database is
+written, so the checker and every later stage see none. Clock wires within a macro's outline grown by 1 um
+keep none, since the SRAMs' pins sit on M4 beside their clock pin. Below M4 the leaves reach the flops' pins
+and the new cells, and a keep-out there would block the pins that the route has to reach.
+
+Trial keepout-1 ran the held route of commit 7f97e13's scripts (less the early return for a level of 0, which
+does not act at level 4; at most six passes) on a copy of clean-1's patched database
+(5_1_eco.odb, the input of the morning's route) at 8 threads, in a folder of its own beside clean-1's make
+signoff, from 14:56 to 17:07 UTC. Each pass laid 6,479 to 6,701 obstructions along 1,581 to 1,627 held clock
+nets::
+
+    nets routed 1148 (593 changed, 407 held nets in the new cells, 0 more named, 148 at markers of earlier passes), nets that kept every wire 69777
+    pass 1: 1000 nets routed, 69925 held, 6 router markers, 38.4 min
+    pass 2: 135 nets routed, 70790 held, 1 router markers, 18.6 min
+    pass 3: 17 nets routed, 70908 held, 0 router markers, 5.5 min
+    check of pass 3: 73 markers, 9.0 min
+    pass 4: 92 nets routed, 70833 held, 0 router markers, 24.4 min
+    check of pass 4: 6 markers, 9.9 min
+    pass 5: 6 nets routed, 70919 held, 0 router markers, 4.0 min
+    check of pass 5: 2 markers, 7.9 min
+    pass 6: 4 nets routed, 70921 held, 0 router markers, 4.5 min
+    check of pass 6: 0 markers, 8.2 min
+    detailed route and checks 130.5 min
+    checks: all passed
+
+The route's extraction (flow/extract.tcl) and ``scripts/clock_skew.tcl`` on it::
+
+    clock_skew WC PASS skew 78.6 ps (limit 80), 10882 flops, latency 696.0 to 774.6 ps, mean 730.6 ps, SPEF 5_2_eco.spef
+    clock_skew TC PASS skew 58.7 ps (limit 80), 10882 flops, latency 480.9 to 539.5 ps, mean 511.7 ps, SPEF 5_2_eco.spef
+    clock_skew BC PASS skew 57.1 ps (limit 80), 10882 flops, latency 358.5 to 415.6 ps, mean 386.7 ps, SPEF 5_2_eco.spef
+
+The latest register is the same (774.6 ps, against 774.0 on rev A's final layout and 777.4 without the
+keep-out), and the trunk's capacitance against rev A's: clknet_0_core_clk_regs +0.093 fF (was +1.175),
+clknet_1_1_0_core_clk_regs +0.195 fF (was +0.602). A leaf below M4 still gained: clknet_4_1__leaf_core_clk_regs
++0.609 fF, +1.109 fF of it coupling to a new neighbour, g_lane[8].u_count_lane.issue_word[5]. The route took
+130.5 min at 8 threads with a sign-off run beside it, against 95.4 min at 12 threads alone, and used all six
+passes of the limit that stood then; the limit is now eight (``ECO_PASSES``).
+
+What keepout-1 does not show: it ran at 8 threads, and the router's result depends on the count, so the
+make's own route at 12 threads will lay other wires; it stopped at the route, so rev B's hold repair, swaps,
+final layout, project checks and sign-off run have not run with the keep-out, and rev B's recorded figures
+(runs/signoff.csv, the README) remain those of the route without it. The keep-out is the make's setting from
+commit 7f97e13 on, so the next ``make signoff`` routes rev B again.

@@ -378,6 +378,29 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 0
      - 0 router and checker markers; sign-off routing: 0; DRC and LVS clean
      - 10,009.5 (70,073 cells)
+   * - clean-1 make signoff
+     - ``make signoff RECORD=--record`` in clean-1's clone at commit 005aed1, 2026-12-28, 12 threads, every
+       stage held by its stamp (runs/make_signoff_1.rst)
+     - both revisions' project checks and sign-off runs: rev A SIGNOFF PASS, 28 passed; rev B SIGNOFF PASS,
+       29 passed, eco_skew open (80.0 ps at SS); runs/signoff.csv rewritten unchanged
+     - +7.2 (rev A), +11.0 (rev B), sign-off, SS
+     - 0
+     - +1.5 (both, sign-off, FF)
+     - 0
+     - sign-off routing 0; DRC and LVS clean (both)
+     - 9,979.8 (rev A), 10,009.5 (rev B)
+   * - keepout-1
+     - rev B's held route of clean-1's patch with the clock keep-out (ECO_CLOCK_KEEPOUT = 4), 8 threads, in a
+       folder of its own beside clean-1's make signoff (runs/eco_revb_held.rst)
+     - route in six passes and four checks (1,148 nets routed, 69,777 kept every wire, 130.5 min, 0 router and
+       0 checker markers); extraction; core_clk skew 78.6 / 58.7 / 57.1 ps at SS / TT / FF; no hold repair,
+       swaps or sign-off run
+     -
+     -
+     -
+     - 0
+     - 0 router and checker markers
+     -
    * - drt-pin-access-1
      - probe on clean-1's first detailed route: ``g_lane[5].u_count_lane.op_wdata[59]/SE``, its wires and
        neighbours, and the router's pin access with every wire kept and with every signal wire destroyed, 2

@@ -44,6 +44,9 @@ MARKERS = [
     (r"flow/eco_route\.(tcl|sh)", "rev B: detailed route of the changed nets and its checks"),
     (r"RDS_SPEF=\S*5_2_eco\.spef", "rev B: extraction of the route"),
     (r"flow/eco_hold\.tcl", "rev B: hold repair"),
+    (r"^make --no-print-directory signoff-reva$", "rev A: stamps of its stages"),
+    (r"^make --no-print-directory signoff-eco$", "rev B: stamps of its stages"),
+    (r"^signoff run \S*rds_scanner_eco\.toml", "rev B: sign-off run"),
     (r"^signoff run", "sign-off run"),
 ]
 # The flow's own log files of a stage, by the prefix of their names.
@@ -89,7 +92,7 @@ def parse_make(path, day):
             else:
                 check = CHECK.match(text)
                 # The sign-off run's own lines of its checks belong to the sign-off run.
-                in_signoff = bool(stages) and stages[-1][0] == "sign-off run"
+                in_signoff = bool(stages) and stages[-1][0].endswith("sign-off run")
                 if check and not in_signoff:
                     stages.append(["project check " + check[2] + " (" + check[1] + ")", None, stamp, last])
             last = stamp

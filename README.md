@@ -41,11 +41,21 @@ and one register swapped to LVT mends setup. Its whole sign-off run ends `SIGNOF
 passed` (lock compared; LVS, routing and DRC, which failed on the first route, pass): setup +11.0 ps at SS,
 hold +6.7 / +2.8 / +1.5 ps at SS / TT / FF. Every project check of rev B passes but `eco_skew`: core_clk
 skew 80.0 ps at SS against the limit of 80 (sign-off's own figure 80.016 ps), because the clock trunk of the
-registers arrives about 3 ps later than on rev A where the route laid clock nets again (signoff/pending).
-The make itself ended on that check, and its sign-off run was started by hand with the make's command. Its
-release run ends `SIGNOFF PASS rds_scanner_eco: 30 passed`, the record check 22 of 22 (runs/release_1_1.rst). At the
-endpoints whose paths rev B keeps, worst hold at FF is 1.53 ps on both layouts, but thousands of them moved by
-more than 1 ps at SS, since their clocks moved.
+registers arrives about 3 ps later than on rev A: the trunk kept its wires, but the route laid other nets on
+the tracks beside it (1.4 fF of new coupling on clknet_0_core_clk_regs; signoff/pending). That make ended on
+the check, and its sign-off run was started by hand with the make's command. Its release run ends `SIGNOFF
+PASS rds_scanner_eco: 30 passed`, the record check 22 of 22 (runs/release_1_1.rst). At the endpoints whose
+paths rev B keeps, worst hold at FF is 1.53 ps on both layouts, but thousands of them moved by more than 1 ps
+at SS, since their clocks moved.
+
+**One make signoff ran both sign-off runs.** `make signoff RECORD=--record` at commit 005aed1, on clean-1's
+build folder with every stage held by its content stamp, ran once to its end (2 h 22 min, rc=0): rev A
+`SIGNOFF PASS rds_scanner: 28 passed`, rev B `SIGNOFF PASS rds_scanner_eco: 29 passed`, every project check
+passing but rev B's `eco_skew`, which it counted as open, and runs/signoff.csv rewritten unchanged
+(runs/make_signoff_1.rst). Since commit 7f97e13 rev B's route keeps the track beside each held clock wire on M4
+and above free (`ECO_CLOCK_KEEPOUT`): trial keepout-1 of that route at 8 threads read 78.6 ps at SS on its
+extraction. Rev B has not yet been rebuilt with it, so its recorded figures are still those of the route
+without it, and the next `make signoff` routes rev B again (about 1 h 40 min more).
 
 ## Targets
 
@@ -121,11 +131,17 @@ failing test. Coverage runs in CI from the freeze on.
   tiles' edges), routing again the nets that it names. The check's grids and strips are the route's own
   choice, not sign-off's; on clean-1's second rev B route it ended at 0 markers and sign-off's routing check
   agreed. Each check takes 7 to 8 minutes at 12 threads and about 10 GB.
-- Rev B's route lays clock nets again where their wires lie on a new cell's shape or at a checker's marker
-  (64 on clean-1's second rev B route), and nothing levels the tree afterwards, since rev B keeps rev A's
-  clock cells: the registers' trunk came about 3 ps later, skew at SS reached 80.0 ps (limit 80) and
-  thousands of kept paths moved by more than 1 ps. Holding every clock wire, and moving a new cell that one
-  crosses, has not been tried.
+- Rev B keeps rev A's clock cells, so nothing levels the tree after rev B's route, and every wire that the
+  route lays beside a clock wire moves the clock: on clean-1's second rev B route the trunk kept its wires and
+  still came about 3 ps later, through coupling to nets laid on its neighbour tracks, and skew at SS reached
+  80.0 ps (limit 80). The keep-out beside held clock wires (`ECO_CLOCK_KEEPOUT`) covers M4 and above only;
+  below it the leaves still take new neighbours (+1.1 fF on one leaf in trial keepout-1), and the route's
+  own clock nets (the leaves that the new registers join, and those released on the new cells' shapes or at
+  markers, 67 on clean-1) are laid again without one.
+- The block's worst hold at FF is +1.5 ps (both revisions). The sign-off command's notes on closing (its section
+  on asap7 at 20,000 cells and more) report that flat timing of a top read hold inside a block 4 to 6 ps
+  worse than the block alone; chip integration should time the block flat, or add that margin at the top,
+  before relying on the block's hold. This was not measured here.
 - The swaps on the routed layout (flow/hold_swap.tcl) choose a cell only where the script's own comparison of
   via boxes with the new cell's pins and shapes finds no conflict. Three of sign-off's checks then judge them:
   its routing check runs the router's checker over the whole die with every wire fixed (spacing and shorts
@@ -194,7 +210,7 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 | `make integration-figures`, `make integration-figures-eco`, `make check-integration-cases` | each revision's clock latency, port budgets and scan chains at every corner, written as the tables that doc/integration.rst includes; the third needs the script to fail on a missing SPEF, a truncated database and unclocked registers |
 | `make bumps` | writes the IR-drop feed points of the bump sites into signoff/rds_scanner.bumps.toml |
 | `make revb-src` | rev B's sources: rtl/, tb/ and model/ with the patches in eco/ applied to a copy in build/revb/src |
-| `make eco` | rev B on rev A's final database: synthesis of the patched RTL, the changed cones copied in, new registers on existing clock leaves and chains, the new scan links judged at SS and FF with delay cells where short (`ECO_LINK_MARGIN`), detailed routing of the changed nets only with rev A's other wires held, in passes, each clean pass checked by the router's checker over the whole die (`make eco-route`), hold repaired on rev B's own extraction with delay cells and only their nets routed and checked the same way (`make eco-hold`), hold and slew swaps, setup swaps to a faster flavour of the same layout (`ECO_SETUP_SWAP_MARGIN`, 2 ps), fill and GDS, in build/flow/revb |
+| `make eco` | rev B on rev A's final database: synthesis of the patched RTL, the changed cones copied in, new registers on existing clock leaves and chains, the new scan links judged at SS and FF with delay cells where short (`ECO_LINK_MARGIN`), detailed routing of the changed nets only with rev A's other wires held and the track beside each held clock wire on M4 and above kept free (`ECO_CLOCK_KEEPOUT`), in up to eight passes, each clean pass checked by the router's checker over the whole die (`make eco-route`), hold repaired on rev B's own extraction with delay cells and only their nets routed and checked the same way (`make eco-hold`), hold and slew swaps, setup swaps to a faster flavour of the same layout (`ECO_SETUP_SWAP_MARGIN`, 2 ps), fill and GDS, in build/flow/revb |
 | `make compare-revisions` | setup at SS and hold at FF, in both modes, at every endpoint of both final layouts, each corner and mode in a session of its own, and rev B against rev A at the endpoints whose paths rev B left as rev A laid them |
 | `make check-eco`, `make check-eco-cases` | the instance budget (at most 2% of rev A's standard cells added or moved), macros unchanged, new registers on rev A's clock leaves and on a chain; the second needs the check to fail on four spoilt copies |
 | `make signoff-eco`, `make views-eco`, `make check-views-eco` | rev B's sign-off run (signoff/rds_scanner_eco.toml) and its hand-off views |
