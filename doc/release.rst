@@ -69,8 +69,9 @@ Then ``make signoff RECORD=--record`` at commit 005aed1 ran once to its end on t
 stage held by its content stamp (runs/make_signoff_1.rst): rev A ``SIGNOFF PASS rds_scanner: 28 passed``, rev B
 ``SIGNOFF PASS rds_scanner_eco: 29 passed``, every project check passing but rev B's ``eco_skew`` (open, as
 listed), runs/signoff.csv rewritten unchanged. From commit 7f97e13 on, rev B's route keeps the track beside
-each held clock wire on M4 and above free (``ECO_CLOCK_KEEPOUT``); trial keepout-1 of that route read 78.6 ps
-at SS on its own extraction (runs/eco_revb_held.rst), but rev B's chain has not yet run with it. So rev B is
+each held clock wire on M4 and above free (``ECO_CLOCK_KEEPOUT``); trial keepout-2, that route as the make
+runs it, read 78.6 ps at SS on its own extraction (runs/eco_revb_held.rst), but the rest of rev B's chain has
+not yet run on it. So rev B is
 not yet signed off as the requirements define it, and no new release is named.
 
 Release 1.0

@@ -519,8 +519,8 @@ tracks from the wire listing. Rev B's 6_final.spef and its route's 5_2_eco.spef 
 / 57.2 ps, ``scripts/clock_skew.tcl`` on each), so the hold repair, swaps and fill after the route add nothing to
 the miss.
 
-The clock keep-out (trial keepout-1)
-------------------------------------
+The clock keep-out (trials keepout-1 and keepout-2)
+---------------------------------------------------
 
 Holding the clock nets alone would not have helped, since the trunk kept its wires; the wires laid beside it
 did the harm. flow/held_route.tcl now lays a routing obstruction along every held clock wire on M4 and above
@@ -564,8 +564,17 @@ clknet_1_1_0_core_clk_regs +0.195 fF (was +0.602). A leaf below M4 still gained:
 130.5 min at 8 threads with a sign-off run beside it, against 95.4 min at 12 threads alone, and used all six
 passes of the limit that stood then; the limit is now eight (``ECO_PASSES``).
 
-What keepout-1 does not show: it ran at 8 threads, and the router's result depends on the count, so the
-make's own route at 12 threads will lay other wires; it stopped at the route, so rev B's hold repair, swaps,
-final layout, project checks and sign-off run have not run with the keep-out, and rev B's recorded figures
-(runs/signoff.csv, the README) remain those of the route without it. The keep-out is the make's setting from
-commit 7f97e13 on, so the next ``make signoff`` routes rev B again.
+Trial keepout-2 ran the same route as the make now runs it: commit 7f97e13's scripts as committed, at most
+eight passes, 12 threads, on the same copy of clean-1's patched database, alone on the machine, from 17:13 to
+18:50 UTC. It ended as keepout-1 did, pass for pass and check for check (1,148 nets routed, 69,777 kept every
+wire, six passes and four checks, 0 router and 0 checker markers), in 92.6 min of route and checks, and its
+extraction equals keepout-1's line for line below the SPEF's header (``diff`` of the two files without their
+first four lines is empty), so the skew is the same: 78.6 / 58.7 / 57.1 ps at SS / TT / FF. At this route the
+router's result did not depend on the thread count.
+
+What the trials do not show: they stopped at the route, so rev B's hold repair, swaps, final layout, project
+checks and sign-off run have not run with the keep-out, and rev B's recorded figures (runs/signoff.csv, the
+README) remain those of the route without it. On the route without the keep-out, the route's extraction and
+the final layout's gave the same skew, so the later stages are not expected to move it, but that has not been
+run. The keep-out is the make's setting from commit 7f97e13 on, so the next ``make signoff`` routes rev B
+again.

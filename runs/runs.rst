@@ -401,6 +401,18 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 0
      - 0 router and checker markers
      -
+   * - keepout-2
+     - keepout-1's route as the make runs it from commit 7f97e13 (at most eight passes), 12 threads, alone on
+       the machine (runs/eco_revb_held.rst)
+     - route in six passes and four checks, as keepout-1 pass for pass (1,148 nets routed, 69,777 kept every
+       wire, 92.6 min, 0 router and 0 checker markers); extraction equal to keepout-1's; core_clk skew 78.6 /
+       58.7 / 57.1 ps at SS / TT / FF; no hold repair, swaps or sign-off run
+     -
+     -
+     -
+     - 0
+     - 0 router and checker markers
+     -
    * - drt-pin-access-1
      - probe on clean-1's first detailed route: ``g_lane[5].u_count_lane.op_wdata[59]/SE``, its wires and
        neighbours, and the router's pin access with every wire kept and with every signal wire destroyed, 2

@@ -53,8 +53,9 @@ build folder with every stage held by its content stamp, ran once to its end (2 
 `SIGNOFF PASS rds_scanner: 28 passed`, rev B `SIGNOFF PASS rds_scanner_eco: 29 passed`, every project check
 passing but rev B's `eco_skew`, which it counted as open, and runs/signoff.csv rewritten unchanged
 (runs/make_signoff_1.rst). Since commit 7f97e13 rev B's route keeps the track beside each held clock wire on M4
-and above free (`ECO_CLOCK_KEEPOUT`): trial keepout-1 of that route at 8 threads read 78.6 ps at SS on its
-extraction. Rev B has not yet been rebuilt with it, so its recorded figures are still those of the route
+and above free (`ECO_CLOCK_KEEPOUT`): trial keepout-2, that route as the make runs it at 12 threads, laid the
+same wires as trial keepout-1 at 8 and read 78.6 ps at SS on its extraction. Rev B's chain has not yet run on
+it, so its recorded figures are still those of the route
 without it, and the next `make signoff` routes rev B again (about 1 h 40 min more).
 
 ## Targets
@@ -86,7 +87,7 @@ Runs are listed in runs/runs.rst.
 | starting utilization | 53% | 52.7% (58.0% routed, without fill) | rev A's floorplan | `make utilization` |
 | signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 for the grid | M8 and M9 frozen | sign-off routing |
 | SLVT share | at most 32% | 0.44% (310 cells) | 0.44% (310 cells) | `make slvt-share` |
-| core_clk skew | at most 80 ps | 78.0 ps at SS, 58.6 at TT, 57.1 at FF; port registers at most 43.5 ps from their mean at SS (limit 55.6) | **missed**: 80.0 ps at SS (sign-off's figure 80.016 ps; signoff/pending), 58.8 at TT, 57.2 at FF; port registers at most 44.7 ps from their mean at SS | `make check-skew`, sign-off clocks |
+| core_clk skew | at most 80 ps | 78.0 ps at SS, 58.6 at TT, 57.1 at FF; port registers at most 43.5 ps from their mean at SS (limit 55.6) | **missed**: 80.0 ps at SS (sign-off's figure 80.016 ps; signoff/pending; 78.6 ps on the route of trial keepout-2, before the rest of rev B's chain), 58.8 at TT, 57.2 at FF; port registers at most 44.7 ps from their mean at SS | `make check-skew`, sign-off clocks |
 | clock-pin slew at TT | at most 60 ps | 50.7 ps | 50.7 ps | `make check-slew` |
 | idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.21% (1.160 mW idle, 16.093 mW full load at TT) | `make idle-power` |
 | static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | 1.64% (11.5 mV worst) | sign-off ir |
