@@ -55,8 +55,8 @@ passing but rev B's `eco_skew`, which it counted as open, and runs/signoff.csv r
 (runs/make_signoff_1.rst). Since commit 7f97e13 rev B's route keeps the track beside each held clock wire on M4
 and above free (`ECO_CLOCK_KEEPOUT`): trial keepout-2, that route as the make runs it at 12 threads, laid the
 same wires as trial keepout-1 at 8 and read 78.6 ps at SS on its extraction. Rev B's chain has not yet run on
-it, so its recorded figures are still those of the route
-without it, and the next `make signoff` routes rev B again (about 1 h 40 min more).
+it, so its recorded figures are still those of the route without it, and the next `make signoff` routes rev B
+again (92.6 min of route and checks in keepout-2) and runs the stages after it.
 
 ## Targets
 
