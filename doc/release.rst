@@ -71,8 +71,15 @@ stage held by its content stamp (runs/make_signoff_1.rst): rev A ``SIGNOFF PASS 
 listed), runs/signoff.csv rewritten unchanged. From commit 7f97e13 on, rev B's route keeps the track beside
 each held clock wire on M4 and above free (``ECO_CLOCK_KEEPOUT``); trial keepout-2, that route as the make
 runs it, read 78.6 ps at SS on its own extraction (runs/eco_revb_held.rst), but the rest of rev B's chain has
-not yet run on it. So rev B is
-not yet signed off as the requirements define it, and no new release is named.
+not yet run on it. So rev B was then not signed off as the requirements define it.
+
+Run clean-2 (2026-12-28 and 29, runs/make_signoff_1.rst) is ``make signoff RECORD=--record`` on a fresh clone
+of commit dea7b0f with build/ empty, run once from start to end at the Makefile's 12 threads. Rev A repeated
+clean-1 exactly (``SIGNOFF PASS rds_scanner: 28 passed``, runs/signoff.csv unchanged), and its release run on
+that layout ends ``SIGNOFF PASS rds_scanner: 29 passed`` with the record check 22 of 22
+(runs/release_clean2.rst). Rev B's chain ran on it with the keep-out: 1,148 nets routed, 69,777 kept every
+wire, 0 router and 0 checker markers, one delay cell, three swaps; every project check of rev B passes,
+``eco_skew`` at 78.6 ps at SS, and rev B's sign-off run had not ended when these notes were committed. No release is named until it passes and rev B's release run has run.
 
 Release 1.0
 -----------

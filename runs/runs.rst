@@ -447,10 +447,25 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 0
      - 878 router markers when stopped
      -
+   * - clean-2
+     - ``make signoff RECORD=--record`` on a fresh clone of commit dea7b0f, build/ empty, 12 threads, one
+       command without a stop, 2026-12-28 21:11 to 2026-12-29 (still running when recorded) UTC (runs/make_signoff_1.rst)
+     - rev A: both detailed routes as clean-1, marker for marker; project checks pass; SIGNOFF PASS, 28
+       passed; release run 29 passed. Rev B: patch as clean-1's; held route with the keep-out as keepout-2
+       (1,148 nets routed, 69,777 kept every wire, 49.2 min); one delay cell; 2 swaps and 1 setup swap;
+       project checks pass (eco_skew 78.6 ps at SS); sign-off run not ended when recorded
+     - +7.2 (rev A), +11.1 (flow's report) (rev B), sign-off, SS
+     - 0
+     - +1.5 (both, FF)
+     - 0
+     - 0 router and checker markers (rev B); sign-off not ended
+     - 9,979.8 (rev A), 10,009.5 (rev B, 70,073 cells)
+
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off
 run), route_b16_4.rst (the second whole pass), repair_b16.rst (the post-route repair), route_b16_5.rst (the third
 whole pass, its final layout and sign-off run), repair_b16_8.rst (the post-route repair in the chain, the swaps and
 rev A's sign-off), eco_revb.rst (rev B, the retry ECO), release_1_0.rst (the release runs of release 1.0),
 release_after_1_0.rst (the release runs of the later layouts), make_signoff_1.rst (make signoff from a clean
-checkout), eco_revb_held.rst (rev B on rev A's kept wires), release_1_1.rst (the release run of release 1.1).
+checkout), eco_revb_held.rst (rev B on rev A's kept wires), release_1_1.rst (the release run of release 1.1),
+release_clean2.rst (the release runs of run clean-2).

@@ -12,64 +12,38 @@ Two revisions ship. Rev A is the frozen RTL (commit fb1bc69). Rev B is the retry
 read with its retry flag counts twice its page weight while RETRY_MODE bit 0 is set. It is built on rev A's
 routed layout and keeps its outline, pins, macros, clock tree cells and power grid.
 
-![Rev A, run clean-1](runs/routed_reva.png)
+![Rev A, run clean-2](runs/routed_reva.png)
 
-![Rev B, run clean-1, second rev B route](runs/routed_revb.png)
+![Rev B, run clean-2](runs/routed_revb.png)
 
 Release 1.0 (commit 77ac36e) was named before either revision was signed off, and it is not signed off.
 Release 1.1 (commit fb2d093, doc/release.rst) signs off rev A from one `make signoff-reva` on a clean
-checkout; rev B was not signed off at that commit. Since then rev B's sign-off run passes on a second route
-(below), but one project check of rev B misses by a hair, so no further release is named.
+checkout; rev B was not signed off at that commit. No later release has been named yet (below).
 
-**Rev A is signed off.** Run clean-1 (runs/make_signoff_1.rst) built rev A from a fresh clone with build/
-empty, through `make signoff-reva RECORD=--record` at 12 threads, in two sessions that resumed by the content
-stamps: its whole sign-off run ends `SIGNOFF PASS rds_scanner: 28 passed` (lock compared), every project
-check of `make final-checks` passes, and the recorded figures of runs/signoff.csv came out unchanged, byte for
-byte. Those figures equal run repair-b16-8's: setup +7.2 ps, hold +1.5 ps at FF, skew 78.0 ps at SS against
-80, the port registers' window 43.5 ps against 55.6, IR drop 1.64%, 69,845 cells. Its release run
-(`signoff run --release`) ends `SIGNOFF PASS rds_scanner: 29 passed`, its record check repeating all 22
-recorded figures (runs/release_1_1.rst).
+**Both revisions from one make signoff on an empty build folder (run clean-2).** A fresh clone of commit
+dea7b0f with build/ empty ran `make signoff RECORD=--record`, the README's command with the Makefile's own
+thread count (12), once and without a stop, on 2026-12-28 and 29 (runs/make_signoff_1.rst):
 
-**Rev B passes sign-off and misses one project check.** In the same clone, `make signoff-eco
-RECORD=--record` ran rev B's chain again on clean-1's rev A final layout and clean-1's patch (339 cells
-added, 112 removed, 0.49%), with the route that now checks itself (runs/eco_revb_held.rst): only the changed
-nets and the held nets on the new cells' shapes are routed, every other wire is held where rev A laid it, and
-after each clean pass the router's checker runs over the whole die and the nets that its markers name are
-routed again. It laid 1,157 nets in five passes and three checks and ended with 0 router and 0 checker
-markers; 69,768 nets kept every wire of rev A (sign-off's nets_rerouted: 1,186). One delay cell mends hold
-and one register swapped to LVT mends setup. Its whole sign-off run ends `SIGNOFF PASS rds_scanner_eco: 29
-passed` (lock compared; LVS, routing and DRC, which failed on the first route, pass): setup +11.0 ps at SS,
-hold +6.7 / +2.8 / +1.5 ps at SS / TT / FF. Every project check of rev B passes but `eco_skew`: core_clk
-skew 80.0 ps at SS against the limit of 80 (sign-off's own figure 80.016 ps), because the clock trunk of the
-registers arrives about 3 ps later than on rev A: the trunk kept its wires, but the route laid other nets on
-the tracks beside it (1.4 fF of new coupling on clknet_0_core_clk_regs; signoff/pending). That make ended on
-the check, and its sign-off run was started by hand with the make's command. Its release run ends `SIGNOFF
-PASS rds_scanner_eco: 30 passed`, the record check 22 of 22 (runs/release_1_1.rst). At the endpoints whose
-paths rev B keeps, worst hold at FF is 1.53 ps on both layouts, but thousands of them moved by more than 1 ps
-at SS, since their clocks moved.
-
-**One make signoff ran both sign-off runs.** `make signoff RECORD=--record` at commit 005aed1, on clean-1's
-build folder with every stage held by its content stamp, ran once to its end (2 h 22 min, rc=0): rev A
-`SIGNOFF PASS rds_scanner: 28 passed`, rev B `SIGNOFF PASS rds_scanner_eco: 29 passed`, every project check
-passing but rev B's `eco_skew`, which it counted as open, and runs/signoff.csv rewritten unchanged
-(runs/make_signoff_1.rst). Since commit 7f97e13 rev B's route keeps the track beside each held clock wire on M4
-and above free (`ECO_CLOCK_KEEPOUT`): trial keepout-2, that route as the make runs it at 12 threads, laid the
-same wires as trial keepout-1 at 8 and read 78.6 ps at SS on its extraction. Rev B's chain has not yet run on
-it, so its recorded figures are still those of the route without it, and the next `make signoff` routes rev B
-again (92.6 min of route and checks in keepout-2) and runs the stages after it.
+- Rev A, from synthesis to its sign-off run in 3 h 39 min, repeated run clean-1 marker for marker in both
+  detailed routes; every project check of `make final-checks` passes, and its whole sign-off run ends
+  `SIGNOFF PASS rds_scanner: 28 passed` (lock compared), with its rows of runs/signoff.csv written again
+  unchanged: setup +7.2 ps, hold +1.5 ps at FF, skew 78.0 ps at SS against 80, the port registers' window
+  43.5 ps against 55.6, IR drop 1.64%, 69,845 cells. Its release run (`signoff run --release`, 29 passed,
+  record check 22 of 22) is in runs/release_clean2.rst.
+- Rev B, on that final layout: the patch (339 cells added, 112 removed, 0.49%), then the held route with the
+  keep-out beside held clock wires (`ECO_CLOCK_KEEPOUT`), which routed 1,148 nets in six passes and four
+  checks of the router's checker over the whole die (49.2 min, 0 router and 0 checker markers) while 69,777
+  nets kept every wire of rev A; one delay cell mends hold (two nets routed again, 70,924 held), two swaps
+  (hold and slew) and one setup swap (core_reset_n to LVT) follow on the routed layout. Every project check
+  of rev B passes, `eco_skew` too: core_clk skew 78.6 ps at SS, 58.7 at TT, 57.1 at FF on the final
+  layout's extraction, as trial keepout-2 had read on the route. Rev B's sign-off run (`signoff run signoff/rds_scanner_eco.toml -j 6 --record`, started by the make at 02:27 UTC) had not ended when this was committed, so rev B's rows of runs/signoff.csv and its sign-off figures below are still those of clean-1's second rev B route, and rev B is not yet signed off from this run.
 
 ## Targets
 
-Rev A's figures come from run clean-1, `make signoff-reva RECORD=--record` from a clean checkout (rev A's
-stages up to the first detailed route at commit 262c24c and from the post-route repair on at 798add2, its
-sign-off run at commit fb2d093; no commit in between changes an input of rev A's stages), whose whole
-sign-off run (`signoff run signoff/rds_scanner.toml -j 6 --record`) ends SIGNOFF PASS and wrote runs/signoff.csv
-unchanged: they equal those of run repair-b16-8. Rev B's figures come from the same clone's second rev B
-chain (clean-1 rev B, second route, `make signoff-eco RECORD=--record` from 2026-12-28 06:52 UTC at commits
-8a34d59 to e39146d, runs/eco_revb_held.rst and runs/make_signoff_1.rst), its project checks and its whole
-sign-off run (`signoff run signoff/rds_scanner_eco.toml -j 6 --record`, by hand at commit e39146d), which ends
-`SIGNOFF PASS rds_scanner_eco: 29 passed` and wrote rev B's rows of runs/signoff.csv.
-Runs are listed in runs/runs.rst.
+Both revisions' figures come from run clean-2: `make signoff RECORD=--record` on a fresh clone of commit
+dea7b0f with build/ empty, whose two sign-off runs (`signoff run signoff/rds_scanner.toml -j 6 --record`
+and `signoff run signoff/rds_scanner_eco.toml -j 6 --record`, started by the make) and, for rev A, whose run ends SIGNOFF PASS and wrote runs/signoff.csv unchanged; rev B's sign-off figures are still clean-1's second rev B route's (above). Rev A's
+figures equal those of runs clean-1 and repair-b16-8. Runs are listed in runs/runs.rst.
 
 | target | specification | rev A | rev B | run |
 |---|---|---|---|---|
@@ -87,7 +61,7 @@ Runs are listed in runs/runs.rst.
 | starting utilization | 53% | 52.7% (58.0% routed, without fill) | rev A's floorplan | `make utilization` |
 | signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 for the grid | M8 and M9 frozen | sign-off routing |
 | SLVT share | at most 32% | 0.44% (310 cells) | 0.44% (310 cells) | `make slvt-share` |
-| core_clk skew | at most 80 ps | 78.0 ps at SS, 58.6 at TT, 57.1 at FF; port registers at most 43.5 ps from their mean at SS (limit 55.6) | **missed**: 80.0 ps at SS (sign-off's figure 80.016 ps; signoff/pending; 78.6 ps on the route of trial keepout-2, before the rest of rev B's chain), 58.8 at TT, 57.2 at FF; port registers at most 44.7 ps from their mean at SS | `make check-skew`, sign-off clocks |
+| core_clk skew | at most 80 ps | 78.0 ps at SS, 58.6 at TT, 57.1 at FF; port registers at most 43.5 ps from their mean at SS (limit 55.6) | 78.6 ps at SS, 58.7 at TT, 57.1 at FF (run clean-2; 80.0 ps at SS on clean-1's second rev B route, without the keep-out); port registers at most 44.0 ps from their mean at SS | `make check-skew`, sign-off clocks |
 | clock-pin slew at TT | at most 60 ps | 50.7 ps | 50.7 ps | `make check-slew` |
 | idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.21% (1.160 mW idle, 16.093 mW full load at TT) | `make idle-power` |
 | static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | 1.64% (11.5 mV worst) | sign-off ir |
@@ -135,7 +109,8 @@ failing test. Coverage runs in CI from the freeze on.
 - Rev B keeps rev A's clock cells, so nothing levels the tree after rev B's route, and every wire that the
   route lays beside a clock wire moves the clock: on clean-1's second rev B route the trunk kept its wires and
   still came about 3 ps later, through coupling to nets laid on its neighbour tracks, and skew at SS reached
-  80.0 ps (limit 80). The keep-out beside held clock wires (`ECO_CLOCK_KEEPOUT`) covers M4 and above only;
+  80.0 ps (limit 80). With the keep-out beside held clock wires (`ECO_CLOCK_KEEPOUT`), run clean-2's rev B
+  reads 78.6 ps at SS, 1.4 ps inside the limit, against rev A's 78.0. The keep-out covers M4 and above only;
   below it the leaves still take new neighbours (+1.1 fF on one leaf in trial keepout-1), and the route's
   own clock nets (the leaves that the new registers join, and those released on the new cells' shapes or at
   markers, 67 on clean-1) are laid again without one.
