@@ -79,7 +79,9 @@ clean-1 exactly (``SIGNOFF PASS rds_scanner: 28 passed``, runs/signoff.csv uncha
 that layout ends ``SIGNOFF PASS rds_scanner: 29 passed`` with the record check 22 of 22
 (runs/release_clean2.rst). Rev B's chain ran on it with the keep-out: 1,148 nets routed, 69,777 kept every
 wire, 0 router and 0 checker markers, one delay cell, three swaps; every project check of rev B passes,
-``eco_skew`` at 78.6 ps at SS, and rev B's sign-off run had not ended when these notes were committed. No release is named until it passes and rev B's release run has run.
+``eco_skew`` at 78.6 ps at SS, and rev B's whole sign-off run ends ``SIGNOFF PASS
+rds_scanner_eco: 29 passed`` (setup +11.1 ps, hold +1.5 ps at FF). Both revisions are signed off from this
+one run. A release naming both is to follow rev B's release run on this layout, which has not run yet.
 
 Release 1.0
 -----------

@@ -449,16 +449,16 @@ figures rest on a typical-only view, so every slack here is an estimate.
      -
    * - clean-2
      - ``make signoff RECORD=--record`` on a fresh clone of commit dea7b0f, build/ empty, 12 threads, one
-       command without a stop, 2026-12-28 21:11 to 2026-12-29 (still running when recorded) UTC (runs/make_signoff_1.rst)
+       command without a stop, 2026-12-28 21:11 to 2026-12-29 03:00 UTC (runs/make_signoff_1.rst)
      - rev A: both detailed routes as clean-1, marker for marker; project checks pass; SIGNOFF PASS, 28
        passed; release run 29 passed. Rev B: patch as clean-1's; held route with the keep-out as keepout-2
        (1,148 nets routed, 69,777 kept every wire, 49.2 min); one delay cell; 2 swaps and 1 setup swap;
-       project checks pass (eco_skew 78.6 ps at SS); sign-off run not ended when recorded
-     - +7.2 (rev A), +11.1 (flow's report) (rev B), sign-off, SS
+       project checks pass (eco_skew 78.6 ps at SS); sign-off run SIGNOFF PASS, 29 passed
+     - +7.2 (rev A), +11.1 (rev B), sign-off, SS
      - 0
      - +1.5 (both, FF)
      - 0
-     - 0 router and checker markers (rev B); sign-off not ended
+     - 0 router and checker markers (rev B); sign-off routing 0, DRC and LVS clean (both)
      - 9,979.8 (rev A), 10,009.5 (rev B, 70,073 cells)
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),

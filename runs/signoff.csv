@@ -34,8 +34,8 @@ rds_scanner_eco,exceptions,8
 rds_scanner_eco,hold_slack_ns,0.001526
 rds_scanner_eco,max_delays_ns,1.111
 rds_scanner_eco,period_ns,1.111
-rds_scanner_eco,power_mw,98.913
-rds_scanner_eco,setup_slack_ns,0.010971
+rds_scanner_eco,power_mw,98.9047
+rds_scanner_eco,setup_slack_ns,0.01111
 rds_scanner_eco,synth_cells,55131
 rds_scanner_eco,timed_endpoints,48856
-rds_scanner_eco,wire_length_um,600565
+rds_scanner_eco,wire_length_um,600600

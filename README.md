@@ -36,13 +36,16 @@ thread count (12), once and without a stop, on 2026-12-28 and 29 (runs/make_sign
   nets kept every wire of rev A; one delay cell mends hold (two nets routed again, 70,924 held), two swaps
   (hold and slew) and one setup swap (core_reset_n to LVT) follow on the routed layout. Every project check
   of rev B passes, `eco_skew` too: core_clk skew 78.6 ps at SS, 58.7 at TT, 57.1 at FF on the final
-  layout's extraction, as trial keepout-2 had read on the route. Rev B's sign-off run (`signoff run signoff/rds_scanner_eco.toml -j 6 --record`, started by the make at 02:27 UTC) had not ended when this was committed, so rev B's rows of runs/signoff.csv and its sign-off figures below are still those of clean-1's second rev B route, and rev B is not yet signed off from this run.
+  layout's extraction, as trial keepout-2 had read on the route. Its whole sign-off run ends `SIGNOFF PASS rds_scanner_eco: 29 passed` (lock, frozen, LVS, routing
+  and DRC pass; setup +11.1 ps at SS, hold +1.5 ps at FF), so both revisions are signed off from this one
+  run. Rev B's release run has not run yet, so no release is named.
 
 ## Targets
 
 Both revisions' figures come from run clean-2: `make signoff RECORD=--record` on a fresh clone of commit
 dea7b0f with build/ empty, whose two sign-off runs (`signoff run signoff/rds_scanner.toml -j 6 --record`
-and `signoff run signoff/rds_scanner_eco.toml -j 6 --record`, started by the make) and, for rev A, whose run ends SIGNOFF PASS and wrote runs/signoff.csv unchanged; rev B's sign-off figures are still clean-1's second rev B route's (above). Rev A's
+and `signoff run signoff/rds_scanner_eco.toml -j 6 --record`, started by the make) both end SIGNOFF PASS; `--record` wrote runs/signoff.csv,
+rev A's rows unchanged and rev B's with setup +11.1 ps (was +11.0), 98.90 mW and 600,600 um of wire. Rev A's
 figures equal those of runs clean-1 and repair-b16-8. Runs are listed in runs/runs.rst.
 
 | target | specification | rev A | rev B | run |
@@ -53,7 +56,7 @@ figures equal those of runs clean-1 and repair-b16-8. Runs are listed in runs/ru
 | bench on the RTL and both netlists | every run passes | every run on the RTL (16 of 16 items), and on the synthesised and final netlists (24 of 24) | every run on rev B's RTL with the bit clear and the retry runs (16 of 16), and on rev B's synthesised and final netlists (24 of 24) | sign-off bench, gatesim |
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | pass (3 of 3 items) | sign-off coverage |
-| core_clk 1.111 ns, setup at SS with OCV | slack not negative | +7.2 ps | +11.0 ps (sign-off, clean-1 second rev B route; one register swapped to LVT after the route read -1.5 ps) | sign-off slack |
+| core_clk 1.111 ns, setup at SS with OCV | slack not negative | +7.2 ps | +11.1 ps (sign-off, run clean-2; one register swapped to LVT after the route read -1.5 ps) | sign-off slack |
 | hold at SS, TT and FF | slack not negative | met at every corner in both modes (+1.5 ps at FF in the flow's report) | met at every corner in both modes: +6.7 ps at SS, +2.8 at TT, +1.5 at FF (sign-off, clean-1 second rev B route) | sign-off slack |
 | Liberty slew at SS | at most 320 ps | no pin over | no pin over (sign-off electrical, 13 of 13) | sign-off electrical |
 | size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,845 routed | 55,131 synthesised (rev B's own synthesis); 339 added by the patch and 1 delay cell by the hold repair, 112 removed (70,073 routed) | sign-off size, placement; `make check-eco` |
