@@ -1,6 +1,56 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of ``rds_scanner`` is the commit that adds these notes. It signs off both revisions, rev A and
+rev B (the retry ECO), from one ``make signoff`` on an empty build folder. Every file that the run's stamps and
+sign-off runs read is as at commit dea7b0f, the commit that the run was built from: the commits after it
+change only records (runs/), this file, the README and signoff/pending. At dea7b0f signoff/pending held one
+row, ``eco_skew``, a key of rev B's project checks and no sign-off check, so no sign-off run counted it, and
+that check passed in the run (78.6 ps at SS); the row was then removed, and signoff/pending is empty.
+
+How it was built and signed off. Run clean-2 (runs/make_signoff_1.rst) is ``make signoff RECORD=--record``
+on a fresh clone of commit dea7b0f with build/ empty, at the Makefile's 12 threads, one command from start to
+end without a stop (2026-12-28 21:11 to 2026-12-29 03:00 UTC, exit status 0):
+
+- Rev A, synthesis to sign-off in 3 h 39 min, repeated run clean-1 marker for marker in both detailed routes.
+  Every project check passes (skew 78.0 ps at SS, port window 43.5 ps, clock-pin slew 50.7 ps, utilization,
+  SLVT share, scan shift, four-state, idle power 7.21%, hand-off views), its whole sign-off run in func and
+  shift at SS, TT and FF ends ``SIGNOFF PASS rds_scanner: 28 passed`` with the locked limits compared, and
+  ``--record`` wrote its rows of runs/signoff.csv unchanged (setup +7.2 ps at SS, hold +1.5 ps at FF).
+- Rev B on rev A's final layout: the patch (339 cells added, 112 removed, 0.49% of the 2% budget), the held
+  route with the keep-out beside held clock wires (1,148 nets routed in six passes and four whole-die checks,
+  69,777 nets kept every wire of rev A, 0 router and 0 checker markers, 49.2 min), one delay cell of hold
+  repair with its two nets routed the same way, and three swaps on the routed layout (hold, slew, and
+  core_reset_n to LVT for setup). Every project check passes (``eco_skew`` 78.6 ps at SS, port window
+  44.0 ps, budget 340 added, 0 moved, 112 removed, idle power 7.20%, views), and its whole sign-off run ends
+  ``SIGNOFF PASS rds_scanner_eco: 29 passed`` (lock, frozen 9 of 9 with nets_rerouted 1,178, equivalence,
+  LVS, routing and DRC pass; setup +11.1 ps at SS, hold +1.5 ps at FF). ``--record`` rewrote rev B's rows of
+  runs/signoff.csv (setup 0.01111 ns, was 0.010971).
+- Release runs (``signoff run --release``, under which an open item fails, with the record check against
+  runs/signoff.csv) on clean-2's two final layouts: rev A ``SIGNOFF PASS rds_scanner: 29 passed``, record 22 of
+  22; rev B ``SIGNOFF PASS
+  rds_scanner_eco: 30 passed``, record 22 of 22. Their verdict lines are in runs/release_clean2.rst.
+
+What changed since release 1.1 (commits after fb2d093 up to dea7b0f):
+
+- Rev B's route checks each pass that ends without a router marker with the router's checker over the whole
+  die, every wire regular, and routes the nets that its markers name again; the hold repair's delay cells are
+  routed the same way (commit 8a34d59). This closed rev B's LVS shorts and spacing markers of release 1.1.
+- Setup swaps on rev B's routed layout to a faster flavour of the same metal layout (commits 01dd923,
+  e39146d).
+- Rev B's route keeps the track beside every held clock wire on M4 and above free (``ECO_CLOCK_KEEPOUT``,
+  commit 7f97e13), which closed rev B's skew miss (80.0 ps at SS on clean-1's second rev B route).
+- The revision comparison holds each cell's master to rev A's (commit 7857c9c); stage times name each
+  revision's stamps and sign-off run (commit 3976ad1).
+
+Open in release 1.2: no item of signoff/pending. The README's known weaknesses stand, among them rev B's skew
+at SS 1.4 ps inside its limit, the block's hold at FF of +1.5 ps against the 4 to 6 ps that flat timing at the
+top is reported to lose, and the checks that do not judge the layers below M1 at the swapped cells outside
+the sampled DRC windows.
+
 Release 1.1
 -----------
 
@@ -81,7 +131,7 @@ that layout ends ``SIGNOFF PASS rds_scanner: 29 passed`` with the record check 2
 wire, 0 router and 0 checker markers, one delay cell, three swaps; every project check of rev B passes,
 ``eco_skew`` at 78.6 ps at SS, and rev B's whole sign-off run ends ``SIGNOFF PASS
 rds_scanner_eco: 29 passed`` (setup +11.1 ps, hold +1.5 ps at FF). Both revisions are signed off from this
-one run. A release naming both is to follow rev B's release run on this layout, which has not run yet.
+one run, and release 1.2 (above) names them.
 
 Release 1.0
 -----------

@@ -453,7 +453,8 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - rev A: both detailed routes as clean-1, marker for marker; project checks pass; SIGNOFF PASS, 28
        passed; release run 29 passed. Rev B: patch as clean-1's; held route with the keep-out as keepout-2
        (1,148 nets routed, 69,777 kept every wire, 49.2 min); one delay cell; 2 swaps and 1 setup swap;
-       project checks pass (eco_skew 78.6 ps at SS); sign-off run SIGNOFF PASS, 29 passed
+       project checks pass (eco_skew 78.6 ps at SS); sign-off run SIGNOFF PASS, 29 passed; release run
+       30 passed (after the make, 03:15 to 03:40 UTC)
      - +7.2 (rev A), +11.1 (rev B), sign-off, SS
      - 0
      - +1.5 (both, FF)

@@ -18,7 +18,8 @@ routed layout and keeps its outline, pins, macros, clock tree cells and power gr
 
 Release 1.0 (commit 77ac36e) was named before either revision was signed off, and it is not signed off.
 Release 1.1 (commit fb2d093, doc/release.rst) signs off rev A from one `make signoff-reva` on a clean
-checkout; rev B was not signed off at that commit. No later release has been named yet (below).
+checkout; rev B was not signed off at that commit. Release 1.2 (the commit that names it in doc/release.rst)
+signs off both revisions from run clean-2, below.
 
 **Both revisions from one make signoff on an empty build folder (run clean-2).** A fresh clone of commit
 dea7b0f with build/ empty ran `make signoff RECORD=--record`, the README's command with the Makefile's own
@@ -38,7 +39,8 @@ thread count (12), once and without a stop, on 2026-12-28 and 29 (runs/make_sign
   of rev B passes, `eco_skew` too: core_clk skew 78.6 ps at SS, 58.7 at TT, 57.1 at FF on the final
   layout's extraction, as trial keepout-2 had read on the route. Its whole sign-off run ends `SIGNOFF PASS rds_scanner_eco: 29 passed` (lock, frozen, LVS, routing
   and DRC pass; setup +11.1 ps at SS, hold +1.5 ps at FF), so both revisions are signed off from this one
-  run. Rev B's release run has not run yet, so no release is named.
+  run. Rev B's release run on that layout ends `SIGNOFF PASS rds_scanner_eco: 30 passed`, record check 22 of
+  22 (runs/release_clean2.rst), and release 1.2 names both revisions.
 
 ## Targets
 
@@ -57,7 +59,7 @@ figures equal those of runs clean-1 and repair-b16-8. Runs are listed in runs/ru
 | mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
 | coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | pass (3 of 3 items) | sign-off coverage |
 | core_clk 1.111 ns, setup at SS with OCV | slack not negative | +7.2 ps | +11.1 ps (sign-off, run clean-2; one register swapped to LVT after the route read -1.5 ps) | sign-off slack |
-| hold at SS, TT and FF | slack not negative | met at every corner in both modes (+1.5 ps at FF in the flow's report) | met at every corner in both modes: +6.7 ps at SS, +2.8 at TT, +1.5 at FF (sign-off, clean-1 second rev B route) | sign-off slack |
+| hold at SS, TT and FF | slack not negative | met at every corner in both modes (+1.5 ps at FF in the flow's report) | met at every corner in both modes: +7.5 ps at SS, +3.3 at TT, +1.5 at FF (sign-off, run clean-2) | sign-off slack |
 | Liberty slew at SS | at most 320 ps | no pin over | no pin over (sign-off electrical, 13 of 13) | sign-off electrical |
 | size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,845 routed | 55,131 synthesised (rev B's own synthesis); 339 added by the patch and 1 delay cell by the hold repair, 112 removed (70,073 routed) | sign-off size, placement; `make check-eco` |
 | outline | 3:2, long edges west and east | die 180.36 x 270.54 um, core 176.04 x 266.22 um | rev A's, frozen | sign-off placement |
@@ -66,12 +68,12 @@ figures equal those of runs clean-1 and repair-b16-8. Runs are listed in runs/ru
 | SLVT share | at most 32% | 0.44% (310 cells) | 0.44% (310 cells) | `make slvt-share` |
 | core_clk skew | at most 80 ps | 78.0 ps at SS, 58.6 at TT, 57.1 at FF; port registers at most 43.5 ps from their mean at SS (limit 55.6) | 78.6 ps at SS, 58.7 at TT, 57.1 at FF (run clean-2; 80.0 ps at SS on clean-1's second rev B route, without the keep-out); port registers at most 44.0 ps from their mean at SS | `make check-skew`, sign-off clocks |
 | clock-pin slew at TT | at most 60 ps | 50.7 ps | 50.7 ps | `make check-slew` |
-| idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.21% (1.160 mW idle, 16.093 mW full load at TT) | `make idle-power` |
+| idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.20% (1.158 mW idle, 16.085 mW full load at TT, run clean-2) | `make idle-power` |
 | static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | 1.64% (11.5 mV worst) | sign-off ir |
-| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,755 markers of 16 rules that stock blocks break are not judged) | clean: LVS 7 of 7, sign-off's routing check 0 markers over the whole die; DRC has no marker in the windows that the deck sampled (36,843 markers of the rules that stock blocks break are not judged) | sign-off drc, lvs |
-| instance budget of the ECO | at most 2% added or moved | | 0.49% (340 added, 0 moved, 112 removed of 69,845 rev A standard cells, `make check-eco` on the final layout of clean-1's second rev B route): pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9 (8 cells resized: the swaps); 69,768 of rev A's nets keep every wire (route summary), sign-off's nets_rerouted 1,186 | `make check-eco`, sign-off frozen |
+| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,755 markers of 16 rules that stock blocks break are not judged) | clean: LVS 7 of 7, sign-off's routing check 0 markers over the whole die; DRC has no marker in the 107 of 532 windows that the deck sampled (36,885 markers of 16 rules that stock blocks break are not judged; run clean-2) | sign-off drc, lvs |
+| instance budget of the ECO | at most 2% added or moved | | 0.49% (340 added, 0 moved, 112 removed of 69,845 rev A standard cells, `make check-eco` on the final layout of run clean-2): pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9 (3 cells resized: the swaps); rev B's route laid 1,148 nets and 69,777 nets kept every wire of rev A (route summary), sign-off's nets_rerouted 1,178 | `make check-eco`, sign-off frozen |
 
-Open items stand in signoff/pending with their figures. Release 1.0 and its notes are in doc/release.rst.
+signoff/pending is empty: no item is open. Releases 1.0, 1.1 and 1.2 and their notes are in doc/release.rst.
 
 
 ## RTL freeze
@@ -107,8 +109,9 @@ failing test. Coverage runs in CI from the freeze on.
   or obstruction, and checks each clean pass with the router's checker over the whole die with every wire
   regular (in strips, on two grids, keeping only the markers that both find, since the checker also marks its
   tiles' edges), routing again the nets that it names. The check's grids and strips are the route's own
-  choice, not sign-off's; on clean-1's second rev B route it ended at 0 markers and sign-off's routing check
-  agreed. Each check takes 7 to 8 minutes at 12 threads and about 10 GB.
+  choice, not sign-off's; on run clean-2's rev B route it ended at 0 markers after six passes and four checks,
+  and sign-off's routing check agreed, as on clean-1's second rev B route. Each check took 3.5 to 4.2 minutes at 12 threads in run clean-2 (7 to 8 minutes and about 10 GB in
+  earlier runs).
 - Rev B keeps rev A's clock cells, so nothing levels the tree after rev B's route, and every wire that the
   route lays beside a clock wire moves the clock: on clean-1's second rev B route the trunk kept its wires and
   still came about 3 ps later, through coupling to nets laid on its neighbour tracks, and skew at SS reached
@@ -116,7 +119,7 @@ failing test. Coverage runs in CI from the freeze on.
   reads 78.6 ps at SS, 1.4 ps inside the limit, against rev A's 78.0. The keep-out covers M4 and above only;
   below it the leaves still take new neighbours (+1.1 fF on one leaf in trial keepout-1), and the route's
   own clock nets (the leaves that the new registers join, and those released on the new cells' shapes or at
-  markers, 67 on clean-1) are laid again without one.
+  markers, 148 in run clean-2) are laid again without one.
 - The block's worst hold at FF is +1.5 ps (both revisions). The sign-off command's notes on closing (its section
   on asap7 at 20,000 cells and more) report that flat timing of a top read hold inside a block 4 to 6 ps
   worse than the block alone; chip integration should time the block flat, or add that margin at the top,
@@ -133,11 +136,11 @@ failing test. Coverage runs in CI from the freeze on.
   more than eight registers cannot be mended there.
 - Rev A's skew meets 80 ps at SS by 2.0 ps (78.0 ps), on the levelling of the post-route repair.
 - The link margin (`ECO_LINK_MARGIN`, 15 ps at SS and FF on the global route's estimate) added no buffer in
-  clean-1, and hold at sign-off passed after one delay cell of the post-route hold repair, so the margin
+  runs clean-1 and clean-2 (worst link 21.9 ps), and hold at sign-off passed after one delay cell of the post-route hold repair, so the margin
   itself is not measured against a routed link yet.
 - Rev B's setup at SS came out at -1.5 ps after its second route (the clock-gating check of
   u_queue_gate.u_icg_level_1 from core_reset_n) and is met only through a swap of core_reset_n to LVT on the
-  routed layout (+11.0 ps at sign-off); rev B's setup swaps judge one corner's setup and the hold near the
+  routed layout (+11.1 ps at sign-off in run clean-2); rev B's setup swaps judge one corner's setup and the hold near the
   swapped cell, not a new run of hold repair.
 - The patch moves a new AND2 or OR2 cell to its gate's earliest input on placement estimates at SS alone.
 - The patch's input-buffer step also moves the new registers' scan enables behind scan_en's buffer and logs
