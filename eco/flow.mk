@@ -311,6 +311,8 @@ COMPARE_CASES = WC_func WC_shift BC_func BC_shift
 COMPARE_ROUTED = $(ECO_REPORTS)/eco_route_nets.txt $(ECO_REPORTS)/eco_hold_nets.txt $(ECO_REPORTS)/eco_hold_route_nets.txt
 
 .PHONY: compare-revisions
+# Rev A's files are kept: make would delete them as intermediates of rev B's.
+.SECONDARY: $(foreach case,$(COMPARE_CASES),$(COMPARE)/reva_$(case).txt)
 
 $(COMPARE)/reva_%.txt: $(RESULTS)/6_final.odb scripts/revision_slack.tcl | $(FLOW_VARS)
 	@mkdir -p $(COMPARE)

@@ -487,6 +487,27 @@ of 20,798 moved by more than 1 ps, more than on the first route (3,928), as the 
 move them. So the kept paths do not agree within the extraction's noise: their cells and wires are rev A's,
 but their clocks are not. The endpoints with the largest changes other than the traced one were not traced.
 
+The comparison on run clean-2 (2026-12-29)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make -j4 compare-revisions`` in run clean-2's clone at commit dea7b0f after its make had ended (03:43 to
+03:48 UTC, four single-thread sessions a revision), on clean-2's two final layouts (rev B's route with the
+keep-out beside held clock wires) and the route's own lists of the nets that it laid again::
+
+    compare WC_func: 24390 endpoints in both, 20780 on rev A's layout: largest change -31.58 ps at g_lane[0].u_count_lane.issue_weight[1]/D, mean -0.209 ps, 3522 moved by more than 1 ps; worst 20.53 ps on rev A, 17.09 ps on rev B
+    compare WC_shift: 553 endpoints in both, 177 on rev A's layout: largest change +7.00 ps at u_config_sync.settle_count[4]/D, mean -0.025 ps, 24 moved by more than 1 ps; worst 840.80 ps on rev A, 842.36 ps on rev B
+    compare BC_func: 24382 endpoints in both, 22322 on rev A's layout: largest change +26.32 ps at g_lane[1].u_count_lane.op_retry_sum[3]/D, mean +0.038 ps, 709 moved by more than 1 ps; worst 1.53 ps on rev A, 1.53 ps on rev B
+    compare BC_shift: 545 endpoints in both, 348 on rev A's layout: largest change +3.27 ps at u_config_sync.sweep_toggle_seen/D, mean -0.094 ps, 48 moved by more than 1 ps; worst 15.45 ps on rev A, 15.42 ps on rev B
+
+At the endpoints whose paths rev B kept, the worst hold at FF is 1.53 ps on both layouts in func mode, and the
+mean change is under 0.21 ps in every case. The keep-out leaves fewer kept paths moved by more than 1 ps than
+clean-1's second route did (3,522 against 4,895 of about 20,800 at SS in func mode, 709 against 1,180 at FF),
+but still some by tens of ps (-31.6 ps at SS at ``g_lane[0].u_count_lane.issue_weight[1]/D``, +26.3 ps at FF
+at ``g_lane[1].u_count_lane.op_retry_sum[3]/D``, the same two endpoints as on clean-1's second route), so the
+kept paths do not all agree within the extraction's noise; neither endpoint was traced. The clock above the
+leaves, which the comparison does not hold fixed, moved here too: rev B's latest core_clk register arrives at
+774.6 ps at SS against rev A's 774.0.
+
 
 Cause of rev B's skew miss (clean-1, second rev B route)
 --------------------------------------------------------

@@ -1,8 +1,9 @@
 # ENDPOINT SLACK OF ONE REVISION AT ONE CORNER
 # One corner and one mode in a session of their own, as sign-off times them: the worst path to every endpoint,
 # setup at the slow corner (WC) or hold at the fast one (BC). Each line of RDS_OUT gives the endpoint, its
-# slack in ps and whether its path is the same layout as rev A's: no cell of the path is new or of another
-# master, neither register's clock leaf is new, and no net of the path was routed again. RDS_REFERENCE names
+# slack in ps, whether its path is the same layout as rev A's (no cell of the path is new or of another
+# master, neither register's clock leaf is new, and no net of the path was routed again) and the path's pins
+# joined by commas, so that the comparison can hold the worst path of both revisions to be the same one. RDS_REFERENCE names
 # rev A's own output at the same corner, whose list of instances and masters (RDS_OUT.insts) gives rev A's
 # cells; RDS_ROUTED_AGAIN names files that list the nets that rev B routed again. Without them every path
 # counts as the same.
@@ -62,8 +63,10 @@ foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000
     set endpoint [get_full_name [get_property $path_end endpoint]]
     set unchanged 1
     set insts {}
+    set pins {}
     foreach point [get_property $path_end points] {
         set pin [get_property $point pin]
+        lappend pins [get_full_name $pin]
         set net ""
         if {[get_property $pin is_port]} {
             set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
@@ -92,7 +95,7 @@ foreach path_end [find_timing_paths -path_delay $delay -group_path_count 1000000
             set unchanged 0
         }
     }
-    puts $out [format "%s %.2f %d" $endpoint $slack $unchanged]
+    puts $out [format "%s %.2f %d %s" $endpoint $slack $unchanged [join $pins ,]]
     incr count
     incr same $unchanged
 }
