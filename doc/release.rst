@@ -51,6 +51,19 @@ at SS 1.4 ps inside its limit, the block's hold at FF of +1.5 ps against the 4 t
 top is reported to lose, and the checks that do not judge the layers below M1 at the swapped cells outside
 the sampled DRC windows.
 
+State after release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 stays as named above. Since then (commits 6099009 to the commit of these notes), nothing that
+the build's stamps or the sign-off runs read has changed:
+
+- The revision comparison (``make compare-revisions``) holds the worst path of both revisions to be the same
+  pins, since on clean-2 its largest hold change (+26.3 ps at FF) compared two different paths; it keeps rev
+  A's files and fails on a line without its path. On clean-2's layouts the kept paths agree within 1 ps at
+  83% (SS) and 97% (FF) of their endpoints, and the three largest changes come from coupling to nets that
+  rev B's route laid (runs/eco_revb_held.rst). scripts/endpoint_path.tcl prints one endpoint's path.
+- Run clean-2's skew at each stage repeats clean-1's table (runs/make_signoff_1.rst).
+
 Release 1.1
 -----------
 

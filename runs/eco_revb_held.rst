@@ -490,24 +490,44 @@ but their clocks are not. The endpoints with the largest changes other than the 
 The comparison on run clean-2 (2026-12-29)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make -j4 compare-revisions`` in run clean-2's clone at commit dea7b0f after its make had ended (03:43 to
-03:48 UTC, four single-thread sessions a revision), on clean-2's two final layouts (rev B's route with the
-keep-out beside held clock wires) and the route's own lists of the nets that it laid again::
+``make -j4 compare-revisions`` in run clean-2's clone after its make had ended, on clean-2's two final layouts
+(rev B's route with the keep-out beside held clock wires) and the route's own lists of the nets that it laid
+again. Its first run (03:43 to 03:48 UTC, scripts of commit dea7b0f) gave +26.3 ps of hold at FF at
+``g_lane[1].u_count_lane.op_retry_sum[3]/D``, the same endpoint and figure as on clean-1's two routes. Traced
+with scripts/endpoint_path.tcl (the worst path to one pin, clock expanded, each net's capacitance), it
+compared two different paths: rev A's worst hold path to that pin starts at ``issue_weight[3]`` and runs
+through a net that the retry ECO gave a new load (so rev B changed it), and rev B's worst path is another,
+from ``op_retry_sum[3]`` to itself, all of whose cells and nets are rev A's. The comparison had judged only
+rev B's path. From commit 6099009 on, it also holds the worst path of both revisions to be the same pins
+(scripts/revision_slack.tcl writes each path's pins, scripts/compare_revisions.tcl compares only endpoints
+with the same worst path and counts the others apart, and fails on a line without its path, as it did on the
+first run's files), and make keeps rev A's files. Run again (03:50 to 03:54 UTC)::
 
-    compare WC_func: 24390 endpoints in both, 20780 on rev A's layout: largest change -31.58 ps at g_lane[0].u_count_lane.issue_weight[1]/D, mean -0.209 ps, 3522 moved by more than 1 ps; worst 20.53 ps on rev A, 17.09 ps on rev B
-    compare WC_shift: 553 endpoints in both, 177 on rev A's layout: largest change +7.00 ps at u_config_sync.settle_count[4]/D, mean -0.025 ps, 24 moved by more than 1 ps; worst 840.80 ps on rev A, 842.36 ps on rev B
-    compare BC_func: 24382 endpoints in both, 22322 on rev A's layout: largest change +26.32 ps at g_lane[1].u_count_lane.op_retry_sum[3]/D, mean +0.038 ps, 709 moved by more than 1 ps; worst 1.53 ps on rev A, 1.53 ps on rev B
-    compare BC_shift: 545 endpoints in both, 348 on rev A's layout: largest change +3.27 ps at u_config_sync.sweep_toggle_seen/D, mean -0.094 ps, 48 moved by more than 1 ps; worst 15.45 ps on rev A, 15.42 ps on rev B
+    compare WC_func: 24390 endpoints in both, 20573 on rev A's layout with the same worst path (207 more whose worst path in rev A is another): largest change -31.58 ps at g_lane[0].u_count_lane.issue_weight[1]/D, mean -0.223 ps, 3416 moved by more than 1 ps; worst 20.53 ps on rev A, 17.09 ps on rev B
+    compare WC_shift: 553 endpoints in both, 176 on rev A's layout with the same worst path (1 more whose worst path in rev A is another): largest change -3.84 ps at floor[4]/SI, mean -0.065 ps, 23 moved by more than 1 ps; worst 840.80 ps on rev A, 842.36 ps on rev B
+    compare BC_func: 24382 endpoints in both, 22238 on rev A's layout with the same worst path (84 more whose worst path in rev A is another): largest change +13.38 ps at _90747_/ENA, mean +0.024 ps, 654 moved by more than 1 ps; worst 1.53 ps on rev A, 1.53 ps on rev B
+    compare BC_shift: 545 endpoints in both, 347 on rev A's layout with the same worst path (1 more whose worst path in rev A is another): largest change -2.29 ps at ring_config[74]/SI, mean -0.104 ps, 47 moved by more than 1 ps; worst 15.45 ps on rev A, 15.42 ps on rev B
 
-At the endpoints whose paths rev B kept, the worst hold at FF is 1.53 ps on both layouts in func mode, and the
-mean change is under 0.21 ps in every case. The keep-out leaves fewer kept paths moved by more than 1 ps than
-clean-1's second route did (3,522 against 4,895 of about 20,800 at SS in func mode, 709 against 1,180 at FF),
-but still some by tens of ps (-31.6 ps at SS at ``g_lane[0].u_count_lane.issue_weight[1]/D``, +26.3 ps at FF
-at ``g_lane[1].u_count_lane.op_retry_sum[3]/D``, the same two endpoints as on clean-1's second route), so the
-kept paths do not all agree within the extraction's noise; neither endpoint was traced. The clock above the
-leaves, which the comparison does not hold fixed, moved here too: rev B's latest core_clk register arrives at
-774.6 ps at SS against rev A's 774.0.
+Of the 20,573 kept paths at SS in func mode, 17,157 moved by at most 1 ps, 2,483 by 1 to 3 ps, 915 by 3 to
+10 ps and 18 by more; at FF, 21,584 of 22,238 by at most 1 ps, 601 by 1 to 3 ps, 52 by 3 to 10 ps and one by
+more. The worst slack over them is the same on both layouts at FF (1.53 ps) and 3.4 ps lower on rev B at SS
+(17.09 against 20.53 ps). The three largest changes were traced with scripts/endpoint_path.tcl on both final
+layouts and scripts/spef_compare.py on both extractions. In each, the clock paths of both registers agree
+within 0.2 ps, and one net of the data path, which kept every wire of rev A, changed its capacitance through
+a neighbour that rev B's route laid (listed in the route's eco_route_nets.txt):
 
+- ``g_lane[0].u_count_lane.issue_weight[1]/D``, setup at SS, -31.6 ps (181.3 to 149.8 ps): the last net,
+  ``u_bank_arbiter.g_bank[0].next_weight[1]``, 10.50 to 14.43 fF, of it +4.78 fF of coupling to net9569,
+  which the route laid again; its driver, an OAI21x1, goes from 157 to 202 ps of slew.
+- ``u_epoch_store.g_store[0].issue_slot[3]/D``, setup at SS, +18.7 ps (the same at the three other stores):
+  the first net, ``_09800_``, 7.35 to 5.43 fF, -3.31 fF of coupling to ``_38233_``, which the route laid
+  again away from it.
+- ``_90747_/ENA``, hold at FF, +13.4 ps (184.4 to 197.8 ps): ``_43583_``, 6.56 to 10.82 fF, +6.71 fF of
+  coupling to ``eco_net_341``, a net of the patch, and -1.68 fF to net10533, laid again.
+
+So the paths that rev B kept agree with rev A within 1 ps at 83% (SS) and 97% (FF) of their endpoints; the
+rest move with the coupling to the nets that rev B laid beside or away from them, by up to 31.6 ps at SS on a
+path with 150 ps of slack. The other moved endpoints were not traced one by one.
 
 Cause of rev B's skew miss (clean-1, second rev B route)
 --------------------------------------------------------

@@ -3,21 +3,11 @@
 # setup at the slow corner (WC) or hold at the fast one (BC). Each line of RDS_OUT gives the endpoint, its
 # slack in ps, whether its path is the same layout as rev A's (no cell of the path is new or of another
 # master, neither register's clock leaf is new, and no net of the path was routed again) and the path's pins
-# joined by commas, so that the comparison can hold the worst path of both revisions to be the same one. RDS_REFERENCE names
-# rev A's own output at the same corner, whose list of instances and masters (RDS_OUT.insts) gives rev A's
-# cells; RDS_ROUTED_AGAIN names files that list the nets that rev B routed again. Without them every path
-# counts as the same.
-set script_dir [file dirname [file normalize [info script]]]
-set corner $::env(RDS_CORNER)
-set delay [dict get {WC max BC min} $corner]
-foreach lib [concat $::env(${corner}_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-    read_liberty $lib
-}
-read_db $::env(RDS_ODB)
-read_spef $::env(RDS_SPEF)
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) $::env(RDS_MODE)
-read_sdc [file join $script_dir .. flow rds_scanner.sdc]
+# joined by commas, so that the comparison can hold the worst path of both revisions to be the same one.
+# RDS_REFERENCE names rev A's own output at the same corner, whose list of instances and masters
+# (RDS_OUT.insts) gives rev A's cells; RDS_ROUTED_AGAIN names files that list the nets that rev B routed
+# again. Without them every path counts as the same.
+source [file join [file dirname [file normalize [info script]]] corner_session.tcl]
 set block [ord::get_db_block]
 
 set routed_again {}

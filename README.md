@@ -135,6 +135,11 @@ failing test. Coverage runs in CI from the freeze on.
   swaps exchange only BUFx2 for HB2xp67 and RVT for LVT, so a hold path with no buffer and a clock leaf of
   more than eight registers cannot be mended there.
 - Rev A's skew meets 80 ps at SS by 2.0 ps (78.0 ps), on the levelling of the post-route repair.
+- The paths that rev B kept as rev A laid them do not all keep rev A's timing: on run clean-2's layouts 83% of
+  them at SS and 97% at FF moved by at most 1 ps, and the rest by up to 31.6 ps at SS (on a path with 150 ps of
+  slack), through coupling to nets that rev B's route laid beside or away from a kept wire (the three largest
+  traced in runs/eco_revb_held.rst). Rev B's own sign-off timing covers every path; what does not carry over
+  is rev A's timing of a kept path.
 - The link margin (`ECO_LINK_MARGIN`, 15 ps at SS and FF on the global route's estimate) added no buffer in
   runs clean-1 and clean-2 (worst link 21.9 ps), and hold at sign-off passed after one delay cell of the post-route hold repair, so the margin
   itself is not measured against a routed link yet.
@@ -193,7 +198,7 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 | `make bumps` | writes the IR-drop feed points of the bump sites into signoff/rds_scanner.bumps.toml |
 | `make revb-src` | rev B's sources: rtl/, tb/ and model/ with the patches in eco/ applied to a copy in build/revb/src |
 | `make eco` | rev B on rev A's final database: synthesis of the patched RTL, the changed cones copied in, new registers on existing clock leaves and chains, the new scan links judged at SS and FF with delay cells where short (`ECO_LINK_MARGIN`), detailed routing of the changed nets only with rev A's other wires held and the track beside each held clock wire on M4 and above kept free (`ECO_CLOCK_KEEPOUT`), in up to eight passes, each clean pass checked by the router's checker over the whole die (`make eco-route`), hold repaired on rev B's own extraction with delay cells and only their nets routed and checked the same way (`make eco-hold`), hold and slew swaps, setup swaps to a faster flavour of the same layout (`ECO_SETUP_SWAP_MARGIN`, 2 ps), fill and GDS, in build/flow/revb |
-| `make compare-revisions` | setup at SS and hold at FF, in both modes, at every endpoint of both final layouts, each corner and mode in a session of its own, and rev B against rev A at the endpoints whose paths rev B left as rev A laid them |
+| `make compare-revisions` | setup at SS and hold at FF, in both modes, at every endpoint of both final layouts, each corner and mode in a session of its own, and rev B against rev A at the endpoints whose worst path is the same in both and left as rev A laid it (scripts/endpoint_path.tcl prints one endpoint's path, clock expanded, to trace a change) |
 | `make check-eco`, `make check-eco-cases` | the instance budget (at most 2% of rev A's standard cells added or moved), macros unchanged, new registers on rev A's clock leaves and on a chain; the second needs the check to fail on four spoilt copies |
 | `make signoff-eco`, `make views-eco`, `make check-views-eco` | rev B's sign-off run (signoff/rds_scanner_eco.toml) and its hand-off views |
 | `make model` | the Murphi model of the count lane's ordering rules (needs rumur; not in CI) |
