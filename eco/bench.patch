@@ -1,5 +1,5 @@
 diff --git a/model/rds_model_pkg.sv b/model/rds_model_pkg.sv
-index 3d6d457..c412d48 100644
+index 3658d88..1188dfb 100644
 --- a/model/rds_model_pkg.sv
 +++ b/model/rds_model_pkg.sv
 @@ -36,6 +36,7 @@ package rds_model_pkg;
@@ -37,7 +37,7 @@ index 3d6d457..c412d48 100644
    // FIELDS
    function automatic int bank_of(int block);
      return block % BANKS;
-@@ -202,6 +216,7 @@ package rds_model_pkg;
+@@ -209,6 +223,7 @@ package rds_model_pkg;
      int floor_value;
      int threshold[4];
      int staging;
@@ -45,7 +45,7 @@ index 3d6d457..c412d48 100644
  
      function new();
        reset();
-@@ -212,6 +227,7 @@ package rds_model_pkg;
+@@ -219,6 +234,7 @@ package rds_model_pkg;
        floor_value = FLOOR_DEFAULT;
        threshold = THRESHOLD_DEFAULT;
        staging = 0;
@@ -53,7 +53,7 @@ index 3d6d457..c412d48 100644
      endfunction
  
      // Returns 1 when the write starts a sweep pass
-@@ -222,6 +238,7 @@ package rds_model_pkg;
+@@ -229,6 +245,7 @@ package rds_model_pkg;
          REG_EPOCH: if (data < EPOCHS) epoch = data;
          REG_FLOOR_LO: staging = data;
          REG_FLOOR_HI: floor_value = (data % 2) * 256 + staging;
@@ -61,7 +61,7 @@ index 3d6d457..c412d48 100644
          default: begin
            if (address >= REG_THRESHOLD_LO && address < REG_THRESHOLD_LO + 8) begin
              k = (address - REG_THRESHOLD_LO) / 2;
-@@ -244,6 +261,7 @@ package rds_model_pkg;
+@@ -251,6 +268,7 @@ package rds_model_pkg;
          REG_EPOCH: return epoch;
          REG_FLOOR_LO: return floor_value % 256;
          REG_FLOOR_HI: return floor_value / 256;
@@ -69,7 +69,7 @@ index 3d6d457..c412d48 100644
          REG_STATUS, REG_CURRENT_EPOCH, REG_QUEUE_ENTRIES, REG_DROPPED, REG_EVICTED, REG_SWEEP_PASSES:
            return -1;
          default: begin
-@@ -399,6 +417,8 @@ package rds_model_pkg;
+@@ -406,6 +424,8 @@ package rds_model_pkg;
      int threshold[4];           // core configuration as the bench believes it applied
      int floor_value;
      int epoch;
@@ -78,7 +78,7 @@ index 3d6d457..c412d48 100644
  
      // counts and stamps: possible values at the anchor, ops since
      bit count_known[BLOCKS];
-@@ -431,6 +451,7 @@ package rds_model_pkg;
+@@ -438,6 +458,7 @@ package rds_model_pkg;
        threshold = THRESHOLD_DEFAULT;
        floor_value = FLOOR_DEFAULT;
        epoch = 0;
@@ -86,7 +86,7 @@ index 3d6d457..c412d48 100644
        for (int b = 0; b < BLOCKS; b++) begin
          count_known[b] = 0;
          stamp_known[b] = 0;
-@@ -495,6 +516,56 @@ package rds_model_pkg;
+@@ -502,6 +523,56 @@ package rds_model_pkg;
        return op;
      endfunction
  
@@ -143,7 +143,7 @@ index 3d6d457..c412d48 100644
      // ACCEPTED TRANSFERS
      function void read_event(int port, int block, int weight, bit retry, longint cycle, bit prompt = 0);
        store_op_t op;
-@@ -586,6 +657,13 @@ package rds_model_pkg;
+@@ -593,6 +664,13 @@ package rds_model_pkg;
        int total;
        store_op_t reset_op;
        int reset_index;
@@ -157,7 +157,7 @@ index 3d6d457..c412d48 100644
  
        history = count_history[block];
        foreach (history[i])
-@@ -630,8 +708,17 @@ package rds_model_pkg;
+@@ -637,8 +715,17 @@ package rds_model_pkg;
              continue;
            prefix.delete();
            prefix.push_back(0);
@@ -177,7 +177,7 @@ index 3d6d457..c412d48 100644
  
            // run start: after the chosen reset
            low_start = 0;
-@@ -668,9 +755,32 @@ package rds_model_pkg;
+@@ -675,9 +762,32 @@ package rds_model_pkg;
            end
  
            port_sums.delete();
@@ -213,7 +213,7 @@ index 3d6d457..c412d48 100644
            next_sums.delete();
            foreach (sums[a])
              foreach (port_sums[b]) begin
-@@ -880,6 +990,8 @@ package rds_model_pkg;
+@@ -894,6 +1004,8 @@ package rds_model_pkg;
      function int count_ceiling(int block);
        int base;
        int reads;
@@ -222,7 +222,7 @@ index 3d6d457..c412d48 100644
        if (!count_known[block])
          return COUNT_MAX;
        base = 0;
-@@ -888,9 +1000,10 @@ package rds_model_pkg;
+@@ -902,9 +1014,10 @@ package rds_model_pkg;
            base = count_anchor[block][i];
        reads = 0;
        foreach (count_history[block][i]) begin
@@ -333,7 +333,7 @@ index fcc4384..2a983c2 100644
      endtask
    endclass
 diff --git a/tb/rds_tests_pkg.sv b/tb/rds_tests_pkg.sv
-index 4ffd3f5..f6620e6 100644
+index 01d7f97..b1ef7ed 100644
 --- a/tb/rds_tests_pkg.sv
 +++ b/tb/rds_tests_pkg.sv
 @@ -4,6 +4,22 @@ package rds_tests_pkg;
@@ -359,7 +359,7 @@ index 4ffd3f5..f6620e6 100644
    class rds_tests extends rds_bench;
      function new(virtual rds_pins pins);
        super.new(pins);
-@@ -1382,6 +1398,616 @@ package rds_tests_pkg;
+@@ -1716,6 +1732,616 @@ package rds_tests_pkg;
        settle("random end", 1);
      endtask
  
@@ -976,7 +976,7 @@ index 4ffd3f5..f6620e6 100644
      virtual task run_test();
        case (test_name)
          "workload": test_workload();
-@@ -1395,6 +2021,7 @@ package rds_tests_pkg;
+@@ -1729,6 +2355,7 @@ package rds_tests_pkg;
          "ring_reset": test_ring_reset();
          "both_reset": test_both_reset();
          "random": test_random();

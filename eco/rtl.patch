@@ -1,17 +1,17 @@
 diff --git a/rtl/config_sync.sv b/rtl/config_sync.sv
-index 4141252..337bd08 100644
+index 06d1e05..2f3625c 100644
 --- a/rtl/config_sync.sv
 +++ b/rtl/config_sync.sv
 @@ -3,7 +3,7 @@ module config_sync (
    // RING SIDE
    input  logic        ring_clk,
    input  logic        ring_rst_n,
--  input  logic [81:0] ring_config,     // {sweep toggle, epoch, floor, threshold 3..0}
-+  input  logic [82:0] ring_config,     // {retry double, sweep toggle, epoch, floor, threshold 3..0}
+-  input  logic [80:0] ring_config,     // {epoch, floor, threshold 3..0}
++  input  logic [81:0] ring_config,     // {retry double, epoch, floor, threshold 3..0}
+   input  logic        ring_start,
    input  logic        ring_dirty,
    output logic [42:0] ring_status,     // {step busy, sweep busy, configured, passes, evicted, dropped, entries, epoch}
- 
-@@ -15,6 +15,8 @@ module config_sync (
+@@ -16,6 +16,8 @@ module config_sync (
    output logic [7:0]  cfg_epoch,
    output logic        cfg_epoch_load,
    output logic        sweep_start,
@@ -20,35 +20,44 @@ index 4141252..337bd08 100644
    output logic        configured,
    input  logic [7:0]  current_epoch,
    input  logic [7:0]  queue_entries,
-@@ -32,7 +34,7 @@ module config_sync (
+@@ -33,7 +35,7 @@ module config_sync (
    // CROSSING SIGNALS
    logic        config_request;         // ring, toggles once per transfer
    logic        config_acknowledge;     // core, echo of the request
--  logic [81:0] config_held;            // ring, held configuration word
-+  logic [82:0] config_held;            // ring, held configuration word
+-  logic [81:0] config_held;            // ring, {sweep start, epoch, floor, threshold 3..0}
++  logic [82:0] config_held;            // ring, {retry double, sweep start, epoch, floor, threshold 3..0}
    logic        config_held_initial;    // ring, held word is the first after a ring reset
    logic        status_request;         // ring, toggles once per snapshot asked for
    logic        status_acknowledge;     // core, echo of the status request
-@@ -168,6 +170,7 @@ module config_sync (
+@@ -100,7 +102,7 @@ module config_sync (
+   // The held word has no reset, so that a ring reset never changes it while the core may be capturing it.
+   always_ff @(posedge ring_clk) begin
+     if (ring_rst_n && send) begin
+-      config_held <= {start_waiting, ring_config};
++      config_held <= {ring_config[81], start_waiting, ring_config[80:0]};
+       config_held_initial <= initial_pending;
+     end
+   end
+@@ -187,6 +189,7 @@ module config_sync (
        threshold <= THRESHOLD_DEFAULT;
        floor <= FLOOR_DEFAULT;
        cfg_epoch <= 8'd0;
 +      retry_double <= 1'b0;
        taken <= 1'b0;
        taken_initial <= 1'b0;
-       taken_toggle <= 1'b0;
-@@ -180,6 +183,7 @@ module config_sync (
+       taken_start <= 1'b0;
+@@ -201,6 +204,7 @@ module config_sync (
          threshold <= config_held[63:0];
          floor <= config_held[72:64];
          cfg_epoch <= config_held[80:73];
 +        retry_double <= config_held[82];
          taken_initial <= config_held_initial;
-         taken_toggle <= config_held[81];
-       end
-@@ -190,6 +194,7 @@ module config_sync (
-   assign first_transfer = !configured || taken_initial;
-   assign cfg_epoch_load = taken && first_transfer;
-   assign sweep_start = taken && !first_transfer && taken_toggle != sweep_toggle_seen;
+         taken_start <= config_held[81];
+         taken_held <= waiting;
+@@ -213,6 +217,7 @@ module config_sync (
+   // configured only from the next one, which the ring sends because it sees the core unconfigured.
+   assign cfg_epoch_load = taken && taken_initial;
+   assign sweep_start = taken && taken_start;
 +  assign config_wake = taken || !core_rst_n;
  
    always_ff @(posedge core_clk) begin
@@ -108,19 +117,19 @@ index 680a2d4..8db630b 100644
        op_retry <= issue_retry;
      end else if (op_valid && !op_second) begin
 diff --git a/rtl/rds_scanner.sv b/rtl/rds_scanner.sv
-index 9887af2..d1a7ef2 100644
+index ddc5396..577f127 100644
 --- a/rtl/rds_scanner.sv
 +++ b/rtl/rds_scanner.sv
 @@ -120,7 +120,7 @@ module rds_scanner #(
    );
  
    // CONFIGURATION
--  logic [81:0] ring_config;
-+  logic [82:0] ring_config;
+-  logic [80:0] ring_config;
++  logic [81:0] ring_config;
+   logic        ring_start;
    logic        ring_dirty;
    logic [42:0] ring_status;
-   logic [63:0] threshold;
-@@ -128,6 +128,8 @@ module rds_scanner #(
+@@ -129,6 +129,8 @@ module rds_scanner #(
    logic [7:0]  cfg_epoch;
    logic        cfg_epoch_load;
    logic        sweep_start;
@@ -129,7 +138,7 @@ index 9887af2..d1a7ef2 100644
    logic        configured;
    logic [7:0]  current_epoch;
    logic [7:0]  queue_entries;
-@@ -162,6 +164,8 @@ module rds_scanner #(
+@@ -165,6 +167,8 @@ module rds_scanner #(
      .cfg_epoch      (cfg_epoch),
      .cfg_epoch_load (cfg_epoch_load),
      .sweep_start    (sweep_start),
@@ -138,7 +147,7 @@ index 9887af2..d1a7ef2 100644
      .configured     (configured),
      .current_epoch  (current_epoch),
      .queue_entries  (queue_entries),
-@@ -263,9 +267,11 @@ module rds_scanner #(
+@@ -266,9 +270,11 @@ module rds_scanner #(
      logic lane_active;
      logic lane_clk;
  
@@ -151,7 +160,7 @@ index 9887af2..d1a7ef2 100644
        .test_enable (scan_en),
        .gated_clk   (lane_clk)
      );
-@@ -285,6 +291,7 @@ module rds_scanner #(
+@@ -288,6 +294,7 @@ module rds_scanner #(
        .issue_retry  (issue_retry[b]),
        .bulk_wdata   (bulk_wdata),
        .threshold    (threshold),
@@ -160,22 +169,22 @@ index 9887af2..d1a7ef2 100644
        .lane_stall   (lane_stall[b]),
        .cross_valid  (cross_valid[b]),
 diff --git a/rtl/ring_node.sv b/rtl/ring_node.sv
-index a0bf082..a9a33e5 100644
+index 7c62af0..30859ba 100644
 --- a/rtl/ring_node.sv
 +++ b/rtl/ring_node.sv
 @@ -7,7 +7,7 @@ module ring_node (
    output logic [7:0]  ring_out_data,
    output logic        ring_out_frame,
    input  logic [42:0] ring_status,   // {step busy, sweep busy, configured, passes, evicted, dropped, entries, epoch}
--  output logic [81:0] ring_config,   // {sweep toggle, epoch, floor, threshold 3..0}
-+  output logic [82:0] ring_config,   // {retry double, sweep toggle, epoch, floor, threshold 3..0}
+-  output logic [80:0] ring_config,   // {epoch, floor, threshold 3..0}
++  output logic [81:0] ring_config,   // {retry double, epoch, floor, threshold 3..0}
+   output logic        ring_start,    // CONTROL bit 0 written
    output logic        ring_dirty
  );
- 
 @@ -23,6 +23,7 @@ module ring_node (
+   logic [63:0] threshold;
    logic [8:0]  floor;
    logic [7:0]  epoch;
-   logic        sweep_toggle;
 +  logic        retry_double;        // RETRY_MODE bit 0
    logic [7:0]  staging;             // low byte of a 16-bit register until its HI write
  
@@ -206,15 +215,15 @@ index a0bf082..a9a33e5 100644
    assign threshold_index = register_address[2:1];
  
    always_ff @(posedge clk) begin
-@@ -131,6 +135,7 @@ module ring_node (
+@@ -130,6 +134,7 @@ module ring_node (
+       threshold <= THRESHOLD_DEFAULT;
        floor <= FLOOR_DEFAULT;
        epoch <= 8'd0;
-       sweep_toggle <= 1'b0;
 +      retry_double <= 1'b0;
        staging <= 8'h00;
+       ring_start <= 1'b0;
        ring_dirty <= 1'b0;
-     end else begin
-@@ -140,6 +145,9 @@ module ring_node (
+@@ -137,6 +142,9 @@ module ring_node (
        if (write_epoch) begin
          epoch <= ring_in_data;
        end
@@ -224,16 +233,16 @@ index a0bf082..a9a33e5 100644
        if (write_low) begin
          staging <= ring_in_data;
        end
-@@ -153,10 +161,10 @@ module ring_node (
-           threshold[16*k +: 16] <= {ring_in_data, staging};
+@@ -151,10 +159,10 @@ module ring_node (
          end
        end
--      ring_dirty <= write_control || write_epoch || write_floor_high || write_threshold_high;
-+      ring_dirty <= write_control || write_epoch || write_floor_high || write_threshold_high || write_retry_mode;
+       ring_start <= write_control;
+-      ring_dirty <= write_epoch || write_floor_high || write_threshold_high;
++      ring_dirty <= write_epoch || write_floor_high || write_threshold_high || write_retry_mode;
      end
    end
  
--  assign ring_config = {sweep_toggle, epoch, floor, threshold};
-+  assign ring_config = {retry_double, sweep_toggle, epoch, floor, threshold};
+-  assign ring_config = {epoch, floor, threshold};
++  assign ring_config = {retry_double, epoch, floor, threshold};
  
  endmodule

@@ -169,6 +169,13 @@ package rds_model_pkg;
     return value > COUNT_MAX ? COUNT_MAX : value;
   endfunction
 
+  // SWEEP STARTS
+  // Passes given by starts that reach a parked sweeper within one pass. A start during a pass is kept
+  // and brings exactly one more pass.
+  function automatic int sweep_passes_of(int starts);
+    return starts < 2 ? starts : 2;
+  endfunction
+
   // FORMATS
   function automatic logic [23:0] read_event(int block, int weight, bit retry);
     return {retry, weight[8:0], block[13:0]};
@@ -820,7 +827,8 @@ package rds_model_pkg;
     endfunction
 
     // A core reset at the edge where the synchronised reset asserts: ops whose grant may come
-    // within the last 6 cycles before it are kept or lost whole, later ones are lost.
+    // within the last 6 cycles before it are kept or lost whole, later ones are lost. The core keeps
+    // its epoch, and steps from it to the configured one after the reset.
     function void core_reset(longint reset_edge);
       int_queue_t values;
       foreach (dirty[block]) begin
@@ -849,6 +857,12 @@ package rds_model_pkg;
           if (stamp_anchor[b][i] == next_epoch)
             stamp_anchor[b][i] = STAMP_EXPIRED;
       epoch = next_epoch;
+    endfunction
+
+    // Steps to the configured epoch, each after its expiry pass
+    function void epoch_advance(int target);
+      while (epoch != target)
+        epoch_step((epoch + 1) % EPOCHS);
     endfunction
 
     function bit history_empty();

@@ -32,6 +32,7 @@ module epoch_store #(
   output logic [EPOCH_WIDTH-1:0] return_data,
   input  logic [7:0]             cfg_epoch,
   input  logic                   cfg_epoch_load,
+  input  logic                   configured,
   output logic [7:0]             current_epoch,
   output logic                   epoch_step,
   output logic                   step_busy,
@@ -100,7 +101,8 @@ module epoch_store #(
   end
 
   // EXPIRY PASS
-  // A pass cut short by a direct epoch load drains its granted ops and then ends without a step.
+  // A pass cut short by a direct epoch load drains its granted ops and then ends without a step. A core
+  // reset cuts a pass short too, and the pass runs again once the core is configured.
   logic               pass_active;
   logic               pass_cancel;
   logic [7:0]         expire_epoch;             // stamps of this value become expired
@@ -112,14 +114,13 @@ module epoch_store #(
   logic               pass_end;
 
   assign next_epoch = current_epoch == LAST_EPOCH ? 8'd0 : current_epoch + 8'd1;
-  assign pass_start = ~pass_active & ~cfg_epoch_load & cfg_epoch != current_epoch;
+  assign pass_start = configured & ~pass_active & ~cfg_epoch_load & cfg_epoch != current_epoch;
   assign pass_end = pass_active & ~|pass_pending & ~|pass_busy;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pass_active <= 1'b0;
       pass_cancel <= 1'b0;
-      current_epoch <= '0;
       epoch_step <= 1'b0;
     end else begin
       epoch_step <= 1'b0;
@@ -130,12 +131,20 @@ module epoch_store #(
         pass_active <= 1'b0;
       end
       if (cfg_epoch_load) begin
-        current_epoch <= cfg_epoch;
         pass_cancel <= 1'b1;
       end else if (pass_end && !pass_cancel) begin
-        current_epoch <= expire_epoch;
         epoch_step <= 1'b1;
       end
+    end
+  end
+
+  // The current epoch keeps its value through a core reset, so that the stamps keep their ages. The first
+  // transfer after a ring reset loads it.
+  always_ff @(posedge clk) begin
+    if (rst_n && cfg_epoch_load) begin
+      current_epoch <= cfg_epoch;
+    end else if (rst_n && pass_end && !pass_cancel) begin
+      current_epoch <= expire_epoch;
     end
   end
 
@@ -430,7 +439,7 @@ module epoch_store #(
 
   // The enable takes the waiting heads' flops in place of the decoded requests, to keep its path short.
   assign active = stamp_pending | stamp_filled[0] | bulk_pending | sweep_valid | pass_active | cfg_epoch_load |
-                  (cfg_epoch != current_epoch) | epoch_step | (|store_active);
+                  (configured & cfg_epoch != current_epoch) | epoch_step | (|store_active);
 
   // CHECKS
   always @(posedge clk) begin

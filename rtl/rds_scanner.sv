@@ -120,7 +120,8 @@ module rds_scanner #(
   );
 
   // CONFIGURATION
-  logic [81:0] ring_config;
+  logic [80:0] ring_config;
+  logic        ring_start;
   logic        ring_dirty;
   logic [42:0] ring_status;
   logic [63:0] threshold;
@@ -146,6 +147,7 @@ module rds_scanner #(
     .ring_out_frame (ring_out_frame),
     .ring_status    (ring_status),
     .ring_config    (ring_config),
+    .ring_start     (ring_start),
     .ring_dirty     (ring_dirty)
   );
 
@@ -153,6 +155,7 @@ module rds_scanner #(
     .ring_clk       (ring_clk),
     .ring_rst_n     (ring_reset_n),
     .ring_config    (ring_config),
+    .ring_start     (ring_start),
     .ring_dirty     (ring_dirty),
     .ring_status    (ring_status),
     .core_clk       (core_clk),
@@ -356,6 +359,7 @@ module rds_scanner #(
     .return_data    (epoch_return_data),
     .cfg_epoch      (cfg_epoch),
     .cfg_epoch_load (cfg_epoch_load),
+    .configured     (configured),
     .current_epoch  (current_epoch),
     .epoch_step     (epoch_step),
     .step_busy      (step_busy),

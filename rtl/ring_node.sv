@@ -7,7 +7,8 @@ module ring_node (
   output logic [7:0]  ring_out_data,
   output logic        ring_out_frame,
   input  logic [42:0] ring_status,   // {step busy, sweep busy, configured, passes, evicted, dropped, entries, epoch}
-  output logic [81:0] ring_config,   // {sweep toggle, epoch, floor, threshold 3..0}
+  output logic [80:0] ring_config,   // {epoch, floor, threshold 3..0}
+  output logic        ring_start,    // CONTROL bit 0 written
   output logic        ring_dirty
 );
 
@@ -22,7 +23,6 @@ module ring_node (
   logic [63:0] threshold;
   logic [8:0]  floor;
   logic [7:0]  epoch;
-  logic        sweep_toggle;
   logic [7:0]  staging;             // low byte of a 16-bit register until its HI write
 
   // PACKET STATE
@@ -130,13 +130,10 @@ module ring_node (
       threshold <= THRESHOLD_DEFAULT;
       floor <= FLOOR_DEFAULT;
       epoch <= 8'd0;
-      sweep_toggle <= 1'b0;
       staging <= 8'h00;
+      ring_start <= 1'b0;
       ring_dirty <= 1'b0;
     end else begin
-      if (write_control) begin
-        sweep_toggle <= !sweep_toggle;
-      end
       if (write_epoch) begin
         epoch <= ring_in_data;
       end
@@ -153,10 +150,11 @@ module ring_node (
           threshold[16*k +: 16] <= {ring_in_data, staging};
         end
       end
-      ring_dirty <= write_control || write_epoch || write_floor_high || write_threshold_high;
+      ring_start <= write_control;
+      ring_dirty <= write_epoch || write_floor_high || write_threshold_high;
     end
   end
 
-  assign ring_config = {sweep_toggle, epoch, floor, threshold};
+  assign ring_config = {epoch, floor, threshold};
 
 endmodule

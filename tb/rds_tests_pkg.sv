@@ -674,6 +674,147 @@ package rds_tests_pkg;
     endtask
 
     // EPOCHS
+    // Stamps from base + 1 to base + 3 are 253 to 251 steps old at epoch base, so the steps to base + 3
+    // expire them, and stamps base + 250 to base + 253 age by three. The words lie on both sides of
+    // the point that a pass has reached 100 to 300 cycles after it starts.
+    int epoch_case [int];
+
+    function automatic void epoch_case_fill(int base);
+      epoch_case.delete();
+      for (int w = 0; w < 5; w++)
+        for (int i = 0; i < 7; i++)
+          epoch_case[make_block(20 + 55 * w, (i + w) % 4, (3 * i + 5 * w) % 16)] =
+              (base + (i < 3 ? 1 + i : 247 + i)) % EPOCHS;
+    endfunction
+
+    // Reads the stamps back and checks each block's age at the target against the steps since base
+    task automatic epoch_case_check(int base, int target, string where);
+      int value;
+      int age;
+      settle(where);
+      foreach (epoch_case[b]) begin
+        age = stamp_age(epoch_case[b], base) + (target - base + EPOCHS) % EPOCHS;
+        if (age >= EPOCHS - 1)
+          age = AGE_EXPIRED;
+        if (!model.stamp_single(b, value)) begin
+          fail($sformatf("%s: stamp of block 0x%04h not settled", where, b));
+          continue;
+        end
+        check(stamp_age(value, target) == age,
+              $sformatf("%s: block 0x%04h stamped %0d at epoch %0d reads %0d at epoch %0d, age %0d, expected age %0d",
+                        where, b, epoch_case[b], base, value, target, stamp_age(value, target), age));
+      end
+    endtask
+
+    // Polls the core's epoch up to the target. A step takes a 512-cycle pass and the reads come about
+    // 200 cycles apart, so each read may show at most one step more than the last, and every step's
+    // pass must run after the cycle given as since.
+    task automatic epoch_steps(int base, int target, longint since, string where);
+      int value;
+      int status;
+      int last;
+      int steps;
+      last = base;
+      steps = (target - base + EPOCHS) % EPOCHS;
+      forever begin
+        ring_read(REG_CURRENT_EPOCH, value);
+        ring_read(REG_STATUS, status);
+        if (value != last) begin
+          check(value == (last + 1) % EPOCHS,
+                $sformatf("%s: current epoch went from %0d to %0d between two reads", where, last, value));
+          last = value;
+        end
+        if (value == target && status >= 0 && status[2] == 1'b0)
+          break;
+        if (vif.cycle - since > 1500 * steps + 3000) begin
+          fail($sformatf("%s: current epoch %0d (status 0x%02h) after %0d cycles, expected %0d", where, value, status,
+                         vif.cycle - since, target));
+          return;
+        end
+        repeat (12) @(posedge vif.ring_clk);
+      end
+      check(vif.cycle - since >= 480 * steps,
+            $sformatf("%s: epoch %0d reached %0d cycles after the reset, too soon for %0d expiry passes", where,
+                      target, vif.cycle - since, steps));
+    endtask
+
+    // Stamps around the core's epoch, and EPOCH = base + 3 to come
+    task automatic epoch_case_start(output int base, output int target, input string where);
+      base = model.epoch;
+      target = (base + 3) % EPOCHS;
+      epoch_case_fill(base);
+      preset_stamps(epoch_case, where);
+    endtask
+
+    // Right after the core reset: the epoch kept, then three expiry steps and every stamp's age
+    task automatic epoch_case_finish(int base, int target, string where);
+      int value;
+      longint since;
+      since = vif.cycle;
+      wait_west_ready(where);
+      status_read(REG_CURRENT_EPOCH, value);
+      check(value == base, $sformatf("%s: CURRENT_EPOCH reads %0d after the reset, expected %0d", where, value, base));
+      epoch_steps(base, target, since, where);
+      model.epoch_advance(target);
+      epoch_case_check(base, target, where);
+    endtask
+
+    // EPOCH = base + 3, and a core reset 100 to 300 cycles into the pass of the first step
+    task automatic epoch_reset_in_pass(string where);
+      int value;
+      int base;
+      int target;
+      longint start;
+      longint reset_at;
+      epoch_case_start(base, target, where);
+      ring_write(REG_EPOCH, target);
+      start = vif.cycle;
+      reset_at = start + 130 + $urandom % 160;
+      cycles(60);
+      ring_read(REG_STATUS, value);
+      check(value >= 0 && value[2] == 1'b1,
+            $sformatf("%s: STATUS 0x%02h shows no expiry pass after the EPOCH write", where, value));
+      while (vif.cycle < reset_at)
+        @(posedge vif.core_clk);
+      core_reset_pulse();
+      epoch_case_finish(base, target, where);
+    endtask
+
+    // EPOCH = base + 3 written in the first ring cycle after a core reset ends, or while the pin is held
+    // low for 80 cycles
+    task automatic epoch_write_across_core_reset(bit held, int offset, string where);
+      int base;
+      int target;
+      longint fall;
+      epoch_case_start(base, target, where);
+      if (held) begin
+        core_pin(1'b0);
+        fall = vif.cycle;
+        ring_write(REG_EPOCH, target);
+        while (vif.cycle < fall + 80)
+          @(posedge vif.core_clk);
+        core_pin(1'b1);
+      end else begin
+        writes_after_core_release(1, REG_EPOCH, target, 0, offset, where);
+      end
+      epoch_case_finish(base, target, where);
+    endtask
+
+    // A ring reset: its initial transfer loads the ring's default epoch with no pass
+    task automatic epoch_initial_load(string where);
+      int value;
+      wait (ring_tx.size() == 0);
+      repeat (4) @(posedge vif.ring_clk);
+      ring_reset_now();
+      wait (vif.ring_r2 != FOREVER && vif.ring_r2 >= 0 && vif.ring_cycle >= vif.ring_r2 + 20);
+      expect_status(REG_CURRENT_EPOCH, 0, where);
+      status_read(REG_STATUS, value);
+      check(value >= 0 && value[0] == 1'b1 && value[2] == 1'b0,
+            $sformatf("%s: STATUS 0x%02h after the initial transfer", where, value));
+      model.epoch = 0;
+      config_settle();
+    endtask
+
     task automatic test_epoch();
       int stamps [int];
       int counts [int];
@@ -693,6 +834,41 @@ package rds_tests_pkg;
       int id;
       int passes;
       watchdog_ns = 650000.0;
+      start_run("epoch");
+
+      // expiry across core resets: a reset in an expiry pass, and EPOCH writes just after a reset and
+      // in one. A ring reset between the cases takes the core back to epoch 0 with no pass.
+      sweep_lenient = 1;
+      epoch_reset_in_pass("core reset in an expiry pass");
+      epoch_initial_load("initial transfer after a ring reset");
+      epoch_write_across_core_reset(0, seed % 6, "epoch write after a core reset");
+      epoch_initial_load("initial transfer after a ring reset");
+      epoch_write_across_core_reset(1, 0, "epoch write in a core reset");
+      ring_write(REG_EPOCH, 5);
+      wait_epoch(5, 4000, "steps to 5");
+      model.epoch_advance(5);
+
+      // a core reset keeps the core's epoch: no step and no pass follow, although a bulk read opens
+      // the epoch stores from the first cycle after the reset, before the core is configured
+      fork
+        core_reset_pulse();
+        begin
+          wait (vif.core_rst_n === 1'b0);
+          wait (vif.core_rst_n === 1'b1);
+          @(negedge vif.core_clk);
+          void'(send_bulk_read(epoch_address(make_block(20, 0, 0))));
+        end
+      join
+      wait_west_ready("core reset at epoch 5");
+      wait_idle("core reset at epoch 5");
+      expect_status(REG_CURRENT_EPOCH, 5, "core reset at epoch 5");
+      expect_status(REG_STATUS, 1, "core reset at epoch 5");
+      expect_status(REG_SWEEP_PASSES, 0, "core reset at epoch 5");
+      sweep_lenient = 0;
+      sweep_required.delete();
+      sweep_optional.delete();
+
+      // stores of the cases below, with the blocks above erased
       block_a = make_block(3, 0, 1);
       block_b = make_block(3, 1, 1);
       block_c = make_block(3, 2, 6);
@@ -717,19 +893,12 @@ package rds_tests_pkg;
       stamp_fill[block_z] = 0;
       count_fill[block_g] = 'h0500;
       stamp_fill[block_j] = 8;
-
-      // the first transfer after a core reset loads the epoch directly
-      core_pin(1'b0);
-      ring_write(REG_EPOCH, 5);
+      foreach (epoch_case[b])
+        stamp_fill[b] = STAMP_ERASED;
+      preset_counts(count_fill, "epoch stores");
+      preset_stamps(stamp_fill, "epoch stores");
       set_floor(10);
-      cycles(20);
-      core_pin(1'b1);
-      cycles(4);
-      start_run("epoch");
       config_settle();
-      model.epoch = 5;
-      expect_status(REG_CURRENT_EPOCH, 5, "direct epoch load");
-      expect_status(REG_STATUS, 1, "direct epoch load");
 
       // a programmed block is queued by a pass; stamp 250 at epoch 5 ages 9, the expired stamp ages 254,
       // stamp 255 is skipped
@@ -1024,6 +1193,150 @@ package rds_tests_pkg;
       set_core_pin(1'b1);
     endtask
 
+    // Releases the core reset pin so that the synchronised reset ends in the ring_clk cycle before the
+    // edge that samples the next ring byte, and sends writes back to back from delay ring cycles after
+    // that edge. offset (0 to 5) places the end of the reset within that cycle.
+    task automatic writes_after_core_release(int count, int address, int data, int delay, int offset,
+                                             string where);
+      ring_byte_t idle;
+      int tags [$];
+      real first_edge_ns;
+      real release_ns;
+      longint start;
+      core_pin(1'b0);
+      cycles(10);
+      wait (ring_tx.size() == 0);
+      @(posedge vif.ring_clk);
+      first_edge_ns = $realtime + ring_period_ns;
+      idle = '0;
+      idle.tag = -1;
+      repeat (delay)
+        ring_tx.push_back(idle);
+      repeat (count)
+        tags.push_back(ring_packet(1, NODE_ADDRESS, 0, address, data));
+      repeat (offset + 1) @(posedge vif.core_clk);
+      #(period_ns * 0.3);
+      set_core_pin(1'b1);
+
+      // edge R, the second after the pin rises
+      repeat (2) @(posedge vif.core_clk);
+      release_ns = $realtime;
+      check(release_ns < first_edge_ns && release_ns > first_edge_ns - ring_period_ns,
+            $sformatf("%s: core reset ended at %0.3f ns, not in the ring cycle before %0.3f ns", where, release_ns,
+                      first_edge_ns));
+      start = vif.cycle;
+      foreach (tags[i]) begin
+        while (!ring_answer.exists(tags[i]) && vif.cycle - start < 1000)
+          @(posedge vif.ring_clk);
+        if (ring_answer.exists(tags[i]))
+          ring_answer.delete(tags[i]);
+        else
+          fail($sformatf("%s: write of 0x%02h to register 0x%02h got no answer", where, data, address));
+      end
+    endtask
+
+    // Polls until SWEEP_PASSES reads the given count with no pass running, once a pass has been seen
+    // running, and then checks that no further pass follows
+    task automatic expect_sweep_passes(int passes, string where);
+      int value;
+      int status;
+      bit busy_seen;
+      longint start;
+      busy_seen = 0;
+      start = vif.cycle;
+      repeat (10) @(posedge vif.ring_clk);
+      forever begin
+        ring_read(REG_SWEEP_PASSES, value);
+        ring_read(REG_STATUS, status);
+        if (status >= 0 && status[1])
+          busy_seen = 1;
+        if (value == passes % 256 && status >= 0 && !status[1] && (busy_seen || passes == 0))
+          break;
+        if (vif.cycle - start > (passes + 1) * 24000) begin
+          fail($sformatf("%s: sweep passes %0d (status 0x%02h, a pass %s running) after %0d cycles, expected %0d",
+                         where, value, status, busy_seen ? "seen" : "never seen", vif.cycle - start, passes));
+          return;
+        end
+        repeat (4) @(posedge vif.ring_clk);
+      end
+      repeat (40) @(posedge vif.ring_clk);
+      expect_status(REG_SWEEP_PASSES, passes % 256, where);
+      expect_status(REG_STATUS, 1, where);
+    endtask
+
+    // CONTROL writes made after the core reset ends, before the core's first transfer, or while the pin
+    // is held low for 80 cycles, each a start once the core is configured. delay and offset are those of
+    // writes_after_core_release.
+    task automatic control_across_core_reset(int writes, int delay, int offset, bit held, string where);
+      longint fall;
+      if (held) begin
+        core_pin(1'b0);
+        fall = vif.cycle;
+        repeat (writes)
+          ring_write(REG_CONTROL, 1);
+        check(vif.core_rst_n === 1'b0, $sformatf("%s: writes ended after the reset", where));
+        while (vif.cycle < fall + 80)
+          @(posedge vif.core_clk);
+        core_pin(1'b1);
+      end else begin
+        writes_after_core_release(writes, REG_CONTROL, 1, delay, offset, where);
+      end
+      wait_west_ready(where);
+      if (writes > 1)
+        expect_sweep_passes(sweep_passes_of(writes), where);
+      else
+        expect_sweep_start(where);
+    endtask
+
+    // A pass with no traffic takes about 22,000 cycles, so one that has started shows as running in
+    // the next status copies
+    task automatic expect_sweep_start(string where);
+      int status;
+      for (int poll = 0; poll < 12; poll++) begin
+        repeat (4) @(posedge vif.ring_clk);
+        ring_read(REG_STATUS, status);
+        if (status >= 0 && status[1] == 1'b1)
+          return;
+      end
+      fail($sformatf("%s: STATUS 0x%02h, no sweep pass started", where, status));
+    endtask
+
+    // Threshold 0 written while the pin is held low, after the ring has sent the core its registers
+    // from before the write. The core must hold its west ports until it has the new value, so an event
+    // that lifts a count from 0x1fff to 0x2000, offered from the end of the reset on, crosses nothing.
+    task automatic threshold_in_core_reset(string where);
+      int values [int];
+      int block;
+      int taken;
+      int id;
+      longint fall;
+      block = make_block(251, 2, 6);
+      values[block] = 'h1fff;
+      preset_counts(values, where);
+      drain_refresh(where);
+      taken = refresh_log.size();
+      core_pin(1'b0);
+      fall = vif.cycle;
+      repeat (6) @(posedge vif.ring_clk);
+      set_threshold(0, 'h1800);
+      while (vif.cycle < fall + 80)
+        @(posedge vif.core_clk);
+      model.threshold = ring.threshold;
+      model.crossing_loosen_all();
+      core_pin(1'b1);
+      id = send_read(1, block, 1, 0);
+      wait_accepted(id, where);
+      cycles(60);
+      check(refresh_log.size() == taken,
+            $sformatf("%s: the first event after the reset crossed the old threshold 0 (0x%08h)", where,
+                      refresh_log.size() > taken ? refresh_log[taken].data : 0));
+      config_settle();
+      settle(where);
+      set_threshold(0, 'h2000);
+      config_settle();
+      model.crossing_loosen_all();
+    endtask
+
     task automatic reset_traffic(int duration);
       random_traffic(duration, random_blocks(48), 35, 15, 8, 1, 1);
     endtask
@@ -1060,14 +1373,22 @@ package rds_tests_pkg;
     task automatic test_core_reset();
       int value;
       int x;
-      watchdog_ns = 200000.0;
-
-      // a CONTROL write dropped in a core reset: the first transfer carries sweep toggle 1 and starts
-      // no pass, and so does the first transfer after each core reset in traffic
-      control_in_core_reset();
+      watchdog_ns = 400000.0;
       start_run("core reset");
       expect_status(REG_SWEEP_PASSES, 0, "first transfer after a core reset");
       expect_status(REG_STATUS, 1, "first transfer after a core reset");
+
+      // CONTROL writes across a core reset give the passes that they give with the core running. A
+      // write in each ring cycle from the first edge after the reset ends until the core is configured
+      // must start a pass, which the next reset cuts short, and two writes just after the reset or
+      // in it must give exactly two passes.
+      for (int delay = 0; delay <= 6; delay++)
+        control_across_core_reset(1, delay, (seed + 3 * delay) % 6, 0,
+                                  $sformatf("control write %0d ring cycles after a core reset", delay));
+      control_across_core_reset(2, 0, seed % 6, 0, "two control writes after a core reset");
+      control_across_core_reset(2, 0, 0, 1, "two control writes in a core reset");
+
+      threshold_in_core_reset("threshold write in a core reset");
 
       // alone in mid-traffic, from random traffic and phase, with an access just after
       for (int round = 0; round < 3; round++) begin
@@ -1109,8 +1430,8 @@ package rds_tests_pkg;
         settle("reset edge");
       end
 
-      // after those resets a CONTROL write starts exactly one pass, and other transfers none. The
-      // toggle goes back to 1 in a core reset for the transfer resets below.
+      // after those resets a CONTROL write starts exactly one pass, and other transfers none, and so
+      // does a CONTROL write in a core reset over stores in use
       sweep_once("control write after core resets");
       set_floor(300);
       config_settle();
@@ -1118,13 +1439,16 @@ package rds_tests_pkg;
       expect_status(REG_SWEEP_PASSES, 1, "floor write after the pass");
       control_in_core_reset();
       wait_west_ready("second control write in a core reset");
-      expect_status(REG_SWEEP_PASSES, 0, "second control write in a core reset");
-      expect_status(REG_STATUS, 1, "second control write in a core reset");
+      expect_sweep_passes(1, "second control write in a core reset");
+      sweep_verify("second control write in a core reset");
 
       // in each cycle of a configuration transfer: the reset pin falls from about one ring cycle
-      // before the register write lands until the handshake has long finished
+      // before the register write lands until the handshake has long finished. Each EPOCH write is
+      // one step, whose pass the core must run after the reset, and the sweeps of the steps score
+      // blocks that the random traffic left.
+      sweep_lenient = 1;
       for (int offset = 0; offset < 64; offset++) begin
-        x = 100 + offset;
+        x = 1 + offset / 2;
         if (offset % 2 == 0) begin
           fork
             ring_write(REG_EPOCH, x);
@@ -1136,8 +1460,10 @@ package rds_tests_pkg;
           join
           wait_west_ready("core reset in transfer");
           wait_epoch(x, 4000, "core reset in transfer");
-          model.epoch = x;
-          expect_status(REG_STATUS, 1, "core reset in an epoch transfer");
+          model.epoch_advance(x);
+          status_read(REG_STATUS, value);
+          check(value >= 0 && value[0] == 1'b1 && value[2] == 1'b0,
+                $sformatf("core reset in an epoch transfer: STATUS 0x%02h after the step to %0d", value, x));
         end else begin
           ring_write(REG_THRESHOLD_LO, 'h00);
           fork
@@ -1155,6 +1481,8 @@ package rds_tests_pkg;
         end
       end
       expect_status(REG_STATUS, 1, "after the transfer resets");
+      settle("after the transfer resets", 1);
+      sweep_lenient = 0;
     endtask
 
     // Reads a status register in the packet whose first byte the node samples at edge R2 + first_edge
@@ -1176,11 +1504,12 @@ package rds_tests_pkg;
                       vif.ring_cycle - vif.ring_r2));
     endtask
 
-    // Writes CONTROL while the core is held in reset, so the write itself is dropped but the core's
-    // first transfer carries the toggled sweep bit
+    // Writes CONTROL while the core is held in reset. The pass that it starts is expected once the
+    // reset has begun, since the reset clears the candidates expected before it.
     task automatic control_in_core_reset();
       core_pin(1'b0);
       ring_write(REG_CONTROL, 1);
+      sweep_expect(1);
       cycles(20);
       core_pin(1'b1);
       cycles(4);
@@ -1212,10 +1541,15 @@ package rds_tests_pkg;
       int value;
       watchdog_ns = 200000.0;
 
-      // the core takes sweep toggle 1 with its first transfer, so the first ring reset returns the
-      // toggle to 0 against the core's 1
-      control_in_core_reset();
+      // a pass that a core reset cuts short is not run again, and the ring resets below follow a
+      // CONTROL write that the core has carried out, so their initial transfers must start no pass
       start_run("ring reset");
+      ring_write(REG_CONTROL, 1);
+      expect_sweep_start("control write before the ring resets");
+      core_reset_pulse();
+      wait_west_ready("core reset in a pass");
+      expect_status(REG_SWEEP_PASSES, 0, "core reset in a pass");
+      expect_status(REG_STATUS, 1, "core reset in a pass");
       set_thresholds('h1800, 'h4000, 'h8000, 'hc000);
       set_floor(300);
       config_settle();
