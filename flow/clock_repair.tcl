@@ -1,40 +1,74 @@
 set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
-# Each SRAM returns to the root of its own gated branch through two buffers of its own: one beside the gate
-# that drives the run across the array, and one at the SRAM's clock pin that keeps its slew sharp. The SRAM is
-# then clocked ahead of the flops below the branch's tree, which the levelling below sets to about one buffer.
+# Each SRAM returns to the register tree of its own gated branch through a buffer of its own at its clock pin.
+# The buffer takes the net ahead of the leaf buffer nearest the pin, so that the SRAM is clocked about as
+# late as the flops beside it, and the levelling below brings the early ones into the flops' window. Nets
+# below a further clock gate carry its enable too, so the search stops at gates.
 set db [ord::get_db]
+proc branch_taps {root} {
+    set taps {}
+    set queue [list $root]
+    while {[llength $queue]} {
+        set net [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        set driver ""
+        set flops 0
+        foreach iterm [$net getITerms] {
+            set master [[[$iterm getInst] getMaster] getName]
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            } elseif {[string match BUF* $master]} {
+                # The tree builder's dummy loads drive no net.
+                set output [[[$iterm getInst] findITerm Y] getNet]
+                if {$output ne "NULL"} {
+                    lappend queue $output
+                }
+            } elseif {[string match SDF* $master]} {
+                incr flops
+            }
+        }
+        if {$flops && $driver ne ""} {
+            set input $net
+            if {[string match BUF* [[$driver getMaster] getName]]} {
+                set input [[$driver findITerm A] getNet]
+            }
+            lappend taps [list $driver $input]
+        }
+    }
+    return $taps
+}
+
 dict for {name net_name} $::sram_clock_nets {
     set inst [$block findInst $name]
     set root [$block findNet $net_name]
-    set gate ""
-    foreach iterm [$root getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set gate [$iterm getInst]
+    set pin_box [[$inst findITerm clk] getBBox]
+    set px [$pin_box xMin]
+    set py [$pin_box yMin]
+    set tap ""
+    set best -1
+    foreach entry [branch_taps $root] {
+        lassign $entry driver input
+        lassign [$driver getLocation] dx dy
+        set distance [expr {abs($dx - $px) + abs($dy - $py)}]
+        if {$best < 0 || $distance < $best} {
+            set best $distance
+            set tap $input
         }
     }
-    if {$gate eq ""} {
-        error "clock_repair.tcl: no driver on $net_name for $name"
+    if {$tap eq ""} {
+        error "clock_repair.tcl: no leaf of the register tree below $net_name for $name"
     }
-    set pin_box [[$inst findITerm clk] getBBox]
-    set run [odb::dbNet_create $block "${name}_clock_run"]
     set net [odb::dbNet_create $block "${name}_clock"]
-    $run setSigType CLOCK
     $net setSigType CLOCK
-    set driver [odb::dbInst_create $block [$db findMaster BUFx8_ASAP7_75t_R] "${name}_clock_driver"]
     set receiver [odb::dbInst_create $block [$db findMaster BUFx4_ASAP7_75t_R] "${name}_clock_receiver"]
-    [$driver findITerm A] connect $root
-    [$driver findITerm Y] connect $run
-    [$receiver findITerm A] connect $run
+    [$receiver findITerm A] connect $tap
     [$receiver findITerm Y] connect $net
     [$inst findITerm clk] connect $net
-    $driver setLocation {*}[$gate getLocation]
-    $receiver setLocation [$pin_box xMin] [$pin_box yMin]
-    foreach buffer [list $driver $receiver] {
-        $buffer setPlacementStatus PLACED
-    }
-    puts "Clock tree: $name on [$net getName] from [$gate getName]"
+    $receiver setLocation $px $py
+    $receiver setPlacementStatus PLACED
+    puts [format "Clock tree: %s on %s, from %s (leaf buffer %.0f um away)" $name [$net getName] [$tap getName] \
+        [expr {$best / double([$block getDbUnitsPerMicron])}]]
 }
 
 # LATE ENABLES
@@ -218,8 +252,7 @@ puts "Clock tree: $far_count buffers for far loads"
 
 # CLOCK LEAF LEVELLING
 # The tree builder balances the gated branches only coarsely (190 ps of skew at the slow corner). Leaves whose
-# flops are clocked early get buffers at their root until they reach the window below the latest flop. Each
-# SRAM is held about a buffer ahead of the flops, which eases hold at its inputs.
+# flops or SRAM are clocked early get buffers at their root until they reach the window below the latest flop.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -371,27 +404,28 @@ for {set round 1} {$round <= 6} {incr round} {
 # A round adds at most one buffer to a leaf, and only where that cannot pass the latest flop before the
 # gates' buffers, so that the window closes from below.
 set leaf_window 60.0
-set sram_lead 60.0
 set leaf_step 45.0
 for {set round 1} {$round <= 8} {incr round} {
     set leaves [leaf_arrivals]
     set inserted 0
     set lowest $latest
+    set sram_times {}
     dict for {name entries} $leaves {
         set times [lmap entry $entries {lindex $entry 0}]
         set earliest [tcl::mathfunc::min {*}$times]
         set last [tcl::mathfunc::max {*}$times]
-        set lead [expr {[lindex $entries 0 1] ? $sram_lead : 0.0}]
-        if {![lindex $entries 0 1]} {
-            set lowest [expr {min($lowest, $earliest)}]
+        set lowest [expr {min($lowest, $earliest)}]
+        if {[lindex $entries 0 1]} {
+            lappend sram_times $earliest
         }
-        if {$earliest >= $latest - $leaf_window - $lead || $last + $leaf_step > $latest - $lead} {
+        if {$earliest >= $latest - $leaf_window || $last + $leaf_step > $latest} {
             continue
         }
         delay_leaf [sta::sta_to_db_net [get_nets $name]]
         incr inserted
     }
-    puts [format "Clock leaves round %d: flops %.1f to %.1f ps, %d buffers" $round $lowest $latest $inserted]
+    puts [format "Clock leaves round %d: flops and SRAMs %.1f to %.1f ps, SRAMs %.1f to %.1f ps, %d buffers" \
+        $round $lowest $latest [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times] $inserted]
     if {!$inserted} {
         break
     }

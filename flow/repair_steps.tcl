@@ -12,15 +12,17 @@ set setup_margin [expr {[info exists ::env(RDS_REPAIR_SETUP_MARGIN)] ? $::env(RD
 set hold_margin [expr {[info exists ::env(RDS_REPAIR_HOLD_MARGIN)] ? $::env(RDS_REPAIR_HOLD_MARGIN) : 5}]
 
 # CLOCK LEAVES
-# Every net that clocks flops of core_clk, with the earliest and latest of its flops' late clock arrivals,
-# its worst clock-pin slew and its driver. The project's skew check takes each arrival midway between the
-# early and the late one of one corner, but with both corners loaded the early arrival is the fast corner's,
-# so the late one stands in; on route-b16-4's post-route repair the midway arrival was 0.935 to 0.945 times the late one.
+# Every net that clocks flops or an SRAM of core_clk, with the earliest and latest of its sinks' late clock
+# arrivals, its worst clock-pin slew, its sink count and whether it clocks an SRAM. The project's skew check
+# takes each arrival midway between the early and the late one of one corner, but with both corners loaded
+# the early arrival is the fast corner's, so the late one stands in; on route-b16-4's post-route repair the
+# midway arrival was 0.935 to 0.945 times the late one.
 proc clock_leaves {} {
     set leaves {}
     foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
         set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
-        if {![string match */SDF* $cell]} {
+        set sram [string match */fakeram* $cell]
+        if {![string match */SDF* $cell] && !$sram} {
             continue
         }
         set time [get_property $pin arrival_max_rise]
@@ -31,11 +33,11 @@ proc clock_leaves {} {
         set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
         set name [$net getName]
         if {[dict exists $leaves $name]} {
-            lassign [dict get $leaves $name] earliest latest worst count
+            lassign [dict get $leaves $name] earliest latest worst count has_sram
             dict set leaves $name [list [expr {min($earliest, $time)}] [expr {max($latest, $time)}] \
-                [expr {max($worst, $slew)}] [incr count]]
+                [expr {max($worst, $slew)}] [incr count] [expr {$has_sram || $sram}]]
         } else {
-            dict set leaves $name [list $time $time $slew 1]
+            dict set leaves $name [list $time $time $slew 1 $sram]
         }
     }
     return $leaves
@@ -210,7 +212,7 @@ proc report_leaves {label} {
         }
         close $channel
     }
-    puts [format "repair %s: %d leaves, flops %.1f to %.1f ps at %s, worst clock-pin slew %.1f ps" \
+    puts [format "repair %s: %d leaves, flops and SRAMs %.1f to %.1f ps at %s, worst clock-pin slew %.1f ps" \
         $label [dict size $leaves] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] \
         "the slow corner" [tcl::mathfunc::max {*}$slews]]
     return $leaves
@@ -355,8 +357,13 @@ if {"clock" in $steps} {
     set near_loads [expr {25 * [$block getDbUnitsPerMicron]}]
     set slow 0
     dict for {name entry} $leaves {
-        lassign $entry earliest latest slew count
+        lassign $entry earliest latest slew count sram
         if {$slew <= $clock_slew_bound} {
+            continue
+        }
+        # An SRAM keeps its own receiver at its clock pin, which no other leaf can serve.
+        if {$sram} {
+            puts [format "repair: SRAM leaf %s has %.1f ps of slew, left as it is" $name $slew]
             continue
         }
         set net [$block findNet $name]
@@ -529,36 +536,40 @@ if {"clock" in $steps} {
         puts [format "repair: leaf %s takes its clock ahead of %s (%.1f ps earlier)" $name [$tree getName] $delay]
     }
 
-    # An early leaf gains a buffer at its driver where that keeps its latest flop in the window. A leaf that
-    # lost a buffer stays as it is, since its net may be gone.
+    # An early leaf gains a buffer at its driver where that keeps its latest sink in the window, and an SRAM
+    # leaf, whose one sink can be several buffers early, up to three. A leaf that lost a buffer stays as it
+    # is, since its net may be gone.
     set early 0
+    set added {}
     dict for {name entry} $leaves {
-        lassign $entry earliest latest
+        lassign $entry earliest latest slew count sram
+        dict set added $name 0
         if {[dict get $shift $name] != 0.0} {
             continue
         }
-        set earliest [expr {$earliest + [dict get $shift $name]}]
-        set latest [expr {$latest + [dict get $shift $name]}]
-        if {$earliest < $best_low && $latest + $leaf_delay <= $best_top + $leaf_tolerance} {
-            set net [$block findNet $name]
-            split_leaf $net [sink_iterms $net] $leaf_buffer {*}[[net_driver $net] getLocation]
+        set most [expr {$sram ? 3 : 1}]
+        set net [$block findNet $name]
+        while {[dict get $added $name] < $most && $earliest < $best_low &&
+                $latest + $leaf_delay <= $best_top + $leaf_tolerance} {
+            set buffer [split_leaf $net [sink_iterms $net] $leaf_buffer {*}[[net_driver $net] getLocation]]
+            set net [[$buffer findITerm Y] getNet]
+            set earliest [expr {$earliest + $leaf_delay}]
+            set latest [expr {$latest + $leaf_delay}]
+            dict incr added $name
             incr early
         }
     }
     set predicted {}
     dict for {name entry} $leaves {
         lassign $entry earliest latest
-        set offset [dict get $shift $name]
-        if {$offset == 0.0 && $earliest < $best_low && $latest + $leaf_delay <= $best_top + $leaf_tolerance} {
-            set offset [expr {$offset + $leaf_delay}]
-        }
+        set offset [expr {[dict get $shift $name] + [dict get $added $name] * $leaf_delay}]
         lappend predicted [expr {$earliest + $offset}] [expr {$latest + $offset}]
         if {$latest + $offset > $best_top + $leaf_tolerance || $earliest + $offset < $best_low - $leaf_tolerance} {
             puts [format "repair: leaf %s stays at %.1f to %.1f ps" $name [expr {$earliest + $offset}] \
                 [expr {$latest + $offset}]]
         }
     }
-    puts [format "repair: %d buffers taken out above late leaves, %d late leaves moved up, %d early leaves buffered, flops %.1f to %.1f ps expected" \
+    puts [format "repair: %d buffers taken out above late leaves, %d late leaves moved up, %d buffers on early leaves, flops and SRAMs %.1f to %.1f ps expected" \
         $late $hoisted $early [tcl::mathfunc::min {*}$predicted] [tcl::mathfunc::max {*}$predicted]]
     report_leaves "clock after"
     report_timing_state "clock after"

@@ -5,38 +5,45 @@ if {[catch {source [file join [file dirname [info script]] stage_figures.tcl]} m
 }
 
 # CLOCK ARRIVALS
-# The late clock arrival of every core_clk flop and the worst slew at their clock pins, on the global route's
-# estimate, which counts the vias and the clock's own layers, at the slowest scene. Detailed routing waits
-# until the spread lies within the specification's 80 ps of skew and the slew within the 60 ps limit.
+# The late clock arrival of every core_clk sink, flops and SRAMs, and the worst slew at their clock pins, on
+# the global route's estimate, which counts the vias and the clock's own layers, at the slowest scene.
+# Detailed routing waits until the spread lies within the specification's 80 ps of skew and the slew within
+# the 60 ps limit.
 if {![info exists ::env(RDS_SUMMARY)] || ![file exists $::env(RDS_SUMMARY)]} {
     return
 }
 set arrivals {}
+set sram_arrivals {}
 set clock_slew 0.0
 foreach pin [all_registers -clock [get_clocks core_clk] -clock_pins] {
     set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
-    if {![string match */SDF* $cell]} {
+    set sram [string match */fakeram* $cell]
+    if {![string match */SDF* $cell] && !$sram} {
         continue
     }
     set time [get_property $pin arrival_max_rise]
     set slew [get_property $pin slew_max_rise]
     if {[string is double -strict $time]} {
         lappend arrivals $time
+        if {$sram} {
+            lappend sram_arrivals $time
+        }
     }
     if {[string is double -strict $slew]} {
         set clock_slew [expr {max($clock_slew, $slew)}]
     }
 }
 set clock_failures {}
-if {[llength $arrivals] < 1000} {
-    set clock_line "core_clk flops: only [llength $arrivals] with a clock arrival"
+if {[llength $arrivals] < 1000 || [llength $sram_arrivals] != 21} {
+    set clock_line "core_clk sinks: [llength $arrivals] with a clock arrival, [llength $sram_arrivals] of them SRAMs (21 expected)"
     lappend clock_failures $clock_line
 } else {
     set earliest [tcl::mathfunc::min {*}$arrivals]
     set latest [tcl::mathfunc::max {*}$arrivals]
     set spread [expr {$latest - $earliest}]
-    set clock_line [format "core_clk flops: %d, late arrival %.1f to %.1f ps (spread %.1f ps), worst clock-pin slew %.1f ps" \
-        [llength $arrivals] $earliest $latest $spread $clock_slew]
+    set clock_line [format "core_clk sinks: %d flops and SRAMs, late arrival %.1f to %.1f ps (spread %.1f ps), SRAMs %.1f to %.1f ps, worst clock-pin slew %.1f ps" \
+        [llength $arrivals] $earliest $latest $spread [tcl::mathfunc::min {*}$sram_arrivals] \
+        [tcl::mathfunc::max {*}$sram_arrivals] $clock_slew]
     if {$spread > 80.0} {
         lappend clock_failures [format "core_clk arrivals spread %.1f ps" $spread]
     }

@@ -81,7 +81,7 @@ if {[info exists ::env(RDS_PARASITICS)] && $::env(RDS_PARASITICS) eq "global_rou
 }
 
 # ARRIVALS
-# Clock gates are no sinks, and the SRAMs are listed apart.
+# Every clock pin of core_clk but the clock gates' is a sink: the flops and the SRAMs.
 source [file join [file dirname [file normalize [info script]]] trace.tcl]
 
 set flops {}
@@ -106,13 +106,23 @@ if {[dict size $flops] < 1000} {
     exit 0
 }
 
-set times [dict values $flops]
+if {[dict size $srams] != 21} {
+    puts "clock_skew $corner FAIL [dict size $srams] SRAM clock pins on core_clk, not 21"
+    exit 0
+}
+set sinks [dict merge $flops $srams]
+set times [dict values $sinks]
 set earliest [tcl::mathfunc::min {*}$times]
 set latest [tcl::mathfunc::max {*}$times]
-set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
 set skew [expr {$latest - $earliest}]
-set first [lindex [lsort -real -stride 2 -index 1 $flops] 0]
-set last [lindex [lsort -real -decreasing -stride 2 -index 1 $flops] 0]
+set first [lindex [lsort -real -stride 2 -index 1 $sinks] 0]
+set last [lindex [lsort -real -decreasing -stride 2 -index 1 $sinks] 0]
+
+# Port budgets count from the flops' mean.
+set flop_times [dict values $flops]
+set mean [expr {[tcl::mathop::+ {*}$flop_times] / [llength $flop_times]}]
+set flop_spread [expr {[tcl::mathfunc::max {*}$flop_times] - [tcl::mathfunc::min {*}$flop_times]}]
+set sram_times [dict values $srams]
 
 # REGISTERS ON PORT PATHS
 # Flops reached from the data inputs, or reaching the outputs, through logic alone. The scan enable and the
@@ -182,13 +192,16 @@ if {[dict size $port_pins]} {
 
 # RESULT
 set passed [expr {$skew <= $limit && [dict size $port_pins] > 0 && $port_offset <= $window && ![llength $unclocked]}]
-puts [format "clock_skew %s %s skew %.1f ps (limit %.0f), %d flops, latency %.1f to %.1f ps, mean %.1f ps, %s" \
-    $corner [expr {$passed ? "PASS" : "FAIL"}] $skew $limit [dict size $flops] $earliest $latest $mean $parasitics]
+puts [format "clock_skew %s %s skew %.1f ps (limit %.0f), %d flops and %d SRAMs, latency %.1f to %.1f ps, %s" \
+    $corner [expr {$passed ? "PASS" : "FAIL"}] $skew $limit [dict size $flops] [dict size $srams] $earliest \
+    $latest $parasitics]
 puts [format "  earliest %s, latest %s" [lindex $first 0] [lindex $last 0]]
+puts [format "  flops %.1f ps apart, mean %.1f ps; SRAMs %.1f to %.1f ps" $flop_spread $mean \
+    [tcl::mathfunc::min {*}$sram_times] [tcl::mathfunc::max {*}$sram_times]]
 puts [format "  %d registers on port paths, mean %.1f ps, farthest %.1f ps from a mean (window %.0f)" \
     [dict size $port_pins] $port_mean $port_offset $window]
 dict for {name time} $srams {
-    puts [format "  SRAM %s at %.1f ps (%+.1f from the mean)" $name $time [expr {$time - $mean}]]
+    puts [format "  SRAM %s at %.1f ps (%+.1f from the flops' mean)" $name $time [expr {$time - $mean}]]
 }
 if {[llength $unclocked]} {
     puts "  [llength $unclocked] register clock pins without a clock arrival, such as [lrange $unclocked 0 2]"
