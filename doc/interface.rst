@@ -262,8 +262,8 @@ Bulk address map
      - reads return 0, writes are ignored
 
 With BANKS = 8 the counts decode as half = addr[0], bank = addr[3:1], word = addr[11:4] with counts 4*half to
-4*half+3 of the 128-bit word, and the epochs as epoch store e = addr[2:0], word = addr[10:3] with eight stamps
-of slots j = block[5:3].
+4*half+3 of the 128-bit word, and a bulk write replaces only those four counts. The epochs decode as epoch
+store e = addr[2:0], word = addr[10:3] with eight stamps of slots j = block[5:3].
 
 Only reads return a response. Responses come in request order, one for each read, with 64 bits of data.
 ``dma_req_ready`` is low while the core is in reset. A bulk request is not held back by the configuration.
@@ -305,7 +305,8 @@ read replaces byte 2 with the register's value, and both set done. Done is set i
 a new frame cuts short is marked done although nothing was accessed. Writes to read-only or unmapped
 addresses also set done. Other packets pass unchanged. A frame bit
 seen in the middle of a packet starts a new packet. While the ring is in reset, ``ring_out_frame`` and
-``ring_out_data`` are 0 and incoming bytes are dropped.
+``ring_out_data`` are 0 and incoming bytes are dropped, including the bytes at the edges where the synchronised
+reset asserts and releases (the second rising ring_clk edge after ``ring_rst_n`` falls, and after it rises).
 
 Registers
 ~~~~~~~~~
@@ -363,7 +364,7 @@ Registers
      - QUEUE_ENTRIES
      - RO
      - 0x00
-     - entries in the queue, 0 to 240
+     - entries in the candidate store, 0 to 240, not counting the request in the refresh output register
    * - 0x13
      - DROPPED
      - RO
@@ -388,7 +389,10 @@ the core's state that is at most six ring_clk cycles old, and read 0 after a rin
 copy arrives.
 
 The core takes each configuration change as a whole. New thresholds apply to every op whose compare is
-registered two or more core_clk cycles after the core captures the transfer. An EPOCH write moves the core's epoch one step at a time, each step after an
+registered two or more core_clk cycles after the core captures the transfer, which no port shows. With W
+the ring_clk edge that takes byte 2 of the THRESHOLDk_HI write, a read accepted no later than 7.5 ns after W
+with no other request at its bank compares with the old value, and one accepted 36 ns or more after W with
+the new one. Any other read may compare with either. An EPOCH write moves the core's epoch one step at a time, each step after an
 expiry pass, and each step starts a sweep pass.
 
 Retry weighting (rev B)
@@ -467,7 +471,8 @@ Colliding requests
        after it counts from 0. The order between two ports is free.
    * - bulk access and event on one word
      - ordered by their grants at the bank, bulk first in the same cycle. Each op lies wholly before or
-       wholly after the bulk access. A bulk write replaces the whole count word.
+       wholly after the bulk access. A bulk write replaces the whole addressed word, or half word with
+       BANKS = 8.
    * - bulk write and program stamp on one epoch word
      - ordered by their grants at the epoch store, bulk first in the same cycle. The write replaces its half
        of the word, and the stamp lies wholly before or after it.
@@ -481,7 +486,8 @@ Colliding requests
        if there is none. EVICTED or DROPPED counts it.
    * - epoch advance and program stamp
      - a stamp carries the epoch that is current when its result is registered, four cycles after its grant.
-       During an expiry pass ``pe_event_ready`` can drop for up to 512 cycles, because the pass outranks
+       During an expiry pass ``pe_event_ready`` can drop for up to 513 cycles, and two cycles longer for each
+       bulk access that the stamp's epoch store takes meanwhile, because the pass and bulk accesses outrank
        stamps.
 
 Verification notes
@@ -491,10 +497,12 @@ Verification notes
   its last erase or bulk write, in port order.
 - For each block, the thresholds of its crossings rise strictly between erases, and the highest threshold
   at or below its count is reported exactly once if the count rose past it from below.
-- Entry counts follow from the rules of the queue: with no pops, QUEUE_ENTRIES + DROPPED + EVICTED equals the
-  entries offered (saturation aside).
+- Entry counts follow from the rules of the queue. With ``refresh_ready`` held low after a core reset, the
+  first entry offered waits in the refresh output register, and from then on QUEUE_ENTRIES + DROPPED +
+  EVICTED + 1 equals the entries offered (saturation aside).
 - A checkpoint read of all 6,144 words with ``dma_rsp_ready`` held high and no other traffic takes at most
-  1.25 cycles a word. Count words in address order go to a new bank every cycle, but the two halves of an
-  epoch word go to one epoch store, which takes an op every two cycles. Under saturating event traffic a
-  checkpoint takes at most three cycles a word.
+  1.25 cycles a word with BANKS = 16 and 1.34 with BANKS = 8. With BANKS = 16 count words in address order
+  go to a new bank every cycle, but the two halves of an epoch word go to one epoch store, which takes an op
+  every two cycles. With BANKS = 8 the two halves of a count word share a bank instead, and epoch words go to
+  a new store every cycle. Under saturating event traffic a checkpoint takes at most three cycles a word.
 - FLOOR_HI bits 7 to 1 read as 0.

@@ -141,9 +141,9 @@ or later reads after the write and needs no forwarding from op g.
 
 Each op keeps two weight sums, one of plain reads and one of reads with the retry flag set, 11 bits each
 (three reads of 511 make 1,533). The new count is the old count plus both sums, saturated at 0xFFFF. An
-erase writes 0 to its count. A bulk write replaces the whole word. Bulk reads and sweeper reads leave the
-word as it is, and the word as read (after forwarding) is returned on the shared return bus from the result
-register, so the bulk port and the sweeper capture it at edge g+5.
+erase writes 0 to its count. A bulk write replaces the whole addressed word, or half word with BANKS = 8.
+Bulk reads and sweeper reads leave the word as it is, and the word as read (after forwarding) is returned on
+the shared return bus from the result register, so the bulk port and the sweeper capture it at edge g+5.
 
 Each lane compares against its own copy of the thresholds, registered from the configuration every cycle
 that the lane is clocked, so that one register does not drive sixteen compares across the array. A new
@@ -241,8 +241,8 @@ no pass. A load in the middle of a pass cancels the pass: ops already granted fi
 and no sweep start.
 
 A stamp takes the epoch that is current when its result is registered (grant + 4). Because the pass
-outranks stamps, each store holds off its stamps for the pass's 512 cycles, so the stamp buffer fills and
-``pe_event_ready`` drops for that time.
+outranks stamps, each store holds off its stamps while its pass runs, so the stamp buffer fills and
+``pe_event_ready`` drops for up to the time that the interface specification gives (Colliding requests).
 
 patrol_sweeper
 ~~~~~~~~~~~~~~
