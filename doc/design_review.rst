@@ -65,8 +65,9 @@ and rows 19 to 22 from the review of the retry ECO's design (rev B). Bench runs 
        back the firmware's values.
      - high
      - The core asks for a transfer from its reset until it has one, and the ring sends one marked initial
-       after its own reset. A ring reset alone returns both domains to the defaults. West ``ready`` stays low
-       until the core has its first transfer.
+       after its own reset. A ring reset alone returns both domains to the defaults. A transfer that reaches
+       the core in its reset waits and is taken after it. West ``ready`` stays low until the core is
+       configured.
      - ``test=core_reset``, ``test=ring_reset`` and ``test=both_reset``: each reset alone in mid-traffic and in
        every cycle of a transfer, both together, at the minimum length, then a register read, an event and a
        bulk access in the first cycle after reset
@@ -196,8 +197,9 @@ and rows 19 to 22 from the review of the retry ECO's design (rev B). Bench runs 
      - low
      - None taken. A handshake takes three ring_clk cycles, as long as a packet, so the next packet's
        transfer leaves at the same edge as in rev A. Only a RETRY_MODE write that waits for a transfer in
-       flight, within a few ring_clk cycles after a reset, holds the next write back, by up to two ring_clk
-       cycles. A rev A write of an unchanged EPOCH does the same there, and both stay within the interface's
-       span, so ``ring_dirty`` is not made to depend on a change of bit 0.
+       flight holds the next write back: by up to two ring_clk cycles within a few ring_clk cycles after a
+       reset, and until the core takes the transfer while the core is in reset or settling. A rev A write of
+       an unchanged EPOCH does the same there, and both stay within the interface's span, so ``ring_dirty`` is
+       not made to depend on a change of bit 0.
      - No bench case compares the transfer timing of the two revisions. The span follows from the handshake
        timing in the specification.

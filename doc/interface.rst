@@ -359,7 +359,7 @@ Registers
      - CURRENT_EPOCH
      - RO
      - 0x00
-     - the core's current epoch
+     - the core's current epoch, 0 while the core is not configured
    * - 0x12
      - QUEUE_ENTRIES
      - RO
@@ -386,14 +386,18 @@ A 16-bit register is written low byte first: a write to a LO register is kept in
 0, shared by every 16-bit register) and read back as the old value, and the write to a HI register loads
 both bytes. A HI write with no LO write before it takes whatever the staging byte holds. STATUS to SWEEP_PASSES are a copy of
 the core's state that is at most six ring_clk cycles old, and read 0 after a ring reset until the first
-copy arrives.
+copy arrives. Every CONTROL start is carried out, also one written while the core is in reset or not yet
+configured. Starts follow the sweeper's rule that a start during a pass starts exactly one more pass when it
+ends, so two writes before the core is configured give one pass and then one more.
 
 The core takes each configuration change as a whole. New thresholds apply to every op whose compare is
 registered two or more core_clk cycles after the core captures the transfer, which no port shows. With W
 the ring_clk edge that takes byte 2 of the THRESHOLDk_HI write, a read accepted no later than 7.5 ns after W
 with no other request at its bank compares with the old value, and one accepted 36 ns or more after W with
-the new one. Any other read may compare with either. An EPOCH write moves the core's epoch one step at a time, each step after an
-expiry pass, and each step starts a sweep pass.
+the new one. Any other read may compare with either. An EPOCH write moves the core's epoch one step at a
+time, each step after an expiry pass, and each step starts a sweep pass. A core reset keeps the core's
+epoch, so this holds for a write made during or just after a core reset too. Only a ring reset loads the
+epoch directly.
 
 Retry weighting (rev B)
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -422,8 +426,8 @@ ring_clk edge that takes byte 2 of the RETRY_MODE write:
 - any other read may count with either value.
 
 The edge usually lies 14 to 17 ns after W. It comes later only when the write waits for a transfer still in
-flight, within a few ring_clk cycles after a reset of either domain, or in back-to-back write packets that
-follow such a wait. Erases, bulk accesses and sweeper reads do not depend on the bit.
+flight, while the core is in reset or settling, within a few ring_clk cycles after a reset of either domain,
+or in back-to-back write packets that follow such a wait. Erases, bulk accesses and sweeper reads do not depend on the bit.
 
 RETRY_MODE follows the reset rules below like every other ring register. It is 0 after a ring reset, and
 after a core reset the core takes the ring's value before any west port is ready.
@@ -441,13 +445,17 @@ Resets
        is low from the second rising edge after the pin falls until the second after it rises. Ops in
        flight, the queue, pending responses and the status counters are lost. Each count or stamp word is
        written whole or not at all. The bulk port is ready one cycle after the reset ends. The west ports
-       stay not ready until the core has taken the ring's configuration, which the core asks for.
+       stay not ready until the core is configured from the ring's registers, which the core asks for, 31
+       core_clk cycles plus up to four ring_clk cycles after the reset ends. The core keeps its current
+       epoch and steps it to EPOCH by expiry passes. A CONTROL start that the core has not acted on when its
+       synchronised reset asserts is carried out after the reset, and a pass that it had already started is
+       lost with the reset.
    * - ring_rst_n low for at least 4 ring_clk cycles
      - the ring registers take their defaults, the ring forwards nothing while in reset, and its first
        transfer after the reset (marked initial) gives the core the defaults and loads its epoch. The core
        keeps running on its old configuration until that transfer arrives.
    * - both together
-     - the core takes the ring's defaults before its west ports become ready.
+     - the core takes the ring's defaults, and loads epoch 0 directly, before its west ports become ready.
 
 A transfer is accepted at an edge where its ``ready`` was high. A transfer accepted at the edge where the
 synchronised reset asserts is lost with the rest of the logic. A read event accepted within the 7 cycles

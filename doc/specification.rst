@@ -85,7 +85,7 @@ event_intake
 Each west port (four read-event ports and the program/erase port) has a two-entry skid buffer with a
 registered ``ready``, so that a port streams one event a cycle. Entry 0 of each buffer is the port's head,
 which the bank arbiter sees. The arbiter pops a head in the cycle that it grants it. ``ready`` is low while
-the core is in reset and until the core has taken its first configuration transfer.
+the core is in reset and until the core is configured (ring_node and config_sync).
 
 bank_arbiter
 ~~~~~~~~~~~~
@@ -235,10 +235,13 @@ the store first runs an expiry pass over all its words, which rewrites every sta
 as 254. Those are the stamps at the maximum age of 253, which would otherwise read as new after the
 advance. Program stamps written during the pass carry the current epoch and are left alone. When the last
 write of the pass is done, the current epoch steps by one and the sweeper is started. The store steps one
-epoch at a time until it reaches the configured value. A pass takes 512 cycles with no other traffic. The
-first transfer after a core reset, and every transfer marked initial, loads the current epoch directly with
-no pass. A load in the middle of a pass cancels the pass: ops already granted finish, and there is no step
-and no sweep start.
+epoch at a time until it reaches the configured value. A pass takes 512 cycles with no other traffic.
+
+The current epoch has no reset, so every stamp keeps its age across a core reset. Only a transfer marked
+initial, the first after a ring reset, loads it directly with no pass, and at power-up this load gives it
+its first value. No pass starts before the core is configured. A core reset in the middle of a pass ends it
+without a step, and the pass of the same step runs again once the core is configured. A load in the middle
+of a pass cancels the pass: ops already granted finish, and there is no step and no sweep start.
 
 A stamp takes the epoch that is current when its result is registered (grant + 4). Because the pass
 outranks stamps, each store holds off its stamps while its pass runs, so the stamp buffer fills and
@@ -277,24 +280,30 @@ handshake. Both are qualified crossings: the held word is loaded only while the 
 stable for at least two core_clk cycles before the core captures it.
 
 - The ring sends a transfer when the handshake is idle (the synchronised acknowledge equals its request)
-  and a register has changed, after its own reset (marked initial), or while the core's ``configured`` flag,
-  synchronised into the ring, is low.
-- The ring's request resets to 0. The core's acknowledge has no reset and follows the synchronised request
-  every cycle, so a change seen while either domain is in reset is acknowledged and dropped.
+  and a register has changed or a CONTROL start is waiting, after its own reset (marked initial), or while
+  the core's ``configured`` flag, synchronised into the ring, is low.
+- The ring's request resets to 0. The core's acknowledge has no reset and answers a transfer one cycle
+  after the capture, where the core acts on it. A transfer that reaches the core in its reset or settling
+  time waits unanswered and is taken afterwards, and a core reset at the capture edge or the edge after it
+  leaves the transfer to be taken again. While the ring is in reset the acknowledge follows the
+  synchronised request every cycle, so a change seen then is acknowledged and dropped.
 - The core also takes the ring's synchronised reset through its own sync_2ff and drops transfers while it
   is low. The request passes one stage more than that reset, so a transfer sent at the edge where the ring
   reset asserts is always dropped. Without this, clearing the request at a ring reset would look like a
   transfer of the old held word.
-- After its own reset the core drops transfers for 31 core_clk cycles. With both resets at their minimum
-  length the core's reset can end before the ring's takes effect, and a transfer sent by the ring in that
-  window is not yet the defaults. The core is therefore configured 31 cycles plus up to three ring_clk
+- After its own reset the core takes no transfer for 31 core_clk cycles. With both resets at their minimum
+  length the core's reset can end before the ring's takes effect, and a transfer from before the ring's
+  reset must not reach the core. A transfer that waited through the core's reset may be older than the
+  ring's registers, so the core takes it but is configured only by the next one, which the ring sends
+  because it sees ``configured`` low. The core is therefore configured 31 cycles plus up to four ring_clk
   cycles after its reset ends.
-- The held configuration word and the status snapshot have no reset. The core loads the defaults at its
-  reset.
-- Thresholds, floor and epoch take effect at the capture edge. ``cfg_epoch_load`` and the sweep start pulse
-  one cycle later, and neither pulses for the first or an initial transfer. Each CONTROL write toggles the
-  sweep bit once. At the functional clocks a handshake takes three ring_clk cycles, as long as a packet, so
-  every write gets its own transfer.
+- The held configuration word and the status snapshot have no reset. The core loads the default
+  thresholds, floor and configured epoch at its reset and keeps its current epoch.
+- Thresholds, floor and epoch take effect at the capture edge. ``cfg_epoch_load`` pulses one cycle later
+  for a transfer marked initial, and the sweep start one cycle later for a transfer that carries a start.
+  The ring counts the CONTROL starts that it has not yet sent, up to two, and each transfer carries one of
+  them. Two are enough because the sweeper keeps only one start during a pass. At the functional clocks a
+  handshake takes three ring_clk cycles, as long as a packet, so every write gets its own transfer.
 - The ring asks for each status snapshot under the second handshake and drops the first answer after its
   reset, so a snapshot is at most about six ring_clk cycles old.
 
@@ -302,7 +311,8 @@ These rules assume that core_clk runs at least three times faster than ring_clk,
 functional mode. In shift mode the configuration crossing is not used.
 
 After a reset of either domain, the core therefore holds exactly the ring's registers. A ring reset alone
-returns the ring registers, and through the initial transfer the core configuration, to their defaults.
+returns the ring registers, and through the initial transfer the core configuration, to their defaults. A
+core reset alone keeps the current epoch, which then steps to the configured epoch by expiry passes.
 
 Model checking
 ~~~~~~~~~~~~~~
@@ -356,8 +366,10 @@ second rising edge after the pin falls and releases at the second rising edge af
      - what it clears
    * - core_rst_n
      - 8 core_clk cycles, with core_clk running
-     - every core flop: ops in flight, skid buffers, the queue lists, counters, sweeper and expiry state,
-       the bulk port, and the core half of both handshakes. The SRAMs keep their contents.
+     - every core flop but the current epoch: ops in flight, skid buffers, the queue lists, counters,
+       sweeper and expiry state, the bulk port and the core half of the status handshake. A configuration
+       transfer that reaches the core in its reset waits and is taken after it. The SRAMs and the current
+       epoch keep their values.
    * - ring_rst_n
      - 4 ring_clk cycles, with ring_clk running
      - ring registers (to their defaults), the ring status copy and the ring half of both handshakes
@@ -511,8 +523,8 @@ transfer and needs no crossing of its own.
 
 - ring_node holds it as ``retry_double`` at ring address 0x05, which rev A leaves unmapped. A write sets
   ``ring_dirty`` like any other register write.
-- The configuration word grows by one bit, ``ring_config[82]``, and so does config_sync's held word
-  (``config_held[82]``).
+- The configuration word grows by one bit, ``ring_config[81]``, and so does config_sync's held word, whose
+  top bit ``config_held[82]`` it becomes, above the sweep start.
 - config_sync captures it into the core register ``retry_double`` at the capture edge, with the
   thresholds, and resets it to 0 with the core.
 - Each lane keeps one registered copy, ``lane_retry_double``, loaded in every cycle that the lane is
@@ -578,9 +590,11 @@ An event is granted one cycle after it is accepted on its port if nothing else h
 while something does. An event granted no later than 13.3 ns after W is therefore counted with the old
 value, and one accepted 35.6 ns or more after W, which is then granted after c, with the new one. The
 interface specification takes about 1 ns off each side for the clock insertion delays (12 ns and 37 ns).
-A transfer is in flight at W only within a few ring_clk cycles after a reset of either domain (the initial
-transfer, or the resends while ``configured`` has not reached the ring), or in a train of back-to-back
-write packets that follows such a wait.
+A transfer is in flight at W only while the core is in reset or settling (the transfer waits for the
+core), within a few ring_clk cycles after a reset of either domain (the initial transfer, or the resend that
+configures the core), or in a train of back-to-back write packets that follows such a wait. No read is
+accepted before the core is configured, and the transfer that configures it carries every write that landed
+before it was sent.
 
 A RETRY_MODE write starts a transfer, which rev A, with 0x05 unmapped, does not. At the functional clocks
 a handshake takes three ring_clk cycles, as long as a packet, so that transfer is over when the next

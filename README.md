@@ -85,10 +85,16 @@ failing test. Coverage runs in CI from the freeze on.
 
 ## Known weaknesses
 
-- One control mutant survives and changes no output: `taken_toggle` inverted in config_sync feeds both sides
-  of the sweep-start compare, so the inversions cancel. The tool's proof ran out of time on it. An earlier
-  draw also left `op_move` stuck at 1 in a count lane, which only loads the data register while its valid
-  bit is low.
+- One mutant survives and no test can catch it: `taken` stuck at 1 in config_sync's `cfg_epoch_load = taken
+  && taken_initial` holds the load high from an initial transfer until the next transfer, which loads the
+  same epoch again each cycle, keeps a pass from starting only while the configured epoch equals the current
+  one anyway, and otherwise holds the epoch store's clock gate open (power alone). The tool's proof did not
+  settle it (sign-off mutants on the RTL of commit 6debe91). A hand mutant that drops `configured`
+  from that clock-gate enable also changes power alone. An earlier draw left `op_move` stuck at 1 in a
+  count lane, which only loads the data register while its valid bit is low.
+- The bench's quiet checkpoint is held to 6,144 x 5/4 cycles whatever BANKS is, so it would fail at
+  BANKS = 8, where a checkpoint read takes 1.34 cycles a word (8,198 cycles in a simulation of the top). The
+  bench runs at BANKS = 16 only.
 - The global route's estimate of the clock (the platform's layer values, vias included) put the core_clk
   flops 50 to 120 ps later than the extraction of the detailed route did, and not evenly (60.7 ps of skew
   predicted at SS, 130.2 ps extracted in route-b16-5). The clock is therefore levelled again on the
