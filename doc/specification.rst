@@ -409,7 +409,9 @@ The tree is built from the north-centre entry with BUFx4 to BUFx12 and levelled 
 nets route on M4 to M7 (19 to 20 ohm/um on M4 and M5, less above), the layers that the tree's estimate
 assumes. The global route's estimate, vias included, then predicts the routed arrivals, and detailed
 routing starts only when its spread lies within the 80 ps skew limit and every clock pin within the 60 ps
-slew limit. Registers more than 35 um from their leaf's buffer, which the tree builder leaves where a
+slew limit. Each SRAM clock pin has a buffer of its own at the pin, fed from the net ahead of the leaf buffer
+of its gated branch nearest the pin, and is levelled with the flops, so that every figure of skew covers the
+21 SRAM clock pins too. Registers more than 35 um from their leaf's buffer, which the tree builder leaves where a
 region's few ungated registers lie at its edge (the west intake's ready registers), get a buffer of their
 own fed beside the leaf's buffer. After detailed routing, a repair on the extracted wires takes the last
 slew, setup and hold misses. The run records give each stage's predicted and extracted skew.
@@ -504,7 +506,8 @@ Timing budgets
 - Every port registers on the boundary. A west input has 666 ps to its skid register, and the refresh output
   has 501 ps from its register.
 - Registers on port paths are held within 55 ps (5% of the period) of their mean clock arrival, so the west
-  and east boundary registers are balanced as one group. The skew of core_clk is at most 80 ps.
+  and east boundary registers are balanced as one group. The skew of core_clk over every clock pin, the
+  SRAMs' included, is at most 80 ps.
 
 Functional ECO (rev B)
 ----------------------

@@ -193,8 +193,8 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 | `make bench` | `signoff run signoff/rds_scanner.toml --only lock,design,bench,coverage,mutants` |
 | `make synth`, `make floorplan`, `make place` | the flow stages, each rerun when its inputs' content changes |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
-| `make cts`, `make route`, `make final` | clock tree, global routing (clock nets on M4 to M7), detailed routing, the post-route repair (clock levelling, slew, setup and hold on the extracted wires, then every net routed again; `REPAIR_STEP = none` leaves it out), swaps on the routed layout (`HOLD_SWAP_MARGIN`, 3 ps), fill and GDS; detailed routing starts only when the global route's checks pass (no overflow, setup nearly met, core_clk arrivals within 80 ps and clock pins within 60 ps) |
-| `make check-clocks` | core_clk skew, the port registers' window and clock-pin slew at every corner on the routed design |
+| `make cts`, `make route`, `make final` | clock tree, global routing (clock nets on M4 to M7), detailed routing, the post-route repair (clock levelling, slew, setup and hold on the extracted wires, then every net routed again; `REPAIR_STEP = none` leaves it out), swaps on the routed layout (`HOLD_SWAP_MARGIN`, 3 ps), fill and GDS; detailed routing starts only when the global route's checks pass (no overflow, setup nearly met, core_clk arrivals of flops and SRAMs within 80 ps and clock pins within 60 ps) |
+| `make check-clocks` | core_clk skew over every sink (flops and the 21 SRAM clock pins), the port registers' window and clock-pin slew at every corner on the routed design |
 | `make skew-stages` | core_clk skew at every corner as each stage predicts it (placement estimate, global route, extraction of the detailed route and of the final layout), at `SKEW_THREADS` (4) threads |
 | `make four-state`, `make scan-shift`, `make slvt-share`, `make utilization`, `make idle-power` | the project's own checks (`CHECK_ODB`, `CHECK_SPEF` or `NETLIST` name the design to check) |
 | `make signoff` | both revisions, one after the other: rev A's flow to GDS, the project's checks on the final layout and the hand-off views (`make final-checks`) and a whole `signoff run` in both modes with `SIGNOFF_JOBS` (6) jobs (`make signoff-reva`), then the same for rev B (`make signoff-eco`); every stage calls the flow's make once, so a `-j` given to the top make never runs two flow stages side by side; `RECORD=--record` renews runs/signoff.csv |
