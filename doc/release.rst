@@ -64,6 +64,19 @@ the build's stamps or the sign-off runs read has changed:
   rev B's route laid (runs/eco_revb_held.rst). scripts/endpoint_path.tcl prints one endpoint's path.
 - Run clean-2's skew at each stage repeats clean-1's table (runs/make_signoff_1.rst).
 
+From commit 6debe91 on, the RTL and the clock tree change, so release 1.2's layouts no longer describe main:
+
+- Two faults of release 1.2's RTL lose function across a core reset: a CONTROL start written while the core
+  is in reset, or before its first transfer after one, starts no pass, and a core reset during an epoch
+  advance, or an EPOCH write just after one, skips expiry passes, so blocks 254 or more epochs old read as
+  new. Commit 6debe91 mends both, with bench checks that fail on release 1.2's RTL.
+- Release 1.2's skew check counted the flops alone. Over every core_clk sink, the SRAM clock pins included,
+  its final layouts read 129.7 ps (rev A) and 130.1 ps (rev B) at SS against the limit of 80, so release 1.2
+  misses that target in both revisions, although its sign-off runs pass. From commit ab8f090 the tree levels
+  the SRAM clock pins with the flops, and every skew figure counts them (signoff/pending).
+- Run clean-3 (runs/core_reset_sram_skew.rst) builds both revisions again from these commits; neither is
+  signed off on main until it ends.
+
 Release 1.1
 -----------
 

@@ -461,6 +461,42 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 0
      - 0 router and checker markers (rev B); sign-off routing 0, DRC and LVS clean (both)
      - 9,979.8 (rev A), 10,009.5 (rev B, 70,073 cells)
+   * - cts-sram-1
+     - RTL of 9706a60, SRAM clocks from their gate levelled with the flops (no lead), 8 threads
+     - clock tree
+     - +8.3
+     - 0
+     - -20.0
+     -
+     -
+     - 70,717 cells
+   * - cts-sram-2
+     - mended RTL (6debe91), SRAM clock from the net ahead of the nearest leaf buffer, 8 threads
+     - clock tree
+     - +11.5
+     - 0
+     - +16.8
+     -
+     -
+     - 10,361.9 (74,414 cells)
+   * - cts-sram-3
+     - as cts-sram-2, two buffers higher, 10 threads
+     - clock tree
+     - -58.3
+     - -529.0
+     - +15.6
+     -
+     -
+     - 10,278.8 (73,283 cells)
+   * - clean-3
+     - make signoff on a fresh clone, commit ab8f090 then bc0c719, 12 threads
+     - global route (then detailed route)
+     - +10.2
+     - 0
+     - +23.3
+     - 0
+     -
+     - 10,390.6 (74,796 cells)
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off
@@ -469,4 +505,5 @@ whole pass, its final layout and sign-off run), repair_b16_8.rst (the post-route
 rev A's sign-off), eco_revb.rst (rev B, the retry ECO), release_1_0.rst (the release runs of release 1.0),
 release_after_1_0.rst (the release runs of the later layouts), make_signoff_1.rst (make signoff from a clean
 checkout), eco_revb_held.rst (rev B on rev A's kept wires), release_1_1.rst (the release run of release 1.1),
-release_clean2.rst (the release runs of run clean-2).
+release_clean2.rst (the release runs of run clean-2), core_reset_sram_skew.rst (the core-reset mends, the SRAM
+clock trials and run clean-3).

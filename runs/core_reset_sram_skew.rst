@@ -1,0 +1,100 @@
+Core-reset mends and core_clk skew over every sink (trials cts-sram-1 to 3, run clean-3)
+=======================================================================================
+
+Two faults of the RTL lost function across a core reset, and the project's skew check, the clock levelling
+and the route gate counted only the scan flops' clock pins, not the 21 SRAM clock pins.
+
+Core-reset faults
+-----------------
+
+Cause and fix are in the commit message of 6debe91. The bench gained checks in ``test=core_reset`` and
+``test=epoch`` (and ``test=ring_reset`` no longer relies on the dropped write). The bench of commit 62a5a18
+(tb/ and model/) on the RTL of commit 9706a60, ``signoff run signoff/rds_scanner.toml --only design,bench``::
+
+    FAIL  bench        14 of 16 items passed, 38 s
+            fail run/test=epoch: BENCH FAIL: 95 errors in test epoch, after: ERROR 8625.999 ns core cycle 7757:
+              core reset in an expiry pass: CURRENT_EPOCH reads 3 after the reset, expected 0
+            fail run/test=core_reset: BENCH FAIL: 29 errors in test core_reset, after: ERROR 9375.999 ns core
+              cycle 8432: control write 0 ring cycles after a core reset: STATUS 0x01, no sweep pass started
+
+Among the other lines of those runs::
+
+    ERROR ... two control writes in a core reset: sweep passes 0 (status 0x01, a pass never seen running) after 72026 cycles, expected 2
+    ERROR ... core reset in an expiry pass: epoch 3 reached 244 cycles after the reset, too soon for 3 expiry passes
+    ERROR ... core reset in an expiry pass: block 0x0513 stamp 2, expected one of { 254}
+
+On the mended RTL (commit 6debe91 on) every run passes in both revisions (``--only design,bench``: 16 of 16,
+and rev B's configuration 16 of 16). ``make bench`` on the mended RTL: lock, design, coverage, bench and
+mutants pass; one survivor of the draw, ``u_config_sync.taken`` stuck at 1 in ``cfg_epoch_load``, changes only
+the epoch store's clock-gate enable (README, known weaknesses).
+
+Synthesis of the mended RTL at BANKS = 16 (run clean-3): 55,515 standard cells of 7,588.5 um2 (54,701 and
+7,495.5 um2 before), 11,118 flops.
+
+SRAM clock pins
+---------------
+
+Until commit ab8f090 each SRAM clock pin hung on its gated branch's root through a driver beside the gate and
+a receiver at the pin, and the levelling held it about 60 ps ahead of the flops. Over every core_clk sink,
+release 1.2's final layouts read 129.7 ps at SS (rev A: flops 696.0 to 774.0 ps, SRAMs 644.3 to 721.3 ps) and
+130.1 ps (rev B).
+
+The new check on an old-style tree (the flow of commit 9706a60 to the built tree, ``RDS_TREE_ONLY``, on
+its own placement; placement estimate) fails, as it should::
+
+    clock_skew WC FAIL skew 149.0 ps (limit 80), 10865 flops and 21 SRAMs, latency 678.1 to 827.1 ps, placement estimate
+      flops 63.0 ps apart, mean 782.0 ps; SRAMs 678.1 to 747.3 ps
+    clock_skew TC FAIL skew 100.8 ps (limit 80), ...
+    clock_skew BC PASS skew 76.3 ps (limit 80), ...
+
+Trials, each the clock-tree stage at 8 or 10 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - SRAM clock
+     - sinks after levelling at SS (placement estimate)
+     - at the stage's end
+   * - cts-sram-1 (placement of the RTL before the mend)
+     - from the gate as before, levelled with the flops (no lead)
+     - SRAMs 686.0 to 843.2 ps after all eight rounds, latest flop 878.2 ps
+     - 444 hold buffers, hold -20 ps (repair gave up)
+   * - cts-sram-2 (placement of the mended RTL)
+     - a BUFx4 at the pin from the net ahead of the nearest leaf buffer of its branch
+     - 792.6 to 852.6 ps, SRAMs 798.1 to 852.8 ps
+     - setup +11.5 ps, hold +16.8 ps, 3,920 hold buffers, 74,414 cells
+   * - cts-sram-3 (same placement)
+     - as cts-sram-2, two buffers higher
+     - SRAMs 793.2 to 825.4 ps
+     - setup -58.3 ps at gate enables after 12,008 hold buffers
+
+cts-sram-2 went into the flow. Most hold buffers of cts-sram-2 and 3 sit on scan inputs (``/SI``), where the
+stage repairs hold to 15 ps; how the tree moved them from 444 to 3,920 and 12,008 was not traced. The
+levelling now holds no SRAM ahead of the flops, so the SRAM inputs need their 50 ps of hold from the data
+path itself.
+
+Run clean-3
+-----------
+
+``make signoff RECORD=--record`` on a fresh clone with build/ empty, at the Makefile's 12 threads, from
+2026-12-30 00:05 UTC at commit ab8f090. The clock tree repeated cts-sram-2 line for line. At 00:41 the route
+gate stopped the make::
+
+    core_clk sinks: 10887 flops and SRAMs, late arrival 800.8 to 871.4 ps (spread 70.6 ps), SRAMs 812.6 to 871.4 ps, worst clock-pin slew 80.4 ps
+    checks: 1 failed
+      FAIL clock-pin slew 80.4 ps
+
+Every SRAM clock pin read 78 to 80 ps of slew at SS on the estimate, behind the BUFx4 at the pin that the
+old tree had there too, while the gate holds slew at SS as a stand-in for the kit's 60 ps at TT. Commit
+bc0c719 keeps the gate's slew bound on the flops, as before, and the routed design's slew check judges
+every clock pin, SRAMs included, at TT. The clone moved to bc0c719 and the same make went on at 01:06; the
+global route ran again and passed its gate::
+
+    core_clk sinks: 10887 flops and SRAMs, late arrival 800.8 to 871.4 ps (spread 70.6 ps), SRAMs 812.6 to 871.4 ps, worst flop clock-pin slew 56.3 ps
+    global route overflow 0
+    setup WNS 10.2 ps, hold WNS 23.3 ps at SS, 13.3 ps at FF; standard cells 74,796, utilization 58.9%
+
+The skew check on the built tree (``4_cts.odb``, placement estimate) reads 62.7 / 45.2 / 48.3 ps at SS / TT /
+FF over 10,866 flops and 21 SRAMs (flops alone 51.4 ps at SS); the SRAMs are the latest sinks at SS
+(751.6 to 804.4 ps against a flop mean of 760.2).

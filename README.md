@@ -8,9 +8,22 @@ port, and a patrol sweeper scores every block from its count and program age. A 
 clock holds the configuration, and a bulk port reads and writes the stores for power-loss checkpoints. It is
 one flat hardened block in ASAP7 at 900 MHz with 21 SRAMs.
 
-Two revisions ship. Rev A is the frozen RTL (commit fb1bc69). Rev B is the retry ECO of the requirements: a
-read with its retry flag counts twice its page weight while RETRY_MODE bit 0 is set. It is built on rev A's
-routed layout and keeps its outline, pins, macros, clock tree cells and power grid.
+Two revisions ship. Rev A is the RTL frozen at commit fb1bc69 with the core-reset mends of commit 6debe91.
+Rev B is the retry ECO of the requirements: a read with its retry flag counts twice its page weight while
+RETRY_MODE bit 0 is set. It is built on rev A's routed layout and keeps its outline, pins, macros, clock tree
+cells and power grid.
+
+**State of this commit: neither revision's layout is rebuilt yet, so neither is signed off.** Commit 6debe91
+mends two faults that lost function across a core reset (a CONTROL start written in or just after a core
+reset started no pass; a core reset during an epoch advance, or an EPOCH write just after one, skipped expiry
+passes). From commit ab8f090 the clock tree levels the 21 SRAM clock pins with the flops, and the skew check,
+the levelling and the route gate count every core_clk sink. Over every sink, release 1.2's layouts read
+129.7 ps (rev A) and 130.1 ps (rev B) at SS against the limit of 80, where the check had counted the flops
+alone (78.0 and 78.6 ps). Both changes need a new layout of both revisions: run clean-3 (`make signoff
+RECORD=--record` on a fresh clone, runs/core_reset_sram_skew.rst) has built rev A's tree (62.7 ps at SS over
+every sink on the placement estimate) and passed the route gate (70.6 ps on the global route's estimate),
+and its later stages, rev B's chain and both sign-off runs are still to run. The pictures, the targets table
+and runs/signoff.csv below are release 1.2's, of the RTL and tree before these changes.
 
 ![Rev A, run clean-2](runs/routed_reva.png)
 
@@ -44,7 +57,8 @@ thread count (12), once and without a stop, on 2026-12-28 and 29 (runs/make_sign
 
 ## Targets
 
-Both revisions' figures come from run clean-2: `make signoff RECORD=--record` on a fresh clone of commit
+These are release 1.2's figures, of the RTL before commit 6debe91 and the clock tree before commit ab8f090,
+except the bench rows of the current RTL and the skew row over every sink. Both revisions' figures come from run clean-2: `make signoff RECORD=--record` on a fresh clone of commit
 dea7b0f with build/ empty, whose two sign-off runs (`signoff run signoff/rds_scanner.toml -j 6 --record`
 and `signoff run signoff/rds_scanner_eco.toml -j 6 --record`, started by the make) both end SIGNOFF PASS; `--record` wrote runs/signoff.csv,
 rev A's rows unchanged and rev B's with setup +11.1 ps (was +11.0), 98.90 mW and 600,600 um of wire. Rev A's
@@ -55,9 +69,9 @@ figures equal those of runs clean-1 and repair-b16-8. Runs are listed in runs/ru
 | events per cycle, four ports to distinct banks | at least 4.0 | 4.0 | 4.0 (rev B's sign-off bench) | bench `test=workload` |
 | events per cycle, one bank, distinct words | at least 0.5 | 0.5 | 0.5 (rev B's sign-off bench) | bench `test=workload` |
 | read event to refresh request on a crossing | at most 8 cycles | 7 | 7 (rev B's sign-off bench) | bench `test=workload` |
-| bench on the RTL and both netlists | every run passes | every run on the RTL (16 of 16 items), and on the synthesised and final netlists (24 of 24) | every run on rev B's RTL with the bit clear and the retry runs (16 of 16), and on rev B's synthesised and final netlists (24 of 24) | sign-off bench, gatesim |
-| mutants | 26 of 30, and 14 of 20 in control logic | 30 of 30, 19 of 20 | 30 of 30, 19 of 20 | sign-off mutants |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches | pass (3 of 3 items) | sign-off coverage |
+| bench on the RTL and both netlists | every run passes | current RTL (commit 62a5a18, CI rehearsal): every run (16 of 16 items); release 1.2: every run on the RTL and on the synthesised and final netlists (24 of 24) | current RTL: every run with the bit clear and the retry runs (16 of 16, `--only design,bench` on commit 6debe91); release 1.2: rev B's synthesised and final netlists (24 of 24) | sign-off bench, gatesim |
+| mutants | 26 of 30, and 14 of 20 in control logic | current RTL: 29 of 30, 20 of 20 (CI rehearsal of commit 62a5a18; survivor in the README's weaknesses); release 1.2: 30 of 30, 19 of 20 | release 1.2: 30 of 30, 19 of 20 | sign-off mutants |
+| coverage | 90% of lines and branches | current RTL: 100% of lines, 99.7% of branches (CI rehearsal of commit 62a5a18) | release 1.2: pass (3 of 3 items) | sign-off coverage |
 | core_clk 1.111 ns, setup at SS with OCV | slack not negative | +7.2 ps | +11.1 ps (sign-off, run clean-2; one register swapped to LVT after the route read -1.5 ps) | sign-off slack |
 | hold at SS, TT and FF | slack not negative | met at every corner in both modes (+1.5 ps at FF in the flow's report) | met at every corner in both modes: +7.5 ps at SS, +3.3 at TT, +1.5 at FF (sign-off, run clean-2) | sign-off slack |
 | Liberty slew at SS | at most 320 ps | no pin over | no pin over (sign-off electrical, 13 of 13) | sign-off electrical |
@@ -66,14 +80,15 @@ figures equal those of runs clean-1 and repair-b16-8. Runs are listed in runs/ru
 | starting utilization | 53% | 52.7% (58.0% routed, without fill) | rev A's floorplan | `make utilization` |
 | signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 for the grid | M8 and M9 frozen | sign-off routing |
 | SLVT share | at most 32% | 0.44% (310 cells) | 0.44% (310 cells) | `make slvt-share` |
-| core_clk skew | at most 80 ps | 78.0 ps at SS, 58.6 at TT, 57.1 at FF; port registers at most 43.5 ps from their mean at SS (limit 55.6) | 78.6 ps at SS, 58.7 at TT, 57.1 at FF (run clean-2; 80.0 ps at SS on clean-1's second rev B route, without the keep-out); port registers at most 44.0 ps from their mean at SS | `make check-skew`, sign-off clocks |
+| core_clk skew over every sink, SRAM clock pins included | at most 80 ps | **missed on release 1.2's layout: 129.7 ps at SS, 88.6 at TT, 74.5 at FF** (flops alone 78.0 / 58.6 / 57.1, SRAMs 644.3 to 721.3 ps at SS); port registers at most 43.5 ps from their mean at SS (limit 55.6). New tree (run clean-3): 62.7 ps at SS on the placement estimate, 70.6 ps on the global route's; not yet routed | **missed on release 1.2's layout: 130.1 ps at SS, 88.0 at TT, 73.9 at FF** (flops alone 78.6 / 58.7 / 57.1); port registers at most 44.0 ps from their mean at SS | `make check-skew` (release 1.2: flops alone; SRAM figures from `make integration-figures`), signoff/pending |
 | clock-pin slew at TT | at most 60 ps | 50.7 ps | 50.7 ps | `make check-slew` |
 | idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.20% (1.158 mW idle, 16.085 mW full load at TT, run clean-2) | `make idle-power` |
 | static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | 1.64% (11.5 mV worst) | sign-off ir |
 | DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,755 markers of 16 rules that stock blocks break are not judged) | clean: LVS 7 of 7, sign-off's routing check 0 markers over the whole die; DRC has no marker in the 107 of 532 windows that the deck sampled (36,885 markers of 16 rules that stock blocks break are not judged; run clean-2) | sign-off drc, lvs |
 | instance budget of the ECO | at most 2% added or moved | | 0.49% (340 added, 0 moved, 112 removed of 69,845 rev A standard cells, `make check-eco` on the final layout of run clean-2): pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9 (3 cells resized: the swaps); rev B's route laid 1,148 nets and 69,777 nets kept every wire of rev A (route summary), sign-off's nets_rerouted 1,178 | `make check-eco`, sign-off frozen |
 
-signoff/pending is empty: no item is open. Releases 1.0, 1.1 and 1.2 and their notes are in doc/release.rst.
+signoff/pending lists the skew of both revisions over every sink, open until the new layouts are signed off.
+Releases 1.0, 1.1 and 1.2 and their notes are in doc/release.rst.
 
 
 ## RTL freeze
