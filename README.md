@@ -107,6 +107,13 @@ failing test. Coverage runs in CI from the freeze on.
   settle it (sign-off mutants on the RTL of commit 6debe91). A hand mutant that drops `configured`
   from that clock-gate enable also changes power alone. An earlier draw left `op_move` stuck at 1 in a
   count lane, which only loads the data register while its valid bit is low.
+- With the SRAMs levelled into the flops' window (commit ab8f090), the tree stage of run clean-3 inserted
+  3,920 hold buffers and ended at 74,414 standard cells, against 444 buffers and 70,717 cells in trial
+  cts-sram-1 with the SRAMs still early. Most sit on scan inputs; why the tree moved that count so much was
+  not traced (runs/core_reset_sram_skew.rst).
+- Each SRAM clock pin reads 78 to 80 ps of slew at SS on the global route's estimate, behind its own BUFx4 at
+  the pin. The route gate bounds only the flops' slew at SS; the SRAM pins are judged at TT on the routed
+  design, where release 1.2's tree, with the same buffer, passed.
 - The bench's quiet checkpoint is held to 6,144 x 5/4 cycles whatever BANKS is, so it would fail at
   BANKS = 8, where a checkpoint read takes 1.34 cycles a word (8,198 cycles in a simulation of the top). The
   bench runs at BANKS = 16 only.
