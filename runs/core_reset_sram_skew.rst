@@ -98,3 +98,15 @@ global route ran again and passed its gate::
 The skew check on the built tree (``4_cts.odb``, placement estimate) reads 62.7 / 45.2 / 48.3 ps at SS / TT /
 FF over 10,866 flops and 21 SRAMs (flops alone 51.4 ps at SS); the SRAMs are the latest sinks at SS
 (751.6 to 804.4 ps against a flop mean of 760.2).
+
+The detailed route (01:16 to 02:29 UTC) ended with 0 router markers. The skew check on its extraction
+(``5_3_fillcell.odb`` with ``5_3_fillcell.spef``, 2 threads beside the make)::
+
+    clock_skew WC PASS skew 76.9 ps (limit 80), 10866 flops and 21 SRAMs, latency 663.5 to 740.3 ps, SPEF 5_3_fillcell.spef
+      earliest g_lane[15].u_count_lane.g_ram.u_count_ram.write_data[51]/CLK, latest g_lane[8].u_count_lane.g_ram.u_count_ram.u_macro/clk
+      flops 75.0 ps apart, mean 699.3 ps; SRAMs 691.7 to 740.3 ps
+    clock_skew TC PASS skew 57.2 ps (limit 80), ...
+    clock_skew BC PASS skew 50.8 ps (limit 80), ...
+
+Clean-1 and clean-2 read 130.2 ps at SS over the flops alone at this stage; the post-route repair's levelling
+then follows.
