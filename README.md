@@ -21,8 +21,10 @@ the levelling and the route gate count every core_clk sink. Over every sink, rel
 129.7 ps (rev A) and 130.1 ps (rev B) at SS against the limit of 80, where the check had counted the flops
 alone (78.0 and 78.6 ps). Both changes need a new layout of both revisions: run clean-3 (`make signoff
 RECORD=--record` on a fresh clone, runs/core_reset_sram_skew.rst) has built rev A's tree (62.7 ps at SS over
-every sink on the placement estimate) and passed the route gate (70.6 ps on the global route's estimate),
-and its later stages, rev B's chain and both sign-off runs are still to run. The pictures, the targets table
+every sink on the placement estimate), passed the route gate (70.6 ps on the global route's estimate) and
+routed clean (0 markers; 76.9 / 57.2 / 50.8 ps at SS / TT / FF over every sink on its extraction); rev A's
+post-route repair, final layout, project checks and sign-off run, rev B's chain and rev B's sign-off run are
+still to run. The pictures, the targets table
 and runs/signoff.csv below are release 1.2's, of the RTL and tree before these changes.
 
 ![Rev A, run clean-2](runs/routed_reva.png)
@@ -80,7 +82,7 @@ figures equal those of runs clean-1 and repair-b16-8. Runs are listed in runs/ru
 | starting utilization | 53% | 52.7% (58.0% routed, without fill) | rev A's floorplan | `make utilization` |
 | signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 for the grid | M8 and M9 frozen | sign-off routing |
 | SLVT share | at most 32% | 0.44% (310 cells) | 0.44% (310 cells) | `make slvt-share` |
-| core_clk skew over every sink, SRAM clock pins included | at most 80 ps | **missed on release 1.2's layout: 129.7 ps at SS, 88.6 at TT, 74.5 at FF** (flops alone 78.0 / 58.6 / 57.1, SRAMs 644.3 to 721.3 ps at SS); port registers at most 43.5 ps from their mean at SS (limit 55.6). New tree (run clean-3): 62.7 ps at SS on the placement estimate, 70.6 ps on the global route's; not yet routed | **missed on release 1.2's layout: 130.1 ps at SS, 88.0 at TT, 73.9 at FF** (flops alone 78.6 / 58.7 / 57.1); port registers at most 44.0 ps from their mean at SS | `make check-skew` (release 1.2: flops alone; SRAM figures from `make integration-figures`), signoff/pending |
+| core_clk skew over every sink, SRAM clock pins included | at most 80 ps | **missed on release 1.2's layout: 129.7 ps at SS, 88.6 at TT, 74.5 at FF** (flops alone 78.0 / 58.6 / 57.1, SRAMs 644.3 to 721.3 ps at SS); port registers at most 43.5 ps from their mean at SS (limit 55.6). New tree (run clean-3): 62.7 ps at SS on the placement estimate, 70.6 ps on the global route's, 76.9 / 57.2 / 50.8 ps at SS / TT / FF on the extraction of its first detailed route, before the post-route levelling | **missed on release 1.2's layout: 130.1 ps at SS, 88.0 at TT, 73.9 at FF** (flops alone 78.6 / 58.7 / 57.1); port registers at most 44.0 ps from their mean at SS | `make check-skew` (release 1.2: flops alone; SRAM figures from `make integration-figures`), signoff/pending |
 | clock-pin slew at TT | at most 60 ps | 50.7 ps | 50.7 ps | `make check-slew` |
 | idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.20% (1.158 mW idle, 16.085 mW full load at TT, run clean-2) | `make idle-power` |
 | static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | 1.64% (11.5 mV worst) | sign-off ir |
