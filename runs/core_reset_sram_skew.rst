@@ -110,3 +110,11 @@ The detailed route (01:16 to 02:29 UTC) ended with 0 router markers. The skew ch
 
 Clean-1 and clean-2 read 130.2 ps at SS over the flops alone at this stage; the post-route repair's levelling
 then follows.
+
+The post-route repair (from 02:30) levelled the leaves (window 715.1 to 777.1 ps at the slow corner with both
+corners loaded, 11 buffers on early leaves, one buffer taken out, the receiver of
+``g_lane[8].u_count_lane.g_ram.u_count_ram.u_macro`` moved ahead of its branch's root buffer, 46.7 ps
+earlier; 715.2 to 781.8 ps expected), repaired slew, setup and hold (42 cells new or resized) and routed
+every signal net again: 22,067, 2,945, 1,890, 45, 6 and then 0 markers. The run was stopped at 04:13 UTC,
+before the repair wrote its database, to end the session; the final layout, its skew and the sign-off runs
+were not reached.
