@@ -115,6 +115,45 @@ The post-route repair (from 02:30) levelled the leaves (window 715.1 to 777.1 ps
 corners loaded, 11 buffers on early leaves, one buffer taken out, the receiver of
 ``g_lane[8].u_count_lane.g_ram.u_count_ram.u_macro`` moved ahead of its branch's root buffer, 46.7 ps
 earlier; 715.2 to 781.8 ps expected), repaired slew, setup and hold (42 cells new or resized) and routed
-every signal net again: 22,067, 2,945, 1,890, 45, 6 and then 0 markers. The run was stopped at 04:13 UTC,
-before the repair wrote its database, to end the session; the final layout, its skew and the sign-off runs
-were not reached.
+every signal net again: 22,067, 2,945, 1,890, 45, 6 and then 0 markers, and wrote its database at 03:53 UTC.
+The swaps on the routed layout made one swap (scan_out_buffer_16 to BUFx2 for slew; hold WNS 3.1 ps at FF
+before and after), and the final stage wrote the GDS at 03:59. The project checks of ``make final-checks``
+had passed skew, clock_slew, utilization, slvt_share, scan_shift and four_state when the run was stopped at
+04:13 UTC, in idle_power, to end the session. (This record and the closing note of that session said that the
+run had stopped before the repair wrote its database; the make log shows that it had not.)
+
+Rev A's end of the run
+~~~~~~~~~~~~~~~~~~~~~~
+
+On 2026-12-30 at 04:33 UTC the same ``make signoff RECORD=--record`` went on in the same clone and build
+folder, still at commit bc0c719. Every stamp held, so no flow stage ran again; ``make final-checks`` ran
+all of its checks again on the final layout, and every one passed (04:35 to 04:52)::
+
+    clock_skew WC PASS skew 66.9 ps (limit 80), 10866 flops and 21 SRAMs, latency 671.7 to 738.6 ps, SPEF 6_final.spef
+    clock_skew TC PASS skew 44.8 ps (limit 80), 10866 flops and 21 SRAMs, latency 469.7 to 514.4 ps, SPEF 6_final.spef
+    clock_skew BC PASS skew 39.4 ps (limit 80), 10866 flops and 21 SRAMs, latency 353.3 to 392.6 ps, SPEF 6_final.spef
+      535 registers on port paths, farthest 42.5 ps from their mean at SS (window 55)
+    clock_slew TC func PASS worst 51.1 ps at _92477_/CLK (limit 60 ps), 11398 pins
+    clock_slew WC func REPORT worst 79.0 ps at g_lane[9].u_count_lane.g_ram.u_count_ram.u_macro/clk (binding at TC only)
+    PASS utilization: starting 52.9%, target 53% within 1 point
+    PASS slvt_share: 223 SLVT cells, 0.30% of standard cells, limit 32%
+    SCAN SHIFT PASS: 17 chains
+    FOUR STATE PASS: 4 groups
+    IDLE POWER PASS: ratio 7.28% (limit 15%)   (1.178 mW idle, 16.178 mW full load, standard cells at TT)
+    check_views: every check passed
+
+Rev A's sign-off run (``signoff run signoff/rds_scanner.toml -j 6 --record``, 04:53 to 05:23 UTC) ended::
+
+    SIGNOFF PASS rds_scanner: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+
+Its figures: setup +9.6 ps at SS (bulk_pending to the clock gate _92581__level_1), hold +17.7 / +12.7 / +3.2 ps
+at SS / TT / FF, core_clk skew 66.9 ps, the port registers' window 38.6 ps at SS against 55.6, clock-pin slew
+33.4 ps at TT over the flops, IR drop 1.64% (11.5 mV, VSS) and 1.22% (VDD) at 99.0 mW, 0 DRC markers in the
+sampled windows (36,497 markers in 14 rules that stock blocks break, not judged), LVS 7 of 7, 55,515 cells
+synthesised and 74,833 placed, mutants 29 of 30 and 20 of 20, coverage 100% of lines and 99.7% of branches,
+gatesim 24 of 24 (RTL, synthesised and final netlists). ``--record`` wrote rev A's rows of runs/signoff.csv.
+
+``lock`` was not applicable in that run: the clone stood in a folder whose parent holds no locked limits. A
+link to them was added beside the clone at 05:24 UTC, before rev B's sign-off run, and
+``signoff run signoff/rds_scanner.toml --only lock`` then passed (2 of 2) on the same files. A whole second
+sign-off run of rev A with the lock compared (``-j 3``, beside rev B's chain) follows below.

@@ -489,14 +489,17 @@ figures rest on a typical-only view, so every slack here is an estimate.
      -
      - 10,278.8 (73,283 cells)
    * - clean-3
-     - make signoff on a fresh clone, commit ab8f090 then bc0c719, 12 threads
-     - global route (then detailed route)
-     - +10.2
+     - ``make signoff RECORD=--record`` on a fresh clone, commit ab8f090 then bc0c719, build/ empty, 12
+       threads, 2026-12-30 00:05 to 04:13 UTC and, resumed from its stamps, from 04:33
+     - rev A: both detailed routes 0 markers; project checks pass (skew over every sink 66.9 / 44.8 / 39.4 ps
+       at SS / TT / FF); SIGNOFF PASS, 27 passed (lock not applicable in the clone's folder; passed on its
+       own). Global route: +10.2 ps, 0 overflow
+     - +9.6 (rev A, sign-off, SS)
      - 0
-     - +23.3
+     - +3.2 (rev A, FF)
      - 0
-     -
-     - 10,390.6 (74,796 cells)
+     - sign-off routing 0, DRC and LVS clean (rev A)
+     - 10,394.3 (rev A, 74,833 cells)
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off

@@ -6,19 +6,19 @@ rds_scanner,bench_full_load_start_ns,8637.5
 rds_scanner,bench_idle_end_ns,42959.3
 rds_scanner,bench_idle_start_ns,40735.3
 rds_scanner,bench_worst_events_per_cycle,0.5
-rds_scanner,cell_area_um2,9984.12
+rds_scanner,cell_area_um2,10394.3
 rds_scanner,core_area_um2,46865.4
 rds_scanner,die_area_um2,48794.6
 rds_scanner,excepted_endpoints,536
 rds_scanner,exceptions,8
-rds_scanner,hold_slack_ns,0.001529
+rds_scanner,hold_slack_ns,0.00315
 rds_scanner,max_delays_ns,1.111
 rds_scanner,period_ns,1.111
-rds_scanner,power_mw,98.8398
-rds_scanner,setup_slack_ns,0.007205
-rds_scanner,synth_cells,54701
-rds_scanner,timed_endpoints,48780
-rds_scanner,wire_length_um,594646
+rds_scanner,power_mw,98.9942
+rds_scanner,setup_slack_ns,0.009589
+rds_scanner,synth_cells,55515
+rds_scanner,timed_endpoints,48792
+rds_scanner,wire_length_um,603435
 rds_scanner_eco,bench_crossing_latency_cycles,7
 rds_scanner_eco,bench_events_per_cycle,4
 rds_scanner_eco,bench_full_load_end_ns,11306.3

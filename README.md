@@ -13,21 +13,22 @@ Rev B is the retry ECO of the requirements: a read with its retry flag counts tw
 RETRY_MODE bit 0 is set. It is built on rev A's routed layout and keeps its outline, pins, macros, clock tree
 cells and power grid.
 
-**State of this commit: neither revision's layout is rebuilt yet, so neither is signed off.** Commit 6debe91
-mends two faults that lost function across a core reset (a CONTROL start written in or just after a core
-reset started no pass; a core reset during an epoch advance, or an EPOCH write just after one, skipped expiry
-passes). From commit ab8f090 the clock tree levels the 21 SRAM clock pins with the flops, and the skew check,
-the levelling and the route gate count every core_clk sink. Over every sink, release 1.2's layouts read
-129.7 ps (rev A) and 130.1 ps (rev B) at SS against the limit of 80, where the check had counted the flops
-alone (78.0 and 78.6 ps). Both changes need a new layout of both revisions: run clean-3 (`make signoff
-RECORD=--record` on a fresh clone, runs/core_reset_sram_skew.rst) has built rev A's tree (62.7 ps at SS over
-every sink on the placement estimate), passed the route gate (70.6 ps on the global route's estimate) and
-routed clean (0 markers; 76.9 / 57.2 / 50.8 ps at SS / TT / FF over every sink on its extraction); rev A's
-post-route repair, final layout, project checks and sign-off run, rev B's chain and rev B's sign-off run are
-still to run. The pictures, the targets table
-and runs/signoff.csv below are release 1.2's, of the RTL and tree before these changes.
+**State of this commit: rev A is laid out again and signed off; rev B's new layout is still to come.**
+Commit 6debe91 mends two faults that lost function across a core reset (a CONTROL start written in or just
+after a core reset started no pass; a core reset during an epoch advance, or an EPOCH write just after one,
+skipped expiry passes). From commit ab8f090 the clock tree levels the 21 SRAM clock pins with the flops, and
+the skew check, the levelling and the route gate count every core_clk sink. Over every sink, release 1.2's
+layouts read 129.7 ps (rev A) and 130.1 ps (rev B) at SS against the limit of 80, where the check had
+counted the flops alone (78.0 and 78.6 ps). Run clean-3 (`make signoff RECORD=--record` on a fresh clone of
+commit bc0c719 with build/ empty, at 12 threads, resumed once from its stamps; runs/core_reset_sram_skew.rst)
+has rebuilt rev A from the mended RTL and the new tree: both detailed routes 0 markers, every project check
+of `make final-checks` passes, core_clk skew over every sink 66.9 / 44.8 / 39.4 ps at SS / TT / FF, and its
+sign-off run ends `SIGNOFF PASS rds_scanner: 27 passed` (the locked limits were not in reach of the clone's
+folder there, so `lock` was not applicable; it passes on its own on the same files). Rev B's chain on that
+layout is running in the same make; rev B is not signed off at this commit. The rev A column of the targets
+table below is run clean-3's; the rev B column and the picture of rev B are release 1.2's.
 
-![Rev A, run clean-2](runs/routed_reva.png)
+![Rev A, run clean-3](runs/routed_reva.png)
 
 ![Rev B, run clean-2](runs/routed_revb.png)
 
@@ -59,37 +60,38 @@ thread count (12), once and without a stop, on 2026-12-28 and 29 (runs/make_sign
 
 ## Targets
 
-These are release 1.2's figures, of the RTL before commit 6debe91 and the clock tree before commit ab8f090,
-except the bench rows of the current RTL and the skew row over every sink. Both revisions' figures come from run clean-2: `make signoff RECORD=--record` on a fresh clone of commit
-dea7b0f with build/ empty, whose two sign-off runs (`signoff run signoff/rds_scanner.toml -j 6 --record`
-and `signoff run signoff/rds_scanner_eco.toml -j 6 --record`, started by the make) both end SIGNOFF PASS; `--record` wrote runs/signoff.csv,
-rev A's rows unchanged and rev B's with setup +11.1 ps (was +11.0), 98.90 mW and 600,600 um of wire. Rev A's
-figures equal those of runs clean-1 and repair-b16-8. Runs are listed in runs/runs.rst.
+Rev A's figures come from run clean-3: `make signoff RECORD=--record` on a fresh clone of commit bc0c719
+with build/ empty, whose rev A sign-off run (`signoff run signoff/rds_scanner.toml -j 6 --record`, started by
+the make) ends SIGNOFF PASS and wrote rev A's rows of runs/signoff.csv; the project checks are those of its
+`make final-checks` (runs/core_reset_sram_skew.rst). Rev B's figures are still release 1.2's, of the RTL
+before commit 6debe91 and the clock tree before commit ab8f090, from run clean-2 (`make signoff
+RECORD=--record` on a fresh clone of commit dea7b0f, runs/make_signoff_1.rst), except the bench rows of the
+current RTL and the skew row over every sink. Runs are listed in runs/runs.rst.
 
 | target | specification | rev A | rev B | run |
 |---|---|---|---|---|
 | events per cycle, four ports to distinct banks | at least 4.0 | 4.0 | 4.0 (rev B's sign-off bench) | bench `test=workload` |
 | events per cycle, one bank, distinct words | at least 0.5 | 0.5 | 0.5 (rev B's sign-off bench) | bench `test=workload` |
 | read event to refresh request on a crossing | at most 8 cycles | 7 | 7 (rev B's sign-off bench) | bench `test=workload` |
-| bench on the RTL and both netlists | every run passes | current RTL (commit 62a5a18, CI rehearsal): every run (16 of 16 items); release 1.2: every run on the RTL and on the synthesised and final netlists (24 of 24) | current RTL: every run with the bit clear and the retry runs (16 of 16, `--only design,bench` on commit 6debe91); release 1.2: rev B's synthesised and final netlists (24 of 24) | sign-off bench, gatesim |
-| mutants | 26 of 30, and 14 of 20 in control logic | current RTL: 29 of 30, 20 of 20 (CI rehearsal of commit 62a5a18; survivor in the README's weaknesses); release 1.2: 30 of 30, 19 of 20 | release 1.2: 30 of 30, 19 of 20 | sign-off mutants |
-| coverage | 90% of lines and branches | current RTL: 100% of lines, 99.7% of branches (CI rehearsal of commit 62a5a18) | release 1.2: pass (3 of 3 items) | sign-off coverage |
-| core_clk 1.111 ns, setup at SS with OCV | slack not negative | +7.2 ps | +11.1 ps (sign-off, run clean-2; one register swapped to LVT after the route read -1.5 ps) | sign-off slack |
-| hold at SS, TT and FF | slack not negative | met at every corner in both modes (+1.5 ps at FF in the flow's report) | met at every corner in both modes: +7.5 ps at SS, +3.3 at TT, +1.5 at FF (sign-off, run clean-2) | sign-off slack |
-| Liberty slew at SS | at most 320 ps | no pin over | no pin over (sign-off electrical, 13 of 13) | sign-off electrical |
-| size | about 50,000 cells | 54,701 synthesised at BANKS = 16 (53,305 at the first synthesis), 69,845 routed | 55,131 synthesised (rev B's own synthesis); 339 added by the patch and 1 delay cell by the hold repair, 112 removed (70,073 routed) | sign-off size, placement; `make check-eco` |
+| bench on the RTL and both netlists | every run passes | every run on the RTL (16 of 16 items) and on the synthesised and final netlists (gatesim 24 of 24; sign-off run of clean-3) | current RTL: every run with the bit clear and the retry runs (16 of 16, `--only design,bench` on commit 6debe91); release 1.2: rev B's synthesised and final netlists (24 of 24) | sign-off bench, gatesim |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 (sign-off run of clean-3; survivor in the README's weaknesses) | release 1.2: 30 of 30, 19 of 20 | sign-off mutants |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off run of clean-3) | release 1.2: pass (3 of 3 items) | sign-off coverage |
+| core_clk 1.111 ns, setup at SS with OCV | slack not negative | +9.6 ps (clean-3) | +11.1 ps (sign-off, run clean-2; one register swapped to LVT after the route read -1.5 ps) | sign-off slack |
+| hold at SS, TT and FF | slack not negative | met at every corner in both modes: +17.7 ps at SS, +12.7 at TT, +3.2 at FF (clean-3) | met at every corner in both modes: +7.5 ps at SS, +3.3 at TT, +1.5 at FF (sign-off, run clean-2) | sign-off slack |
+| Liberty slew at SS | at most 320 ps | no pin over (worst 313.3 ps, clean-3) | no pin over (sign-off electrical, 13 of 13) | sign-off electrical |
+| size | about 50,000 cells | 55,515 synthesised at BANKS = 16 (53,305 at the first synthesis, 54,701 before the core-reset mends), 74,833 routed (clean-3) | 55,131 synthesised (rev B's own synthesis); 339 added by the patch and 1 delay cell by the hold repair, 112 removed (70,073 routed) | sign-off size, placement; `make check-eco` |
 | outline | 3:2, long edges west and east | die 180.36 x 270.54 um, core 176.04 x 266.22 um | rev A's, frozen | sign-off placement |
-| starting utilization | 53% | 52.7% (58.0% routed, without fill) | rev A's floorplan | `make utilization` |
+| starting utilization | 53% | 52.9% (58.9% routed, without fill; clean-3) | rev A's floorplan | `make utilization` |
 | signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 for the grid | M8 and M9 frozen | sign-off routing |
-| SLVT share | at most 32% | 0.44% (310 cells) | 0.44% (310 cells) | `make slvt-share` |
-| core_clk skew over every sink, SRAM clock pins included | at most 80 ps | **missed on release 1.2's layout: 129.7 ps at SS, 88.6 at TT, 74.5 at FF** (flops alone 78.0 / 58.6 / 57.1, SRAMs 644.3 to 721.3 ps at SS); port registers at most 43.5 ps from their mean at SS (limit 55.6). New tree (run clean-3): 62.7 ps at SS on the placement estimate, 70.6 ps on the global route's, 76.9 / 57.2 / 50.8 ps at SS / TT / FF on the extraction of its first detailed route, before the post-route levelling | **missed on release 1.2's layout: 130.1 ps at SS, 88.0 at TT, 73.9 at FF** (flops alone 78.6 / 58.7 / 57.1); port registers at most 44.0 ps from their mean at SS | `make check-skew` (release 1.2: flops alone; SRAM figures from `make integration-figures`), signoff/pending |
-| clock-pin slew at TT | at most 60 ps | 50.7 ps | 50.7 ps | `make check-slew` |
-| idle over full-load standard-cell power | at most 15% | 7.21% (1.156 mW idle, 16.020 mW full load at TT) | 7.20% (1.158 mW idle, 16.085 mW full load at TT, run clean-2) | `make idle-power` |
-| static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 98.8 mW | 1.64% (11.5 mV worst) | sign-off ir |
-| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,755 markers of 16 rules that stock blocks break are not judged) | clean: LVS 7 of 7, sign-off's routing check 0 markers over the whole die; DRC has no marker in the 107 of 532 windows that the deck sampled (36,885 markers of 16 rules that stock blocks break are not judged; run clean-2) | sign-off drc, lvs |
+| SLVT share | at most 32% | 0.30% (223 cells, clean-3) | 0.44% (310 cells) | `make slvt-share` |
+| core_clk skew over every sink, SRAM clock pins included | at most 80 ps | **met: 66.9 ps at SS, 44.8 at TT, 39.4 at FF** over 10,866 flops and 21 SRAMs (clean-3; release 1.2's layout read 129.7 ps at SS over every sink); port registers at most 42.5 ps from their mean at SS (limit 55.6) | **missed on release 1.2's layout: 130.1 ps at SS, 88.0 at TT, 73.9 at FF** (flops alone 78.6 / 58.7 / 57.1); port registers at most 44.0 ps from their mean at SS | `make check-skew` (release 1.2: flops alone; SRAM figures from `make integration-figures`), signoff/pending |
+| clock-pin slew at TT | at most 60 ps | 51.1 ps (clean-3) | 50.7 ps | `make check-slew` |
+| idle over full-load standard-cell power | at most 15% | 7.28% (1.178 mW idle, 16.178 mW full load at TT, clean-3) | 7.20% (1.158 mW idle, 16.085 mW full load at TT, run clean-2) | `make idle-power` |
+| static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 99.0 mW (clean-3) | 1.64% (11.5 mV worst) | sign-off ir |
+| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,497 markers of 14 rules that stock blocks break are not judged; clean-3) | clean: LVS 7 of 7, sign-off's routing check 0 markers over the whole die; DRC has no marker in the 107 of 532 windows that the deck sampled (36,885 markers of 16 rules that stock blocks break are not judged; run clean-2) | sign-off drc, lvs |
 | instance budget of the ECO | at most 2% added or moved | | 0.49% (340 added, 0 moved, 112 removed of 69,845 rev A standard cells, `make check-eco` on the final layout of run clean-2): pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9 (3 cells resized: the swaps); rev B's route laid 1,148 nets and 69,777 nets kept every wire of rev A (route summary), sign-off's nets_rerouted 1,178 | `make check-eco`, sign-off frozen |
 
-signoff/pending lists the skew of both revisions over every sink, open until the new layouts are signed off.
+signoff/pending lists rev B's skew over every sink, open until rev B's new layout is signed off.
 Releases 1.0, 1.1 and 1.2 and their notes are in doc/release.rst.
 
 
@@ -113,9 +115,10 @@ failing test. Coverage runs in CI from the freeze on.
   3,920 hold buffers and ended at 74,414 standard cells, against 444 buffers and 70,717 cells in trial
   cts-sram-1 with the SRAMs still early. Most sit on scan inputs; why the tree moved that count so much was
   not traced (runs/core_reset_sram_skew.rst).
-- Each SRAM clock pin reads 78 to 80 ps of slew at SS on the global route's estimate, behind its own BUFx4 at
-  the pin. The route gate bounds only the flops' slew at SS; the SRAM pins are judged at TT on the routed
-  design, where release 1.2's tree, with the same buffer, passed.
+- Each SRAM clock pin reads 77 to 79 ps of slew at SS, behind its own BUFx4 at the pin (78 to 80 ps on the
+  global route's estimate, 79.0 ps worst on rev A's final extraction in run clean-3). The kit's limit of
+  60 ps binds at TT, where every clock pin, SRAMs included, is within it (51.1 ps worst, at a flop); the route
+  gate bounds only the flops' slew at SS, and the post-route repair leaves the SRAM leaves' slew as it is.
 - The bench's quiet checkpoint is held to 6,144 x 5/4 cycles whatever BANKS is, so it would fail at
   BANKS = 8, where a checkpoint read takes 1.34 cycles a word (8,198 cycles in a simulation of the top). The
   bench runs at BANKS = 16 only.
@@ -150,7 +153,7 @@ failing test. Coverage runs in CI from the freeze on.
   below it the leaves still take new neighbours (+1.1 fF on one leaf in trial keepout-1), and the route's
   own clock nets (the leaves that the new registers join, and those released on the new cells' shapes or at
   markers, 148 in run clean-2) are laid again without one.
-- The block's worst hold at FF is +1.5 ps (both revisions). The sign-off command's notes on closing (its section
+- The block's worst hold at FF is +3.2 ps in rev A (run clean-3) and +1.5 ps in release 1.2's rev B. The sign-off command's notes on closing (its section
   on asap7 at 20,000 cells and more) report that flat timing of a top read hold inside a block 4 to 6 ps
   worse than the block alone; chip integration should time the block flat, or add that margin at the top,
   before relying on the block's hold. This was not measured here.
@@ -164,7 +167,8 @@ failing test. Coverage runs in CI from the freeze on.
   below M1 (wells, implants and the Vt layers at a swapped cell's edges) outside the sampled windows. The
   swaps exchange only BUFx2 for HB2xp67 and RVT for LVT, so a hold path with no buffer and a clock leaf of
   more than eight registers cannot be mended there.
-- Rev A's skew meets 80 ps at SS by 2.0 ps (78.0 ps), on the levelling of the post-route repair.
+- Rev A's skew over every sink meets 80 ps at SS by 13.1 ps (66.9 ps in run clean-3), on the levelling of the
+  post-route repair; on the first detailed route's extraction, before that levelling, it read 76.9 ps.
 - The paths that rev B kept as rev A laid them do not all keep rev A's timing: on run clean-2's layouts 83% of
   them at SS and 97% at FF moved by at most 1 ps, and the rest by up to 31.6 ps at SS (on a path with 150 ps of
   slack), through coupling to nets that rev B's route laid beside or away from a kept wire (the three largest
