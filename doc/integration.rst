@@ -112,7 +112,7 @@ joined. The measured drop of each revision is in the README's targets table.
 Measured figures, rev A
 -----------------------
 
-These are the figures of run repair-b16-8 (flow and checks of commit 2d08a1e), written by
+These are the figures of run clean-3 (rev A's final layout from the flow of commit bc0c719), written by
 ``make integration-figures``.
 
 .. include:: integration_figures_reva.rst
@@ -121,8 +121,10 @@ Measured figures, rev B
 -----------------------
 
 These are the figures of run eco-b16-9 (ECO of commit 0788223), written by ``make integration-figures-eco``.
-Rev B misses hold at two scan inputs on that layout (signoff/pending), so its port budgets and chains stand
-as measured, not as signed off.
+That layout is older than release 1.2's rev B and than the RTL and clock tree of commits 6debe91 and ab8f090,
+and it missed hold at two scan inputs, so its port budgets and chains stand as measured there and do not
+describe a signed-off rev B. They are written again when rev B's chain on rev A's new layout (run clean-3)
+ends.
 
 .. include:: integration_figures_revb.rst
 

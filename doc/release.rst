@@ -1,6 +1,36 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of ``rds_scanner`` is the commit that adds these notes. It signs off rev A, built from the RTL
+with the core-reset mends (commit 6debe91) and the clock tree that levels the 21 SRAM clock pins with the
+flops (commits ab8f090 and bc0c719). Rev B is not signed off at this commit: release 1.2's rev B is of the
+RTL and tree before these changes, and rev B's chain on the new rev A layout has not ended (its row
+``eco_skew`` stays in signoff/pending). Every file that rev A's stamps and sign-off runs read is as at commit
+bc0c719, with the rows of runs/signoff.csv that the run wrote; the later commits change only records,
+documents, the README and signoff/pending.
+
+How it was built and signed off. Run clean-3 (runs/core_reset_sram_skew.rst) is ``make signoff
+RECORD=--record`` on a fresh clone with build/ empty, at the Makefile's 12 threads, started at commit ab8f090,
+moved to bc0c719 after its route gate stopped on the SRAM pins' slew, and resumed once from its stamps in a
+later session with no flow stage run again:
+
+- Both detailed routes of rev A ended with 0 router markers. Every project check of ``make final-checks``
+  passes: core_clk skew over every sink, flops and SRAMs, 66.9 / 44.8 / 39.4 ps at SS / TT / FF, port
+  registers within 42.5 ps of their mean, clock-pin slew 51.1 ps at TT, utilization, SLVT share (0.30%), scan
+  shift (17 chains), four-state, idle power 7.28%, hand-off views.
+- Its sign-off run ends ``SIGNOFF PASS rds_scanner: 27 passed`` (lock not applicable, since the clone's folder
+  had the locked limits out of reach; it passes on its own), setup +9.6 ps at SS, hold +3.2 ps at FF, and
+  ``--record`` wrote rev A's rows of runs/signoff.csv.
+- Its release run on the same layout, with the lock in reach, ends ``SIGNOFF PASS rds_scanner: 29 passed``,
+  lock 2 of 2 and record 22 of 22.
+
+Open in release 1.3: rev B's new layout and sign-off (``eco_skew``), and the README's known weaknesses, among
+them rev A's hold at FF of +3.2 ps against the 4 to 6 ps that flat timing at the top is reported to lose, and
+the SRAM clock pins' slew of 77 to 79 ps at SS (60 ps binds at TT, where they pass).
+
 Release 1.2
 -----------
 
@@ -74,8 +104,8 @@ From commit 6debe91 on, the RTL and the clock tree change, so release 1.2's layo
   its final layouts read 129.7 ps (rev A) and 130.1 ps (rev B) at SS against the limit of 80, so release 1.2
   misses that target in both revisions, although its sign-off runs pass. From commit ab8f090 the tree levels
   the SRAM clock pins with the flops, and every skew figure counts them (signoff/pending).
-- Run clean-3 (runs/core_reset_sram_skew.rst) builds both revisions again from these commits; neither is
-  signed off on main until it ends.
+- Run clean-3 (runs/core_reset_sram_skew.rst) builds both revisions again from these commits. Rev A is
+  signed off from it in release 1.3, above; rev B's chain has not ended.
 
 Release 1.1
 -----------

@@ -155,5 +155,34 @@ gatesim 24 of 24 (RTL, synthesised and final netlists). ``--record`` wrote rev A
 
 ``lock`` was not applicable in that run: the clone stood in a folder whose parent holds no locked limits. A
 link to them was added beside the clone at 05:24 UTC, before rev B's sign-off run, and
-``signoff run signoff/rds_scanner.toml --only lock`` then passed (2 of 2) on the same files. A whole second
-sign-off run of rev A with the lock compared (``-j 3``, beside rev B's chain) follows below.
+``signoff run signoff/rds_scanner.toml --only lock`` then passed (2 of 2) on the same files.
+
+Rev A's release run: ``signoff run signoff/rds_scanner.toml -j 3 --release --out <own folder>`` in the same
+clone (commit bc0c719 with the rows of runs/signoff.csv that rev A's run had just written, equal to those of
+commit 281b623; the clone's signoff/pending is empty), on the same final layout, started 05:27 UTC beside rev
+B's chain, with the lock in reach. It ran every check and ended::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    ...
+    PASS  gatesim      24 of 24 items passed, 3141 s
+    PASS  drc          3 of 3 items passed, 3442 s
+    PASS  mutants      2 of 2 items passed, 3470 s
+    PASS  rtl          6 of 6 items passed, 3739 s
+    PASS  goals        4 of 4 items passed, 0 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS rds_scanner: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure equals those of rev A's sign-off run above (setup +9.6 ps, hold +3.15 ps, 55,515 cells).
+
+Rev B's chain
+~~~~~~~~~~~~~
+
+``make signoff-eco``, the second half of the same make, started at 05:23 UTC on rev A's new final layout:
+rev B's synthesis, then the patch (05:26 to 05:33): 384 instances added, 0 moved, 104 removed; the new scan
+links' hold at SS and FF needed no buffer (worst 26.7 ps, ``u_config_sync.config_held[82]/SI``). Its held
+detailed route started at 05:33 and was stopped at 05:48 by its own memory guard (``eco: under 4 GB
+available, detailed route stopped``): rev A's release run beside it had taken the machine's free memory from
+22 GB to 5.6 GB within 90 s. The release run should not have run beside rev B's route; ``make signoff``
+itself runs nothing beside it. A tool interruption of the session then held every step until 08:27 UTC, when ``make signoff-eco
+RECORD=--record`` went on in the same clone with nothing beside it, from the patch's database (every stamp
+up to it held).

@@ -24,8 +24,10 @@ commit bc0c719 with build/ empty, at 12 threads, resumed once from its stamps; r
 has rebuilt rev A from the mended RTL and the new tree: both detailed routes 0 markers, every project check
 of `make final-checks` passes, core_clk skew over every sink 66.9 / 44.8 / 39.4 ps at SS / TT / FF, and its
 sign-off run ends `SIGNOFF PASS rds_scanner: 27 passed` (the locked limits were not in reach of the clone's
-folder there, so `lock` was not applicable; it passes on its own on the same files). Rev B's chain on that
-layout is running in the same make; rev B is not signed off at this commit. The rev A column of the targets
+folder there, so `lock` was not applicable; it passes on its own on the same files, and rev A's release run
+with the lock in reach passes, 29 checks). Rev B's chain on that layout has not ended: its held route was
+stopped by its memory guard when a sign-off run shared the machine, and it runs again; rev B is not signed
+off at this commit. The rev A column of the targets
 table below is run clean-3's; the rev B column and the picture of rev B are release 1.2's.
 
 ![Rev A, run clean-3](runs/routed_reva.png)
@@ -35,7 +37,10 @@ table below is run clean-3's; the rev B column and the picture of rev B are rele
 Release 1.0 (commit 77ac36e) was named before either revision was signed off, and it is not signed off.
 Release 1.1 (commit fb2d093, doc/release.rst) signs off rev A from one `make signoff-reva` on a clean
 checkout; rev B was not signed off at that commit. Release 1.2 (the commit that names it in doc/release.rst)
-signs off both revisions from run clean-2, below.
+signs off both revisions from run clean-2, below, with the RTL and tree before commits 6debe91 and ab8f090.
+Release 1.3 (the commit that names it in doc/release.rst) signs off rev A from run clean-3, whose release run
+(`signoff run signoff/rds_scanner.toml --release`, lock in reach) ends `SIGNOFF PASS rds_scanner: 29 passed`
+with record 22 of 22; rev B is not signed off at that commit.
 
 **Both revisions from one make signoff on an empty build folder (run clean-2).** A fresh clone of commit
 dea7b0f with build/ empty ran `make signoff RECORD=--record`, the README's command with the Makefile's own
