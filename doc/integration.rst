@@ -120,11 +120,11 @@ These are the figures of run clean-3 (rev A's final layout from the flow of comm
 Measured figures, rev B
 -----------------------
 
-These are the figures of run eco-b16-9 (ECO of commit 0788223), written by ``make integration-figures-eco``.
-That layout is older than release 1.2's rev B and than the RTL and clock tree of commits 6debe91 and ab8f090,
-and it missed hold at two scan inputs, so its port budgets and chains stand as measured there and do not
-describe a signed-off rev B. They are written again when rev B's chain on rev A's new layout (run clean-3)
-ends.
+These are the figures of run clean-4 (rev B's final layout on rev A's layout of run clean-3), written by
+scripts/integration_figures.tcl as ``make integration-figures-eco`` runs it. That layout is not signed off:
+its register ``ring_dirty`` lacks rev B's change (README), which a new patch and route will mend, and these
+figures are to be written again from that layout. Rev B's clock arrives later than rev A's at every sink
+(README, known weaknesses), so its latencies and port budgets are its own.
 
 .. include:: integration_figures_revb.rst
 

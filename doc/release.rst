@@ -31,6 +31,16 @@ Open in release 1.3: rev B's new layout and sign-off (``eco_skew``), and the REA
 them rev A's hold at FF of +3.2 ps against the 4 to 6 ps that flat timing at the top is reported to lose, and
 the SRAM clock pins' slew of 77 to 79 ps at SS (60 ps binds at TT, where they pass).
 
+After release 1.3
+~~~~~~~~~~~~~~~~~
+
+Release 1.3 stays as named above; no release names a rev B of the mended RTL yet. Run clean-4
+(runs/core_reset_sram_skew.rst) built rev B on rev A's layout, which it repeated line for line as run
+clean-3 laid it: every project check of rev B passes (core_clk skew over every sink 60.8 ps at SS), but rev
+B's sign-off run ends ``SIGNOFF FAIL rds_scanner_eco (not signed off): 26 passed; failed: gatesim, equiv,
+rtl``, since the patch left out rev B's change to the register ``ring_dirty``. signoff/pending lists the three
+checks.
+
 Release 1.2
 -----------
 

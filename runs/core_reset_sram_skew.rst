@@ -186,3 +186,96 @@ available, detailed route stopped``): rev A's release run beside it had taken th
 itself runs nothing beside it. A tool interruption of the session then held every step until 08:27 UTC, when ``make signoff-eco
 RECORD=--record`` went on in the same clone with nothing beside it, from the patch's database (every stamp
 up to it held).
+
+That session ended while the held route ran, before it wrote a database. At the next session the machine had
+been replaced and the clone's build folder was gone, so rev B's chain ran again from nothing in run clean-4.
+
+Run clean-4
+-----------
+
+``make signoff-eco RECORD=--record`` on a fresh clone of commit 2f4ab2f with build/ empty and the locked
+limits in reach, at the Makefile's 12 threads, with nothing else on the machine, from 2026-12-30 20:26 UTC.
+The target builds rev A's flow to its GDS, since rev B starts from rev A's final database, and then rev B's
+chain and sign-off run; rev A's project checks and sign-off run, done in run clean-3 on the same files, were
+not run again. Every file that rev A's stamps read is as at commit bc0c719.
+
+Rev A repeated run clean-3 line for line where both logs can be set side by side: the route gate's lines
+(setup WNS 10.2 ps, hold WNS 23.3 / 13.3 ps at SS / FF, overflow 0, core_clk sinks 800.8 to 871.4 ps, worst
+flop clock-pin slew 56.3 ps), the detailed route (20:50 to 21:57 UTC, 22,472 markers after the first
+iteration and 0 at its end), the post-route repair (21:57 to 23:14 UTC: window 715.1 to 777.1 ps, 11
+buffers on early leaves, one taken out, one late leaf moved up, 715.2 to 781.8 ps expected; its route
+22,067, 2,945, 1,890, 45, 6, 6 and 0 markers) and the swaps (one, scan_out_buffer_16 to BUFx2 for slew; hold
+WNS 3.1 ps at FF). So rev B starts from the layout that run clean-3 signed off as rev A.
+
+Rev B's chain:
+
+- Rev B's synthesis (23:19 to 23:21 UTC), then the patch (23:21 to 23:27, 350 s), which repeated the interrupted run of clean-3: 384 instances added, 0 moved,
+  104 removed (0.51% of 74,833 rev A standard cells), 11 buffers for the new loads, setup at SS on the
+  global route's estimates +8.3 ps, new scan links' hold at SS and FF 26.7 ps at worst, no buffer.
+- The held route (23:27 to 00:26 UTC, 56.5 min of routing and checks)::
+
+    nets routed 1457 (692 changed, 432 held nets in the new cells, 0 more named, 333 at markers of earlier passes), nets that kept every wire 74524
+    pass 1: 1124 nets routed, 74857 held, 17 router markers, 16.7 min
+    pass 2: 314 nets routed, 75667 held, 4 router markers, 13.9 min
+    pass 3: 76 nets routed, 75905 held, 0 router markers, 4.2 min
+    check of pass 3: 87 markers, 4.5 min
+    pass 4: 111 nets routed, 75870 held, 0 router markers, 7.3 min
+    check of pass 4: 12 markers, 3.9 min
+    pass 5: 14 nets routed, 75967 held, 0 router markers, 2.3 min
+    check of pass 5: 0 markers, 3.7 min
+    checks: all passed
+
+- The hold repair on rev B's own extraction found no hold miss (hold +16.4 ps at SS, +3.3 ps at FF; no
+  delay cell, no net to route again). Setup at SS on that extraction read -30.8 ps, at the clock-gate
+  enable ``_92428__level_1/ENA``.
+- The swaps on the routed layout: one for slew (``g_lane[6].u_count_lane.g_ram.u_count_ram.write_data[17]``
+  to SDFHx1, hold near it 20.3 ps) and one setup swap (``head_valid[0]`` to SDFHx1, hold near it 13.8 ps): setup WNS -30.8 to
+  +7.1 ps, hold WNS 3.3 ps at FF, kept. Fill and GDS followed (00:32 to 00:36 UTC).
+
+Rev B's project checks (``make eco-final-checks``, 00:38 to 01:03 UTC) all passed::
+
+    clock_skew WC PASS skew 60.8 ps (limit 80), 10883 flops and 21 SRAMs, latency 689.8 to 750.6 ps, SPEF 6_final.spef
+      535 registers on port paths, mean 713.4 ps, farthest 31.4 ps from a mean (window 55)
+    clock_skew TC PASS skew 44.4 ps (limit 80), 10883 flops and 21 SRAMs, latency 484.0 to 528.5 ps, SPEF 6_final.spef
+    clock_skew BC PASS skew 44.8 ps (limit 80), 10883 flops and 21 SRAMs, latency 360.1 to 404.9 ps, SPEF 6_final.spef
+    clock_slew TC func PASS worst 51.1 ps at _92477_/CLK (limit 60 ps), 11417 pins, SPEF 6_final.spef
+    PASS utilization: starting 52.5%, target 53% within 1 point
+    PASS slvt_share: 223 SLVT cells, 0.30% of standard cells, limit 32%
+    SCAN SHIFT PASS: 17 chains
+    FOUR STATE PASS: 4 groups
+    IDLE POWER PASS: ratio 7.28% (limit 15%)   (1.182 mW idle, 16.237 mW full load, standard cells at TT)
+    eco_budget: 384 added, 0 moved, 104 removed, of 74833 rev A standard cells: 0.51% added or moved (limit 2.0%)
+
+Every core_clk sink of rev B is later at SS than in rev A (689.8 to 750.6 ps against 671.7 to 738.6).
+``scripts/spef_compare.py`` on the two final extractions (clock nets): the root net ``core_clk`` gained
+3.75 fF (14.21 to 17.96 fF), 5.88 fF of it coupling to ``eco_net_393``, a net of the patch; no other clock net
+changed by more than 2.1 fF. Rev B's integration figures (doc/integration_figures_revb.rst) were written
+from this layout by scripts/integration_figures.tcl (``RDS_REVISION='rev B'``, 1 thread), PASS at three
+corners.
+
+Rev B's sign-off run (``signoff run signoff/rds_scanner_eco.toml -j 6 --record``, 01:03 to 01:36 UTC, locked
+limits in reach) ended::
+
+    FAIL  equiv        5 of 6 items passed, 376 s
+            fail registers: 1 of 11155 registers' next states differ from the synthesised netlist: ring_dirty
+    FAIL  gatesim      23 of 24 items passed, 1552 s
+            fail final/test=both_reset,then=retry: fails from seed1, seed2, seed3, ones: BENCH FAIL: 1082 errors in test retry, after: ERROR 31434.573 ns core cycle 28268: retry mixes: block 0x0104 count 4088, expected one of { 4599}
+    FAIL  rtl          5 of 6 items passed, 2020 s
+            fail registers: 1 of 11167 registers' next states differ from the RTL: ring_dirty
+    SIGNOFF FAIL rds_scanner_eco (not signed off): 26 passed; failed: gatesim, equiv, rtl; not applicable: antenna, rebuilt, levels, faults, record
+
+The other checks passed: lock, size, placement, structure, design, crossings, grid, frozen (9 of 9: 384 added,
+104 removed, 2 resized, 0 moved, nets_rerouted 1,477), bench (16 of 16), parasitics, electrical (worst slew
+319.1 ps at SS), slack (setup +7.1 ps at SS, ``head_valid[0]`` to ``_92428__level_1/ENA``; hold +16.4 / +13.1
+/ +3.3 ps at SS / TT / FF), corners, LVS (7 of 7), coverage (100% of lines, 99.7% of branches), macros,
+exceptions, clocks, constrained, sdc, power (99.1 mW), routing (0 violations, 0 shorts, 0 opens), IR (1.64% on
+VSS, 1.22% on VDD), DRC (0 markers in the 107 sampled windows; 36,936 stock markers not judged), mutants (29
+of 30, 20 of 20) and goals. ``--record`` wrote rev B's rows of runs/signoff.csv.
+
+Cause of the three failures: the RTL patch of rev B adds ``write_retry_mode`` to ``ring_dirty``'s next state in
+ring_node. The patch compares rev A's and rev B's register, SRAM and port inputs by random-simulation
+signatures (381 of 13,274 found to differ); ``ring_dirty``'s input was found equal, since no random pattern
+decoded a RETRY_MODE write, so its cone was not copied. On the final layout a RETRY_MODE write alone does not
+mark the ring's configuration dirty (by the RTL), which the failing retry run after both resets agrees with:
+its counts lack the doubling. Rev B is therefore not signed off from run clean-4; the
+patch must find every changed register input by a formal comparison, and rev B be patched and routed again.

@@ -500,6 +500,19 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 0
      - sign-off routing 0, DRC and LVS clean (rev A)
      - 10,394.3 (rev A, 74,833 cells)
+   * - clean-4
+     - ``make signoff-eco RECORD=--record`` on a fresh clone of commit 2f4ab2f, build/ empty, 12 threads,
+       2026-12-30 20:26 to 2026-12-31 01:36 UTC
+     - rev A's layout repeated clean-3 line for line; rev B: held route 0 router and 0 checker markers (1,457
+       nets routed, 74,524 kept every wire), every project check passes (skew over every sink 60.8 / 44.4 /
+       44.8 ps at SS / TT / FF); SIGNOFF FAIL rds_scanner_eco, 26 passed, equiv, rtl and gatesim fail at
+       ``ring_dirty``, which the patch did not change
+     - +7.1 (rev B, sign-off, SS, after one setup swap; -30.8 before it)
+     - 0
+     - +3.3 (rev B, FF)
+     - 0
+     - sign-off routing 0, DRC and LVS clean (rev B)
+     - 10,425.9 (rev B, 75,113 cells)
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off
@@ -509,4 +522,4 @@ rev A's sign-off), eco_revb.rst (rev B, the retry ECO), release_1_0.rst (the rel
 release_after_1_0.rst (the release runs of the later layouts), make_signoff_1.rst (make signoff from a clean
 checkout), eco_revb_held.rst (rev B on rev A's kept wires), release_1_1.rst (the release run of release 1.1),
 release_clean2.rst (the release runs of run clean-2), core_reset_sram_skew.rst (the core-reset mends, the SRAM
-clock trials and run clean-3).
+clock trials and runs clean-3 and clean-4).
