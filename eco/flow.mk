@@ -21,7 +21,7 @@ ECO_ORFS_ROUTE = $(subst flow/config.mk,flow/route.mk,$(ECO_ORFS))
 ECO_VARS = $(ECO_WORK)/objects/asap7/rds_scanner/$(ECO_VARIANT)/vars.sh
 ECO_OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 
-PATCH_INPUTS = flow/config.mk flow/route.mk flow/eco_patch.tcl flow/eco_logic.tcl flow/eco_load.tcl
+PATCH_INPUTS = flow/config.mk flow/route.mk flow/eco_patch.tcl flow/eco_logic.tcl flow/eco_equiv.tcl flow/eco_load.tcl
 ECO_ROUTE_INPUTS = flow/config.mk flow/route.mk flow/eco_route.sh flow/eco_route.tcl flow/held_route.tcl
 ECO_HOLD_INPUTS = flow/config.mk flow/route.mk flow/rds_scanner.sdc flow/derates.tcl flow/via_resistance.tcl flow/eco_hold.tcl \
 	flow/eco_route.sh flow/eco_route.tcl flow/held_route.tcl flow/eco_load.tcl
@@ -64,7 +64,7 @@ $(ECO_RESULTS)/5_1_eco.odb: $(ECO_STAMPS)/patch.sha
 	@mkdir -p $(ECO_REPORTS)
 	$(ECO_ORFS_ROUTE) vars >/dev/null
 	. $(ECO_VARS) && RDS_ECO_START=$(ECO_START) RDS_ECO_SDC=$(ECO_START_SDC) RDS_ECO_NETLIST_DB=$(ECO_NETLIST_DB) \
-		RDS_ECO_REPORT=$(ECO_REPORTS)/eco_patch.txt RDS_ECO_CELLS=$(ECO_REPORTS)/eco_patch_cells.txt RDS_ECO_LINK_MARGIN=$(ECO_LINK_MARGIN) RDS_ECO_OUTPUT=$@ \
+		RDS_ECO_REPORT=$(ECO_REPORTS)/eco_patch.txt RDS_ECO_CELLS=$(ECO_REPORTS)/eco_patch_cells.txt RDS_ECO_LINK_MARGIN=$(ECO_LINK_MARGIN) RDS_ECO_JOBS=$(NUM_CORES) RDS_ECO_OUTPUT=$@ \
 		$(ECO_OPENROAD) flow/eco_patch.tcl > $(ECO_REPORTS)/eco_patch.log 2>&1 \
 		|| { tail -n 30 $(ECO_REPORTS)/eco_patch.log; exit 1; }
 	cp $(ECO_START_SDC) $(ECO_RESULTS)/5_1_eco.sdc
@@ -252,6 +252,28 @@ check-eco-cases: $(ECO_CASE_ODB)
 	! RDS_ECO_ODB=$(ECO_CASES_RUN)/macro.odb RDS_ECO_START=$(ECO_START) $(CHECK_ECO) > $(ECO_CASES_RUN)/macro.log 2>&1
 	grep 'FAIL eco_budget macro: .* changed its master, place or orientation' $(ECO_CASES_RUN)/macro.log
 
+# FORMAL COMPARISON WITH REV B'S NETLIST
+# Every register, SRAM, clock gate and output port input of rev B's final layout against rev B's own synthesis,
+# exhaustively (scripts/eco_equiv.tcl), in NUM_CORES yosys runs side by side. The case check runs the same
+# comparison on rev A's final layout, which lacks rev B's changes, and must fail there, at ring_dirty's input
+# among others.
+EQUIV_ODB ?= $(ECO_RESULTS)/6_final.odb
+EQUIV_RUN = $(ECO_WORK)/equiv
+CHECK_EQUIV = $(ECO_OPENROAD) scripts/eco_equiv.tcl
+
+.PHONY: check-eco-equiv check-eco-equiv-cases
+
+check-eco-equiv: $(EQUIV_ODB) $(ECO_NETLIST_DB)
+	. $(ECO_VARS) && RDS_ECO_ODB=$(EQUIV_ODB) RDS_ECO_NETLIST_DB=$(ECO_NETLIST_DB) RDS_EQUIV_DIR=$(EQUIV_RUN)/final \
+		NUM_CORES=$(NUM_CORES) $(CHECK_EQUIV) > $(EQUIV_RUN).final.log 2>&1; rc=$$?; grep '^eco_equiv: [0-9PF]' $(EQUIV_RUN).final.log; \
+		grep '^eco_equiv: differs' $(EQUIV_RUN).final.log | head -n 20; exit $$rc
+
+check-eco-equiv-cases: $(ECO_START) $(ECO_NETLIST_DB)
+	. $(ECO_VARS) && RDS_ECO_ODB=$(ECO_START) RDS_ECO_NETLIST_DB=$(ECO_NETLIST_DB) RDS_EQUIV_DIR=$(EQUIV_RUN)/reva \
+		RDS_EQUIV_EXPECT_FAIL=1 NUM_CORES=$(NUM_CORES) $(CHECK_EQUIV) > $(EQUIV_RUN).reva.log 2>&1
+	grep '^eco_equiv: FAIL' $(EQUIV_RUN).reva.log
+	grep -x 'eco_equiv: differs in:ring_dirty/D' $(EQUIV_RUN).reva.log
+
 # SIGN-OFF OF REV B
 ECO_SIGNOFF_CONFIG = signoff/rds_scanner_eco.toml
 
@@ -280,7 +302,7 @@ ECO_FINAL_ODB = $(ECO_RESULTS)/6_final.odb
 ECO_FINAL_NETLIST = $(ECO_RESULTS)/6_final_logic.v
 ECO_FINAL_CHECKS = eco_skew:check-skew eco_clock_slew:check-slew eco_utilization:utilization \
 	eco_slvt_share:slvt-share eco_scan_shift:scan-shift eco_four_state:four-state eco_idle_power:idle-power \
-	eco_views:check-views-eco eco_budget:check-eco
+	eco_views:check-views-eco eco_budget:check-eco eco_equiv:check-eco-equiv eco_equiv_cases:check-eco-equiv-cases
 ECO_CHECK_VARS = CHECK_ODB=$(ECO_FINAL_ODB) CHECK_SPEF=$(ECO_RESULTS)/6_final.spef NETLIST=$(ECO_FINAL_NETLIST) \
 	CHECK_FLOORPLAN_ODB=$(RESULTS)/2_1_floorplan.odb CHECK_SYNTH_ODB=$(ECO_RESULTS)/1_synth.odb \
 	CLOCK_CHECK_ODB=$(ECO_FINAL_ODB) CLOCK_CHECK_SPEF=$(ECO_RESULTS)/6_final.spef

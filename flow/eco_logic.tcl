@@ -16,14 +16,7 @@ proc cell_function {master_name pin_name} {
     if {[dict exists $cell_functions $key]} {
         return [dict get $cell_functions $key]
     }
-    set port [lindex [get_lib_pins -quiet */$master_name/$pin_name] 0]
-    if {$port eq ""} {
-        error "eco_logic.tcl: no Liberty pin $key"
-    }
-    set function [$port function]
-    if {$function eq ""} {
-        error "eco_logic.tcl: $key has no function"
-    }
+    set function [liberty_function $master_name $pin_name]
     set inputs [lsort -unique [regexp -all -inline {[A-Za-z_][A-Za-z0-9_]*} $function]]
     set body [string map {! ~ * & + |} $function]
     regsub -all {[A-Za-z_][A-Za-z0-9_]*} $body {$&} body
@@ -34,6 +27,19 @@ proc cell_function {master_name pin_name} {
     return [list $name $inputs]
 }
 set cell_functions {}
+
+# The Liberty function of a cell's output pin, as OpenSTA prints it.
+proc liberty_function {master_name pin_name} {
+    set port [lindex [get_lib_pins -quiet */$master_name/$pin_name] 0]
+    if {$port eq ""} {
+        error "eco_logic.tcl: no Liberty pin $master_name/$pin_name"
+    }
+    set function [$port function]
+    if {$function eq ""} {
+        error "eco_logic.tcl: $master_name/$pin_name has no function"
+    }
+    return $function
+}
 
 proc random_word {} {
     return [expr {int(rand() * 4294967296.0)}]
@@ -302,4 +308,72 @@ proc is_standard_cell {master} {
 
 proc popcount {value} {
     return [string length [string map {0 {}} [format %llb $value]]]
+}
+
+# REV B NAMES
+# Rev A's scan swap gave the registers that drive an output port a _reg suffix (flow/port_names.tcl), and rev B's
+# netlist takes the same names. Synthesis numbers the few registers that it cannot name, so rev A and rev B
+# number them apart: such registers pair up in numeric order within each clock gate, and rev B's take rev A's
+# names. Returns a line for each register renamed so.
+proc align_revb_names {block revb} {
+    foreach inst [$revb getInsts] {
+        set name [string map {\\ ""} [$inst getName]]
+        if {[$revb findBTerm $name] eq "NULL"} {
+            continue
+        }
+        if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
+            $inst rename "${base}_reg\\\[$index\\\]"
+        } else {
+            $inst rename "${name}_reg"
+        }
+    }
+    set unnamed {}
+    foreach side {a b} top [list $block $revb] other [list $revb $block] {
+        foreach inst [$top getInsts] {
+            set name [$inst getName]
+            if {![is_flop [$inst getMaster]] || ![regexp {^_(\d+)_$} $name -> number]} {
+                continue
+            }
+            set match [$other findInst $name]
+            if {$match ne "NULL" && [is_flop [$match getMaster]]} {
+                continue
+            }
+            dict lappend unnamed [list $side [clock_gate_of [$inst findITerm CLK]]] [list $number $inst]
+        }
+    }
+    set lines {}
+    dict for {key flops_b} $unnamed {
+        lassign $key side gate
+        if {$side ne "b"} {
+            continue
+        }
+        set flops_a [expr {[dict exists $unnamed [list a $gate]] ? [dict get $unnamed [list a $gate]] : {}}]
+        if {[llength $flops_a] != [llength $flops_b]} {
+            error "eco_logic.tcl: [llength $flops_b] unnamed rev B registers behind $gate against [llength $flops_a] in rev A"
+        }
+        foreach entry_a [lsort -integer -index 0 $flops_a] entry_b [lsort -integer -index 0 $flops_b] {
+            set name_a [[lindex $entry_a 1] getName]
+            set clash [$revb findInst $name_a]
+            if {$clash ne "NULL"} {
+                $clash rename eco_revb_[$clash getName]
+            }
+            set name_b [[lindex $entry_b 1] getName]
+            [lindex $entry_b 1] rename $name_a
+            lappend lines "unnamed register $name_b of rev B is rev A's $name_a"
+        }
+    }
+    return $lines
+}
+
+# The clock gates (or ports) before each register that both designs have, as a dict from the pair
+# {gate in block_a, gate in block_b} to one register behind both (clock_gate_of).
+proc register_gate_pairs {block_a block_b} {
+    set pairs {}
+    foreach inst_b [$block_b getInsts] {
+        if {![is_flop [$inst_b getMaster]] || [set inst_a [$block_a findInst [$inst_b getName]]] eq "NULL"} {
+            continue
+        }
+        dict set pairs [list [clock_gate_of [$inst_a findITerm CLK]] [clock_gate_of [$inst_b findITerm CLK]]] [$inst_b getName]
+    }
+    return $pairs
 }

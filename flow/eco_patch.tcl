@@ -4,6 +4,7 @@
 source [file join [file dirname [info script]] eco_load.tcl]
 eco_load $::env(RDS_ECO_START) $::env(RDS_ECO_SDC)
 source [file join [file dirname [info script]] eco_logic.tcl]
+source [file join [file dirname [info script]] eco_equiv.tcl]
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -11,20 +12,6 @@ set dbu [$block getDbUnitsPerMicron]
 set revb_db [odb::dbDatabase_create]
 odb::read_db $revb_db $::env(RDS_ECO_NETLIST_DB)
 set revb [[$revb_db getChip] getBlock]
-
-# Rev A's scan swap gave the registers that drive an output port a _reg suffix (flow/port_names.tcl), and rev B's
-# netlist takes the same names here.
-foreach inst [$revb getInsts] {
-    set name [string map {\\ ""} [$inst getName]]
-    if {[$revb findBTerm $name] eq "NULL"} {
-        continue
-    }
-    if {[regexp {^(.*)\[(\d+)\]$} $name -> base index]} {
-        $inst rename "${base}_reg\\\[$index\\\]"
-    } else {
-        $inst rename "${name}_reg"
-    }
-}
 
 set report [open $::env(RDS_ECO_REPORT) w]
 set start_time [clock seconds]
@@ -52,42 +39,10 @@ foreach net [$block getNets] {
 remove_fillers
 global_route -start_incremental
 
-# UNNAMED REGISTERS
-# Synthesis numbers the few registers that it cannot name, so rev A and rev B number them apart. Such registers
-# pair up in numeric order within each clock gate, and rev B's take rev A's names.
-set unnamed {}
-foreach side {a b} top [list $block $revb] other [list $revb $block] {
-    foreach inst [$top getInsts] {
-        set name [$inst getName]
-        if {![is_flop [$inst getMaster]] || ![regexp {^_(\d+)_$} $name -> number]} {
-            continue
-        }
-        set match [$other findInst $name]
-        if {$match ne "NULL" && [is_flop [$match getMaster]]} {
-            continue
-        }
-        dict lappend unnamed [list $side [clock_gate_of [$inst findITerm CLK]]] [list $number $inst]
-    }
-}
-dict for {key flops_b} $unnamed {
-    lassign $key side gate
-    if {$side ne "b"} {
-        continue
-    }
-    set flops_a [expr {[dict exists $unnamed [list a $gate]] ? [dict get $unnamed [list a $gate]] : {}}]
-    if {[llength $flops_a] != [llength $flops_b]} {
-        error "eco_patch.tcl: [llength $flops_b] unnamed rev B registers behind $gate against [llength $flops_a] in rev A"
-    }
-    foreach entry_a [lsort -integer -index 0 $flops_a] entry_b [lsort -integer -index 0 $flops_b] {
-        set name_a [[lindex $entry_a 1] getName]
-        set clash [$revb findInst $name_a]
-        if {$clash ne "NULL"} {
-            $clash rename eco_revb_[$clash getName]
-        }
-        set name_b [[lindex $entry_b 1] getName]
-        [lindex $entry_b 1] rename $name_a
-        note "unnamed register $name_b of rev B is rev A's $name_a"
-    }
+# NAMES
+# Rev B's registers take rev A's names where the two syntheses name them apart (flow/eco_logic.tcl).
+foreach line [align_revb_names $block $revb] {
+    note $line
 }
 
 # SIGNATURES
@@ -224,15 +179,7 @@ if {[llength $missing]} {
 # The ECO keeps rev A's clock gates, so every kept register must sit behind the same gate in both, or behind
 # the same port. A gate whose enable differs (the lane gates, which rev B also opens after a capture) takes its
 # new enable cone like a register. Rev A may hold clones of one rev B gate, but never the reverse.
-set gate_pairs {}
-foreach inst_b [$revb getInsts] {
-    if {![is_flop [$inst_b getMaster]] || [set inst_a [$block findInst [$inst_b getName]]] eq "NULL"} {
-        continue
-    }
-    set gate_b [clock_gate_of [$inst_b findITerm CLK]]
-    set gate_a [clock_gate_of [$inst_a findITerm CLK]]
-    dict set gate_pairs [list $gate_a $gate_b] [$inst_b getName]
-}
+set gate_pairs [register_gate_pairs $block $revb]
 set gate_faults {}
 set partner {}
 dict for {pair flop} $gate_pairs {
@@ -285,6 +232,71 @@ foreach name $new_flops {
     puts $report "  new $name"
 }
 note "compared $checked register, SRAM and port inputs: [llength $changed] differ, [llength $new_flops] registers are new"
+
+# FORMAL COMPARISON
+# Random signatures miss a change that only a rare decode shows (ring_dirty's next state, which rev B gives the
+# retry mode's write). Rev A and rev B are compared exhaustively at every register, SRAM, clock gate and port
+# input (flow/eco_equiv.tcl); each point that differs there and not in the signatures joins the differing
+# inputs as forced: its cone is copied from rev B whatever the signatures say, and with no rev A net taken by
+# signature (an exact copy down to registers, SRAMs and ports).
+set equiv_folder [file rootname $::env(RDS_ECO_REPORT)]_equiv
+set formal [formal_compare $block $revb $equiv_folder/start $::env(RDS_ECO_JOBS)]
+set gate_names_b {}
+dict for {name_b name_a} [dict get $formal gate_map] {
+    dict set gate_names_b $name_a $name_b
+}
+set changed_keys {}
+foreach sink $changed {
+    dict set changed_keys [compare_key [lindex $sink 1]/[lindex $sink 2]] 1
+}
+# The differing input that a formal point names, as the changed list holds it, or empty where the cone copy has
+# no such input (an output port, a scan enable, a clock).
+proc formal_sink {key} {
+    global block gate_names_b insts_by_key
+    if {![regexp {^in:(.*)/([^/]+)$} $key -> inst_key pin]} {
+        return {}
+    }
+    if {![array exists insts_by_key] || ![info exists insts_by_key($inst_key)]} {
+        array unset insts_by_key
+        foreach inst [$block getInsts] {
+            set insts_by_key([compare_key [$inst getName]]) $inst
+        }
+    }
+    if {![info exists insts_by_key($inst_key)]} {
+        return {}
+    }
+    set inst_a $insts_by_key($inst_key)
+    set master [$inst_a getMaster]
+    set name_a [$inst_a getName]
+    if {[is_flop $master] && $pin eq "D"} {
+        return [list pin $name_a D $name_a]
+    } elseif {[$master isBlock]} {
+        return [list pin $name_a $pin $name_a]
+    } elseif {[string match ICG* [$master getName]] && $pin eq "ENA" && [dict exists $gate_names_b [gate_origin $inst_key]]} {
+        return [list pin $name_a ENA [dict get $gate_names_b [gate_origin $inst_key]]]
+    }
+    return {}
+}
+
+set forced {}
+set unhandled {}
+foreach key [dict get $formal differ] {
+    set sink [formal_sink $key]
+    if {![llength $sink]} {
+        lappend unhandled $key
+        continue
+    }
+    if {[dict exists $changed_keys [compare_key [lindex $sink 1]/[lindex $sink 2]]]} {
+        continue
+    }
+    lappend changed $sink
+    dict set forced [lindex $sink 1]/[lindex $sink 2] 1
+    puts $report "  differs formally [join $sink { }]"
+}
+if {[llength $unhandled]} {
+    error "eco_patch.tcl: [llength $unhandled] points differ formally that the cone copy does not handle: [lrange $unhandled 0 9]"
+}
+note "formal comparison: [dict get $formal compared] points, [llength [dict get $formal differ]] differ; [dict size $forced] of them the signatures missed, now forced"
 
 # GATE INPUT SUBSTITUTION
 # Before any cone is copied, single gate inputs of rev A take a small rev B net in place of the net that has
@@ -538,10 +550,14 @@ note "substitution: [llength $substitutions] gate inputs from rev B nets in $rou
 # one new two-input cell of its own net (or that net's complement) and the new register, for the nets that
 # rev B's gates meet the new register with.
 proc differing_sinks {} {
-    global changed block revb signature_a sink_target dependent dependent_a
+    global changed block revb signature_a sink_target dependent dependent_a forced
     set remaining {}
     foreach sink $changed {
         lassign $sink kind inst_name pin inst_b
+        if {[dict exists $forced $inst_name/$pin]} {
+            lappend remaining $sink
+            continue
+        }
         set net [[[$block findInst $inst_name] findITerm $pin] getNet]
         set net_b [[[$revb findInst $inst_b] findITerm $pin] getNet]
         if {$signature_a([$net getName]) != [dict get $sink_target $inst_name/$pin]
@@ -738,6 +754,7 @@ set scan_en [[$block findBTerm scan_en] getNet]
 set added {}
 set created 0
 array set mapped {}
+array set exact_mapped {}
 
 proc new_cell_name {} {
     global block cell_count
@@ -784,8 +801,15 @@ proc driver_location {net} {
     return {}
 }
 
-proc map_net {net_b anchor} {
-    global block revb db mapped signature_b by_signature added eco_mask
+# An exact copy (a forced input's cone) takes no rev A net by signature and keeps its own record of copied nets,
+# so that it never reuses a net that an inexact copy matched by signature.
+proc map_net {net_b anchor {exact 0}} {
+    global block revb db signature_b by_signature added eco_mask
+    if {$exact} {
+        upvar #0 exact_mapped mapped
+    } else {
+        upvar #0 mapped mapped
+    }
     set name_b [$net_b getName]
     if {[info exists mapped($name_b)]} {
         return [$block findNet $mapped($name_b)]
@@ -815,7 +839,7 @@ proc map_net {net_b anchor} {
         return $net
     }
     set value $signature_b($name_b)
-    if {[matched_b $name_b]} {
+    if {!$exact && [matched_b $name_b]} {
         set best ""
         set best_distance 0
         foreach candidate [dict get $by_signature [key $value]] {
@@ -860,7 +884,7 @@ proc map_net {net_b anchor} {
         if {$pin_net_b eq "NULL" || [$pin_net_b getSigType] in {POWER GROUND} || [$iterm_b isOutputSignal]} {
             continue
         }
-        [$inst findITerm [[$iterm_b getMTerm] getName]] connect [map_net $pin_net_b $anchor]
+        [$inst findITerm [[$iterm_b getMTerm] getName]] connect [map_net $pin_net_b $anchor $exact]
     }
     return [$block findNet $mapped($name_b)]
 }
@@ -905,7 +929,7 @@ foreach sink $changed {
     lassign $sink kind inst_name pin inst_b
     set iterm_a [[$block findInst $inst_name] findITerm $pin]
     set net_b [[[$revb findInst $inst_b] findITerm $pin] getNet]
-    set net [map_net $net_b [[$iterm_a getInst] getLocation]]
+    set net [map_net $net_b [[$iterm_a getInst] getLocation] [dict exists $forced $inst_name/$pin]]
     if {[$iterm_a getNet] ne "NULL"} {
         lappend old_nets [[$iterm_a getNet] getName]
         $iterm_a disconnect
@@ -916,6 +940,31 @@ foreach name $new_flops {
     set net [map_net [[[$revb findInst $name] findITerm D] getNet] {}]
     [[$block findInst $name] findITerm D] connect $net
 }
+
+# FORMAL CHECK OF THE COPY
+# The patched netlist is compared with rev B exhaustively. Each point that still differs (an input fixed by a
+# substitution or a copy that took a rev A net by its signature, where rev B's function is not the same) takes
+# an exact copy of rev B's cone, once; the check after the sweep below then stops the ECO on any difference.
+set formal [formal_compare $block $revb $equiv_folder/copy $::env(RDS_ECO_JOBS)]
+set repaired 0
+foreach key [dict get $formal differ] {
+    set sink [formal_sink $key]
+    if {![llength $sink]} {
+        error "eco_patch.tcl: $key differs formally after the copy, and the cone copy has no such input"
+    }
+    lassign $sink kind inst_name pin inst_b
+    set iterm_a [[$block findInst $inst_name] findITerm $pin]
+    set net_b [[[$revb findInst $inst_b] findITerm $pin] getNet]
+    set net [map_net $net_b [[$iterm_a getInst] getLocation] 1]
+    if {[$iterm_a getNet] ne "NULL"} {
+        lappend old_nets [[$iterm_a getNet] getName]
+        $iterm_a disconnect
+    }
+    $iterm_a connect $net
+    puts $report "  exact copy [join $sink { }]"
+    incr repaired
+}
+note "formal check of the copy: [dict get $formal compared] points, [llength [dict get $formal differ]] differ, each given an exact copy of rev B's cone"
 
 # INPUT BUFFERS
 # Rev A drives the logic of every input port through the port's own buffer (the flow's buffer_ports), and
@@ -965,6 +1014,13 @@ foreach name $added {
 }
 foreach entry $eco_removed {
     puts $report "  removed [join $entry { }]"
+}
+
+# The patched netlist must now equal rev B at every point that rev B has.
+set formal [formal_compare $block $revb $equiv_folder/patched $::env(RDS_ECO_JOBS)]
+note "formal check of the patch: [dict get $formal compared] points, [llength [dict get $formal differ]] differ, [llength [dict get $formal only_b]] of rev B's missing"
+if {[llength [dict get $formal differ]] || [llength [dict get $formal only_b]]} {
+    error "eco_patch.tcl: the patched netlist differs from rev B at [lrange [concat [dict get $formal differ] [dict get $formal only_b]] 0 9]"
 }
 
 # PLACEMENT
