@@ -1016,13 +1016,6 @@ foreach entry $eco_removed {
     puts $report "  removed [join $entry { }]"
 }
 
-# The patched netlist must now equal rev B at every point that rev B has.
-set formal [formal_compare $block $revb $equiv_folder/patched $::env(RDS_ECO_JOBS)]
-note "formal check of the patch: [dict get $formal compared] points, [llength [dict get $formal differ]] differ, [llength [dict get $formal only_b]] of rev B's missing"
-if {[llength [dict get $formal differ]] || [llength [dict get $formal only_b]]} {
-    error "eco_patch.tcl: the patched netlist differs from rev B at [lrange [concat [dict get $formal differ] [dict get $formal only_b]] 0 9]"
-}
-
 # PLACEMENT
 # Each new cell starts at the centre of the cells that it connects to, first the placed ones and then, in a
 # second pass, the new ones too. Nets of more than 16 pins count only their driver.
@@ -1632,6 +1625,15 @@ check_placement -verbose
 set worst_hold [worst_link_hold $pins]
 note [format "link hold: %d buffers added; worst %.1f ps at %s at SS and FF" [llength $link_buffers] {*}$worst_hold]
 note [format "instances: %d added in all, %d moved, %d removed" [llength $added] [llength $moved] [llength $eco_removed]]
+
+# FORMAL CHECK OF THE PATCH
+# With the new registers on their clock leaves and chains, the new loads buffered and the two-input cells'
+# inputs moved, the patched netlist must equal rev B at every point that rev B has.
+set formal [formal_compare $block $revb $equiv_folder/patched $::env(RDS_ECO_JOBS)]
+note "formal check of the patch: [dict get $formal compared] points, [llength [dict get $formal differ]] differ, [llength [dict get $formal only_b]] of rev B's missing"
+if {[llength [dict get $formal differ]] || [llength [dict get $formal only_b]]} {
+    error "eco_patch.tcl: the patched netlist differs from rev B at [lrange [concat [dict get $formal differ] [dict get $formal only_b]] 0 9]"
+}
 
 close $report
 # The cells that the patch added or moved, for the detailed route (flow/eco_route.tcl).
