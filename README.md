@@ -180,10 +180,16 @@ failing test. Coverage runs in CI from the freeze on.
   state that the patch overwrites.
 - Levelling in the global route's own session stopped OpenROAD's repair_design with EST-0104 (inconsistent
   parasitics state), so the global route only judges the clock.
-- Rev B's ECO finds unchanged logic by random-simulation signatures; a difference that no pattern excites
-  is taken as unchanged, and only sign-off's equivalence check of rev B catches it. In run clean-4 it missed
-  the RTL patch's change to `ring_dirty` (ring_node), and sign-off's equiv failed on it. It matches
-  the clones that the late-enable move leaves (NAME_level_N) to their gate by name.
+- Rev B's ECO picks the register inputs to patch by random-simulation signatures and an exhaustive
+  comparison (from commit c8a4bba): both netlists become combinational models, cut at registers, SRAMs,
+  clock gates and ports, and yosys's equiv_simple proves each of about 24,700 compare points equal or leaves
+  it unproven, which counts as a difference (flow/eco_equiv.tcl). The patched netlist must then equal rev B
+  at every point, or the patch stops. In run clean-4 the signatures alone had missed the RTL patch's change
+  to `ring_dirty` (ring_node); the comparison finds that input alone on clean-4's patched database and
+  fails there. The comparison matches registers by name, a clock gate by the registers behind it, and
+  holds scan_en at 0; it does not compare scan inputs (the chains differ by design) or the scan enables
+  that rev B's netlist lacks, which the scan checks cover. It matches the clones that the late-enable move
+  leaves (NAME_level_N) to their gate by name.
 - The bench takes an order as free only if every op is granted within 96 cycles of its acceptance, judges a
   merged op around a bulk write or a reset port by port, and checks crossings strictly only between quiet
   points with no erase, bulk write, reset or threshold change. Exact queue order is checked only in drains
@@ -225,8 +231,9 @@ OpenROAD-flow-scripts with OpenROAD and Yosys (read_slang), Verilator, Icarus Ve
 | `make integration-figures`, `make integration-figures-eco`, `make check-integration-cases` | each revision's clock latency, port budgets and scan chains at every corner, written as the tables that doc/integration.rst includes; the third needs the script to fail on a missing SPEF, a truncated database and unclocked registers |
 | `make bumps` | writes the IR-drop feed points of the bump sites into signoff/rds_scanner.bumps.toml |
 | `make revb-src` | rev B's sources: rtl/, tb/ and model/ with the patches in eco/ applied to a copy in build/revb/src |
-| `make eco` | rev B on rev A's final database: synthesis of the patched RTL, the changed cones copied in, new registers on existing clock leaves and chains, the new scan links judged at SS and FF with delay cells where short (`ECO_LINK_MARGIN`), detailed routing of the changed nets only with rev A's other wires held and the track beside each held clock wire on M4 and above kept free (`ECO_CLOCK_KEEPOUT`), in up to eight passes, each clean pass checked by the router's checker over the whole die (`make eco-route`), hold repaired on rev B's own extraction with delay cells and only their nets routed and checked the same way (`make eco-hold`), hold and slew swaps, setup swaps to a faster flavour of the same layout (`ECO_SETUP_SWAP_MARGIN`, 2 ps), fill and GDS, in build/flow/revb |
+| `make eco` | rev B on rev A's final database: synthesis of the patched RTL, the changed cones copied in (the changed inputs found by signatures and by an exhaustive comparison with rev B's netlist, which the patched netlist must then pass), new registers on existing clock leaves and chains, the new scan links judged at SS and FF with delay cells where short (`ECO_LINK_MARGIN`), detailed routing of the changed nets only with rev A's other wires held and the track beside each held clock wire on M4 and above kept free (`ECO_CLOCK_KEEPOUT`), in up to eight passes, each clean pass checked by the router's checker over the whole die (`make eco-route`), hold repaired on rev B's own extraction with delay cells and only their nets routed and checked the same way (`make eco-hold`), hold and slew swaps, setup swaps to a faster flavour of the same layout (`ECO_SETUP_SWAP_MARGIN`, 2 ps), fill and GDS, in build/flow/revb |
 | `make compare-revisions` | setup at SS and hold at FF, in both modes, at every endpoint of both final layouts, each corner and mode in a session of its own, and rev B against rev A at the endpoints whose worst path is the same in both and left as rev A laid it (scripts/endpoint_path.tcl prints one endpoint's path, clock expanded, to trace a change) |
+| `make check-eco-equiv`, `make check-eco-equiv-cases` | rev B's final layout against rev B's synthesised netlist at every register, SRAM, clock gate and output port input, exhaustively (scripts/eco_equiv.tcl, `NUM_CORES` yosys runs side by side); the second runs it on rev A's final layout, which lacks rev B's changes, and needs it to fail there at `ring_dirty`'s input |
 | `make check-eco`, `make check-eco-cases` | the instance budget (at most 2% of rev A's standard cells added or moved), macros unchanged, new registers on rev A's clock leaves and on a chain; the second needs the check to fail on four spoilt copies |
 | `make signoff-eco`, `make views-eco`, `make check-views-eco` | rev B's sign-off run (signoff/rds_scanner_eco.toml) and its hand-off views |
 | `make model` | the Murphi model of the count lane's ordering rules (needs rumur; not in CI) |
