@@ -279,3 +279,77 @@ decoded a RETRY_MODE write, so its cone was not copied. On the final layout a RE
 mark the ring's configuration dirty (by the RTL), which the failing retry run after both resets agrees with:
 its counts lack the doubling. Rev B is therefore not signed off from run clean-4; the
 patch must find every changed register input by a formal comparison, and rev B be patched and routed again.
+
+Run clean-5
+-----------
+
+The patch now compares rev A and rev B exhaustively as well as by signatures (commit c8a4bba,
+flow/eco_equiv.tcl): both netlists become combinational models cut at registers, SRAMs, clock gates and ports,
+with scan_en at 0, and yosys's equiv_simple proves each compare point equal or leaves it unproven. Before any
+change, the comparison ran on run clean-4's patched database (``scripts/eco_equiv.tcl``, 12 yosys runs side by
+side, 200 s)::
+
+    eco_equiv: 24704 points compared in 200 s, 1 differ; 0 of rev B's netlist missing in the layout, 11137 only in the layout
+    eco_equiv: differs in:ring_dirty/D
+    eco_equiv: FAIL 1 points differ from rev B's netlist, 0 missing
+
+So the check fails on the bad input that sign-off had caught, and finds that input alone. The 11,137 points
+only in the layout are rev A's scan enables, which rev B's synthesised netlist lacks.
+
+``make signoff-eco RECORD=--record`` then ran in clean-4's clone, pulled to commit 5f2ebe1, at 12 threads with
+nothing beside it but one CI run at 3 threads (below), from 2026-12-31 03:32 UTC. Rev A's layout and rev B's
+synthesis are clean-4's: their stamps held, since no file that they read changed. A first start at 03:06
+(commit c8a4bba) stopped in the patch at 03:23: its last comparison ran before the new registers joined their
+clock leaves, so their 19 clock pins read as missing; commit 5f2ebe1 moves that comparison to the end of the
+patch.
+
+Rev B's chain:
+
+- The patch (03:32 to 03:48 UTC, 936 s): signatures found 381 of 13,274 inputs to differ, the comparison
+  (24,666 points) 382, the one more being ``ring_dirty``'s input, which the patch then copied exactly from rev
+  B's cone. The comparison after the copy found 0 of 24,685 points to differ, and the one at the end of the
+  patch 0 of 24,704, none of rev B's missing. 416 instances added, 0 moved, 106 removed (0.56% of 74,833 rev A
+  standard cells), 11 buffers for the new loads, setup at SS on the global route's estimates +8.1 ps, new scan
+  links' hold at SS and FF 26.7 ps at worst, no buffer.
+- The held route (03:48 to 05:05 UTC, 73.2 min of routing and checks)::
+
+    nets routed 1545 (752 changed, 459 held nets in the new cells, 0 more named, 334 at markers of earlier passes), nets that kept every wire 74466
+    pass 1: 1211 nets routed, 74800 held, 15 router markers, 16.6 min
+    pass 2: 315 nets routed, 75696 held, 4 router markers, 13.3 min
+    pass 3: 76 nets routed, 75935 held, 0 router markers, 3.7 min
+    check of pass 3: 91 markers, 4.5 min
+    pass 4: 112 nets routed, 75899 held, 0 router markers, 8.8 min
+    check of pass 4: 13 markers, 4.5 min
+    pass 5: 16 nets routed, 75995 held, 0 router markers, 3.9 min
+    check of pass 5: 6 markers, 4.8 min
+    pass 6: 4 nets routed, 76007 held, 0 router markers, 2.1 min
+    check of pass 6: 3 markers, 4.5 min
+    pass 7: 2 nets routed, 76009 held, 0 router markers, 1.9 min
+    check of pass 7: 0 markers, 4.6 min
+    checks: all passed
+
+- The hold repair on rev B's own extraction found no hold miss (hold +16.9 ps at SS, +3.3 ps at FF; no delay
+  cell). Setup at SS on that extraction read -27.9 ps, at the clock-gate enable ``_92428__level_1/ENA``, as
+  in clean-4.
+- The swaps on the routed layout: one for slew (``g_lane[6].u_count_lane.g_ram.u_count_ram.write_data[17]``
+  to SDFHx1, hold near it 20.3 ps) and one setup swap (``head_valid[0]`` to SDFHx1, hold near it 14.1 ps):
+  setup WNS -27.9 to +9.5 ps, hold WNS 3.3 ps at FF. Fill and GDS followed (05:11 to 05:19 UTC); the final
+  report reads setup +9.5 ps at SS, hold +3.3 ps at FF, 75,143 standard cells.
+
+Rev B's project checks (``make eco-final-checks``, 05:19 to 05:55 UTC) all passed::
+
+    clock_skew WC PASS skew 60.8 ps (limit 80), 10883 flops and 21 SRAMs, latency 689.7 to 750.5 ps, SPEF 6_final.spef
+      535 registers on port paths, mean 713.4 ps, farthest 31.7 ps from a mean (window 55)
+    clock_skew TC PASS skew 44.4 ps (limit 80), 10883 flops and 21 SRAMs, latency 484.0 to 528.5 ps, SPEF 6_final.spef
+    clock_skew BC PASS skew 44.7 ps (limit 80), 10883 flops and 21 SRAMs, latency 360.2 to 404.9 ps, SPEF 6_final.spef
+    clock_slew TC func PASS worst 51.1 ps at _92477_/CLK (limit 60 ps), 11417 pins, SPEF 6_final.spef
+    PASS utilization: starting 52.5%, target 53% within 1 point
+    PASS slvt_share: 223 SLVT cells, 0.30% of standard cells, limit 32%
+    SCAN SHIFT PASS: 17 chains
+    FOUR STATE PASS: 4 groups
+    IDLE POWER PASS: ratio 7.28% (limit 15%)   (1.181 mW idle, 16.237 mW full load, standard cells at TT)
+    eco_budget: 416 added, 0 moved, 106 removed, of 74833 rev A standard cells: 0.56% added or moved (limit 2.0%)
+    eco_equiv: PASS 24704 points equal to rev B's netlist (6_final.odb), 201 s
+    eco_equiv_cases: rev A's final layout against rev B's netlist: FAIL 382 points differ, 38 missing (the
+      19 new registers' D and CLK), ring_dirty's input among them, as the case needs
+
