@@ -120,11 +120,10 @@ These are the figures of run clean-3 (rev A's final layout from the flow of comm
 Measured figures, rev B
 -----------------------
 
-These are the figures of run clean-4 (rev B's final layout on rev A's layout of run clean-3), written by
-scripts/integration_figures.tcl as ``make integration-figures-eco`` runs it. That layout is not signed off:
-its register ``ring_dirty`` lacks rev B's change (README), which a new patch and route will mend, and these
-figures are to be written again from that layout. Rev B's clock arrives later than rev A's at every sink
-(README, known weaknesses), so its latencies and port budgets are its own.
+These are the figures of run clean-5 (rev B's final layout on rev A's layout of run clean-3, as run clean-4
+repeated it), written by scripts/integration_figures.tcl as ``make integration-figures-eco`` runs it. Rev B's
+clock arrives later than rev A's at every sink (README, known weaknesses), so its latencies and port budgets
+are its own.
 
 .. include:: integration_figures_revb.rst
 

@@ -353,3 +353,26 @@ Rev B's project checks (``make eco-final-checks``, 05:19 to 05:55 UTC) all passe
     eco_equiv_cases: rev A's final layout against rev B's netlist: FAIL 382 points differ, 38 missing (the
       19 new registers' D and CLK), ring_dirty's input among them, as the case needs
 
+The make's sign-off run (``signoff run signoff/rds_scanner_eco.toml -j 6 --record``, from 05:54 UTC) found
+rev B's equiv check passing under the pending row of clean-4 (``fail pending/*: nothing fails under the
+pending row rds_scanner_eco:equiv: remove the row``). It was stopped at 06:11 before it wrote any record;
+commit c2aba06 empties signoff/pending, the clone was pulled to it, and the same sign-off run was started by
+hand on the same files (06:12 to 06:56 UTC, locked limits in reach)::
+
+    PASS  equiv        6 of 6 items passed, 346 s
+    PASS  gatesim      24 of 24 items passed, 2018 s
+    PASS  rtl          6 of 6 items passed, 2599 s
+    SIGNOFF PASS rds_scanner_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The other checks passed too: lock, placement, size, structure, crossings, grid, design, frozen (9 of 9: 416
+added, 106 removed, 2 resized, 0 moved, nets_rerouted 1,560), parasitics, electrical (worst slew 318.0 ps at
+SS), slack (setup +9.5 ps at SS, ``g_lane[11].u_count_lane.cross_valid`` to ``_92587__level_1/ENA``; hold
++14.5 / +11.5 / +3.3 ps at SS / TT / FF), corners, LVS (7 of 7), coverage (100% of lines, 99.7% of branches),
+bench (16 of 16), exceptions, constrained, clocks, sdc, routing (0 violations, 0 shorts, 0 opens), power (99.05
+mW), macros, IR (1.64% on VSS, 1.22% on VDD), DRC (0 markers in the 107 sampled windows; 36,930 stock markers
+not judged), mutants (29 of 30, 20 of 20) and goals. ``--record`` wrote rev B's rows of runs/signoff.csv.
+Rev B's integration figures (doc/integration_figures_revb.rst) were written again from this layout by
+scripts/integration_figures.tcl (``RDS_REVISION='rev B'``, 1 thread), PASS at three corners.
+
+A CI run (``.ci/run`` on a fresh clone of commit 5f2ebe1, empty HOME, NUM_CORES=3) ran beside the held route
+from 03:59 UTC: 5 passed, 0 failed, 938 s.

@@ -513,6 +513,20 @@ figures rest on a typical-only view, so every slack here is an estimate.
      - 0
      - sign-off routing 0, DRC and LVS clean (rev B)
      - 10,425.9 (rev B, 75,113 cells)
+   * - clean-5
+     - ``make signoff-eco RECORD=--record`` in clean-4's clone at commit 5f2ebe1 (rev A's layout and rev B's
+       synthesis kept by their stamps), 12 threads, 2026-12-31 03:32 to 05:55 UTC; rev B's sign-off run by
+       hand at c2aba06, 06:12 to 06:56 UTC
+     - rev B patched with the exhaustive comparison (``ring_dirty``'s cone copied; patched and final layouts
+       equal to rev B's netlist at 24,704 points); held route 0 router and 0 checker markers (1,545 nets
+       routed, 74,466 kept every wire); every project check passes (skew over every sink 60.8 / 44.4 / 44.7
+       ps at SS / TT / FF); SIGNOFF PASS rds_scanner_eco, 29 passed
+     - +9.5 (rev B, sign-off, SS, after one setup swap; -27.9 before it)
+     - 0
+     - +3.3 (rev B, FF)
+     - 0
+     - sign-off routing 0, DRC and LVS clean (rev B)
+     - 10,428.1 (rev B, 75,143 cells)
 
 Records: sizing.rst (the sizing parameter), place_b16.rst (the first floorplan trial and its placement),
 cts_b16.rst (the first clock trees), route_b16.rst (the first routed layout), signoff_b16.rst (its whole sign-off
@@ -522,4 +536,4 @@ rev A's sign-off), eco_revb.rst (rev B, the retry ECO), release_1_0.rst (the rel
 release_after_1_0.rst (the release runs of the later layouts), make_signoff_1.rst (make signoff from a clean
 checkout), eco_revb_held.rst (rev B on rev A's kept wires), release_1_1.rst (the release run of release 1.1),
 release_clean2.rst (the release runs of run clean-2), core_reset_sram_skew.rst (the core-reset mends, the SRAM
-clock trials and runs clean-3 and clean-4).
+clock trials and runs clean-3, clean-4 and clean-5).

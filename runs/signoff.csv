@@ -26,7 +26,7 @@ rds_scanner_eco,bench_full_load_start_ns,8637.5
 rds_scanner_eco,bench_idle_end_ns,42959.3
 rds_scanner_eco,bench_idle_start_ns,40735.3
 rds_scanner_eco,bench_worst_events_per_cycle,0.5
-rds_scanner_eco,cell_area_um2,10425.9
+rds_scanner_eco,cell_area_um2,10428.1
 rds_scanner_eco,core_area_um2,46865.4
 rds_scanner_eco,die_area_um2,48794.6
 rds_scanner_eco,excepted_endpoints,540
@@ -34,8 +34,8 @@ rds_scanner_eco,exceptions,8
 rds_scanner_eco,hold_slack_ns,0.003343
 rds_scanner_eco,max_delays_ns,1.111
 rds_scanner_eco,period_ns,1.111
-rds_scanner_eco,power_mw,99.054
-rds_scanner_eco,setup_slack_ns,0.007114
+rds_scanner_eco,power_mw,99.0538
+rds_scanner_eco,setup_slack_ns,0.009525
 rds_scanner_eco,synth_cells,53953
 rds_scanner_eco,timed_endpoints,48868
-rds_scanner_eco,wire_length_um,610037
+rds_scanner_eco,wire_length_um,610171

@@ -13,32 +13,34 @@ Rev B is the retry ECO of the requirements: a read with its retry flag counts tw
 RETRY_MODE bit 0 is set. It is built on rev A's routed layout and keeps its outline, pins, macros, clock tree
 cells and power grid.
 
-**State of this commit: both revisions are laid out again from the mended RTL and the new clock tree; rev A
-is signed off, rev B is not (one register lacks the ECO's change: equiv, rtl and one gate-level run fail).** Commit 6debe91 mends two faults that lost function across a core reset (a CONTROL start written
-in or just after a core reset started no pass; a core reset during an epoch advance, or an EPOCH write just
-after one, skipped expiry passes). From commit ab8f090 the clock tree levels the 21 SRAM clock pins with the
-flops, and the skew check, the levelling and the route gate count every core_clk sink. Over every sink,
-release 1.2's layouts read 129.7 ps (rev A) and 130.1 ps (rev B) at SS against the limit of 80, where the
-check had counted the flops alone (78.0 and 78.6 ps). Run clean-3 (`make signoff RECORD=--record` on a fresh
-clone of commit bc0c719 with build/ empty, at 12 threads, resumed once from its stamps;
-runs/core_reset_sram_skew.rst) rebuilt rev A: both detailed routes 0 markers, every project check of `make
-final-checks` passes, core_clk skew over every sink 66.9 / 44.8 / 39.4 ps at SS / TT / FF, and its sign-off
-run ends `SIGNOFF PASS rds_scanner: 27 passed` (the locked limits were out of reach of the clone's folder
-there, so `lock` was not applicable; it passes on its own on the same files, and rev A's release run with
-the lock in reach passes, 29 checks). Run clean-4 (`make signoff-eco RECORD=--record` on a fresh clone of
-commit 2f4ab2f with build/ empty, at 12 threads, one command without a stop) rebuilt rev A's layout line
-for line as clean-3 laid it and then rev B on it: the held route ended at 0 router and 0 checker markers,
-every project check of rev B passes, `eco_skew` too (core_clk skew over every sink 60.8 / 44.4 / 44.8 ps at
-SS / TT / FF), but rev B's sign-off run ends `SIGNOFF FAIL rds_scanner_eco (not signed off): 26 passed; failed: gatesim, equiv, rtl`: one register's next state,
-`ring_dirty`, differs from rev B's synthesised netlist and from its RTL, since the patch's random-simulation
-comparison did not see the RTL patch's change to it, so a RETRY_MODE write does not mark the ring's
-configuration dirty on that layout; the bench on the final netlist fails `test=both_reset,then=retry` on it
-(retry counts wrong). Rev B needs a patch that finds every changed register input, and a new route; signoff/pending lists
-it. The rev A column of the targets table below is run clean-3's, the rev B column run clean-4's.
+**State of this commit: both revisions are laid out again from the mended RTL and the new clock tree, and
+both are signed off: rev A from run clean-3, rev B from run clean-5.** Commit 6debe91 mends two faults that
+lost function across a core reset (a CONTROL start written in or just after a core reset started no pass; a
+core reset during an epoch advance, or an EPOCH write just after one, skipped expiry passes). From commit
+ab8f090 the clock tree levels the 21 SRAM clock pins with the flops, and the skew check, the levelling and the
+route gate count every core_clk sink. Over every sink, release 1.2's layouts read 129.7 ps (rev A) and 130.1
+ps (rev B) at SS against the limit of 80, where the check had counted the flops alone (78.0 and 78.6 ps). Run
+clean-3 (`make signoff RECORD=--record` on a fresh clone of commit bc0c719 with build/ empty, at 12 threads,
+resumed once from its stamps; runs/core_reset_sram_skew.rst) rebuilt rev A: both detailed routes 0 markers,
+every project check of `make final-checks` passes, core_clk skew over every sink 66.9 / 44.8 / 39.4 ps at SS
+/ TT / FF, and its sign-off run ends `SIGNOFF PASS rds_scanner: 27 passed` (the locked limits were out of
+reach of the clone's folder there, so `lock` was not applicable; it passes on its own on the same files, and
+rev A's release run with the lock in reach passes, 29 checks). Run clean-4 rebuilt rev A's layout line for
+line as clean-3 laid it and rev B on it, but rev B's sign-off run failed equiv, rtl and gatesim: the patch's
+random-simulation signatures had missed the RTL patch's change to `ring_dirty`. From commit c8a4bba the
+patch also compares both netlists exhaustively (flow/eco_equiv.tcl; it finds that input alone on clean-4's
+patched database) and must end equal to rev B's netlist. Run clean-5 (`make signoff-eco RECORD=--record` in
+clean-4's clone at commit 5f2ebe1, rev A's layout and rev B's synthesis kept by their stamps, 12 threads)
+patched rev B again: the held route ended at 0 router and 0 checker markers, every project check passes
+(core_clk skew over every sink 60.8 / 44.4 / 44.7 ps at SS / TT / FF; rev B's final layout equal to its
+netlist at all 24,704 compare points), and rev B's sign-off run ends `SIGNOFF PASS rds_scanner_eco: 29 passed` (signoff/pending empty; run
+started by hand in the same clone after the make's own run was stopped on the pending rows of clean-4, which
+its equiv check named as no longer failing). The rev A column of the targets
+table below is run clean-3's, the rev B column run clean-5's.
 
 ![Rev A, run clean-3](runs/routed_reva.png)
 
-![Rev B, run clean-4](runs/routed_revb.png)
+![Rev B, run clean-5](runs/routed_revb.png)
 
 Release 1.0 (commit 77ac36e) was named before either revision was signed off, and it is not signed off.
 Release 1.1 (commit fb2d093) signs off rev A; release 1.2 signs off both revisions from run clean-2, with the
@@ -52,35 +54,37 @@ doc/release.rst.
 Rev A's figures come from run clean-3: `make signoff RECORD=--record` on a fresh clone of commit bc0c719
 with build/ empty, whose rev A sign-off run (`signoff run signoff/rds_scanner.toml -j 6 --record`, started by
 the make) ends SIGNOFF PASS and wrote rev A's rows of runs/signoff.csv; the project checks are those of its
-`make final-checks` (runs/core_reset_sram_skew.rst). Rev B's figures come from run clean-4: `make signoff-eco
-RECORD=--record` on a fresh clone of commit 2f4ab2f with build/ empty, whose rev B sign-off run (`signoff run
-signoff/rds_scanner_eco.toml -j 6 --record`) wrote rev B's rows of runs/signoff.csv, and whose project checks
-are those of its `make eco-final-checks`. Runs are listed in runs/runs.rst.
+`make final-checks` (runs/core_reset_sram_skew.rst). Rev B's figures come from run clean-5: `make signoff-eco
+RECORD=--record` in the clone of run clean-4 (a fresh clone of commit 2f4ab2f whose build/ began empty), pulled to
+commit 5f2ebe1, with rev A's layout and rev B's synthesis kept by their stamps; its project checks are those of
+its `make eco-final-checks`, and its rev B sign-off run (`signoff run signoff/rds_scanner_eco.toml -j 6
+--record`, started by hand at commit c2aba06 after the make's own run was stopped on the stale rows of
+signoff/pending) wrote rev B's rows of runs/signoff.csv. Runs are listed in runs/runs.rst.
 
 | target | specification | rev A | rev B | run |
 |---|---|---|---|---|
-| events per cycle, four ports to distinct banks | at least 4.0 | 4.0 | 4.0 (rev B's sign-off bench, clean-4) | bench `test=workload` |
-| events per cycle, one bank, distinct words | at least 0.5 | 0.5 | 0.5 (rev B's sign-off bench, clean-4) | bench `test=workload` |
-| read event to refresh request on a crossing | at most 8 cycles | 7 | 7 (rev B's sign-off bench, clean-4) | bench `test=workload` |
-| bench on the RTL and both netlists | every run passes | every run on the RTL (16 of 16 items) and on the synthesised and final netlists (gatesim 24 of 24; sign-off run of clean-3) | every run with the bit clear and the retry runs on the RTL, and on rev B's synthesised and final netlists (gatesim 23 of 24: the final netlist fails `test=both_reset,then=retry`, retry counts wrong, the equivalence miss below; sign-off run of clean-4) | sign-off bench, gatesim |
-| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 (sign-off run of clean-3; survivor in the README's weaknesses) | 29 of 30, 20 of 20 (sign-off run of clean-4) | sign-off mutants |
-| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off run of clean-3) | 100% of lines, 99.7% of branches (sign-off run of clean-4) | sign-off coverage |
-| core_clk 1.111 ns, setup at SS with OCV | slack not negative | +9.6 ps (clean-3) | +7.1 ps (sign-off, clean-4; the routed layout read -30.8 ps at one clock-gate enable before one setup swap, of `head_valid[0]` to SDFHx1) | sign-off slack |
-| hold at SS, TT and FF | slack not negative | met at every corner in both modes: +17.7 ps at SS, +12.7 at TT, +3.2 at FF (clean-3) | met at every corner in both modes: +16.4 ps at SS, +13.1 at TT, +3.3 at FF (sign-off, clean-4) | sign-off slack |
-| Liberty slew at SS | at most 320 ps | no pin over (worst 313.3 ps, clean-3) | no pin over (worst 319.1 ps) (clean-4) | sign-off electrical |
-| size | about 50,000 cells | 55,515 synthesised at BANKS = 16 (53,305 at the first synthesis, 54,701 before the core-reset mends), 74,833 routed (clean-3) | 53,953 synthesised (rev B's own synthesis); 384 added by the patch, 104 removed, no delay cell of hold repair (75,113 routed, clean-4) | sign-off size, placement; `make check-eco` |
+| events per cycle, four ports to distinct banks | at least 4.0 | 4.0 | 4.0 (rev B's sign-off bench, clean-5) | bench `test=workload` |
+| events per cycle, one bank, distinct words | at least 0.5 | 0.5 | 0.5 (rev B's sign-off bench, clean-5) | bench `test=workload` |
+| read event to refresh request on a crossing | at most 8 cycles | 7 | 7 (rev B's sign-off bench, clean-5) | bench `test=workload` |
+| bench on the RTL and both netlists | every run passes | every run on the RTL (16 of 16 items) and on the synthesised and final netlists (gatesim 24 of 24; sign-off run of clean-3) | every run with the bit clear and the retry runs on the RTL (16 of 16 items), and on rev B's synthesised and final netlists (gatesim 24 of 24; sign-off run of clean-5); rev B's final netlist equal to its RTL and to its synthesised netlist (sign-off rtl and equiv, 6 of 6 each; `make check-eco-equiv`, 24,704 points) | sign-off bench, gatesim |
+| mutants | 26 of 30, and 14 of 20 in control logic | 29 of 30, 20 of 20 (sign-off run of clean-3; survivor in the README's weaknesses) | 29 of 30, 20 of 20 (sign-off run of clean-5) | sign-off mutants |
+| coverage | 90% of lines and branches | 100% of lines, 99.7% of branches (sign-off run of clean-3) | 100% of lines, 99.7% of branches (sign-off run of clean-5) | sign-off coverage |
+| core_clk 1.111 ns, setup at SS with OCV | slack not negative | +9.6 ps (clean-3) | +9.5 ps (sign-off, clean-5; the routed layout read -27.9 ps at one clock-gate enable before one setup swap, of `head_valid[0]` to SDFHx1) | sign-off slack |
+| hold at SS, TT and FF | slack not negative | met at every corner in both modes: +17.7 ps at SS, +12.7 at TT, +3.2 at FF (clean-3) | met at every corner in both modes: +14.5 ps at SS, +11.5 at TT, +3.3 at FF (sign-off, clean-5) | sign-off slack |
+| Liberty slew at SS | at most 320 ps | no pin over (worst 313.3 ps, clean-3) | no pin over (worst 318.0 ps) (clean-5) | sign-off electrical |
+| size | about 50,000 cells | 55,515 synthesised at BANKS = 16 (53,305 at the first synthesis, 54,701 before the core-reset mends), 74,833 routed (clean-3) | 53,953 synthesised (rev B's own synthesis); 416 added by the patch, 106 removed, no delay cell of hold repair (75,143 routed, clean-5) | sign-off size, placement; `make check-eco` |
 | outline | 3:2, long edges west and east | die 180.36 x 270.54 um, core 176.04 x 266.22 um | rev A's, frozen | sign-off placement |
 | starting utilization | 53% | 52.9% (58.9% routed, without fill; clean-3) | rev A's floorplan | `make utilization` |
 | signal layers | M1 to M7 | M2 to M7 routed, M8 and M9 for the grid | M8 and M9 frozen | sign-off routing |
-| SLVT share | at most 32% | 0.30% (223 cells, clean-3) | 0.30% (223 cells, clean-4) | `make slvt-share` |
-| core_clk skew over every sink, SRAM clock pins included | at most 80 ps | **met: 66.9 ps at SS, 44.8 at TT, 39.4 at FF** over 10,866 flops and 21 SRAMs (clean-3; release 1.2's layout read 129.7 ps at SS over every sink); port registers at most 42.5 ps from their mean at SS (limit 55.6) | **met: 60.8 ps at SS, 44.4 at TT, 44.8 at FF** over 10,883 flops and 21 SRAMs (clean-4); port registers at most 31.4 ps from their mean at SS | `make check-skew` |
-| clock-pin slew at TT | at most 60 ps | 51.1 ps (clean-3) | 51.1 ps (clean-4) | `make check-slew` |
-| idle over full-load standard-cell power | at most 15% | 7.28% (1.178 mW idle, 16.178 mW full load at TT, clean-3) | 7.28% (1.182 mW idle, 16.237 mW full load at TT, clean-4) | `make idle-power` |
-| static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 99.0 mW (clean-3) | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 99.1 mW (clean-4) | sign-off ir |
-| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,497 markers of 14 rules that stock blocks break are not judged; clean-3) | clean: LVS 7 of 7, sign-off's routing check 0 markers over the whole die; DRC has no marker in the 107 of 532 windows that the deck sampled (36,936 markers of 14 rules that stock blocks break are not judged) (clean-4) | sign-off drc, lvs |
-| instance budget of the ECO | at most 2% added or moved | | 0.51% (384 added, 0 moved, 104 removed of 74,833 rev A standard cells, `make check-eco` on the final layout of run clean-4): pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9 (2 cells resized: the swaps; nets_rerouted 1,477); rev B's route laid 1,457 nets and 74,524 nets kept every wire of rev A (route summary) | `make check-eco`, sign-off frozen |
+| SLVT share | at most 32% | 0.30% (223 cells, clean-3) | 0.30% (223 cells, clean-5) | `make slvt-share` |
+| core_clk skew over every sink, SRAM clock pins included | at most 80 ps | **met: 66.9 ps at SS, 44.8 at TT, 39.4 at FF** over 10,866 flops and 21 SRAMs (clean-3; release 1.2's layout read 129.7 ps at SS over every sink); port registers at most 42.5 ps from their mean at SS (limit 55.6) | **met: 60.8 ps at SS, 44.4 at TT, 44.7 at FF** over 10,883 flops and 21 SRAMs (clean-5); port registers at most 31.7 ps from their mean at SS | `make check-skew` |
+| clock-pin slew at TT | at most 60 ps | 51.1 ps (clean-3) | 51.1 ps (clean-5) | `make check-slew` |
+| idle over full-load standard-cell power | at most 15% | 7.28% (1.178 mW idle, 16.178 mW full load at TT, clean-3) | 7.28% (1.181 mW idle, 16.237 mW full load at TT, clean-5) | `make idle-power` |
+| static IR drop | at most 2.5% a rail | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 99.0 mW (clean-3) | 1.64% (11.5 mV) on VSS and 1.22% on VDD at 99.1 mW (clean-5) | sign-off ir |
+| DRC and LVS | clean | clean: LVS 7 of 7; DRC has no marker in the 107 of 532 windows that the deck sampled (36,497 markers of 14 rules that stock blocks break are not judged; clean-3) | clean: LVS 7 of 7, sign-off's routing check 0 markers over the whole die; DRC has no marker in the 107 of 532 windows that the deck sampled (36,930 markers of 14 rules that stock blocks break are not judged) (clean-5) | sign-off drc, lvs |
+| instance budget of the ECO | at most 2% added or moved | | 0.51% (384 added, 0 moved, 104 removed of 74,833 rev A standard cells, `make check-eco` on the final layout of run clean-4): pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9 (2 cells resized: the swaps; nets_rerouted 1,477); rev B's route laid 1,457 nets and 74,524 nets kept every wire of rev A (route summary) | 0.56% (416 added, 0 moved, 106 removed of 74,833 rev A standard cells, `make check-eco` on the final layout of run clean-5): pass, 21 macros unchanged, 19 new registers on rev A's leaves and chains; sign-off frozen: 9 of 9 (2 cells resized: the swaps; nets_rerouted 1,560); rev B's route laid 1,545 nets and 74,466 nets kept every wire of rev A (route summary)
 
-signoff/pending lists rev B's failed checks equiv, rtl and gatesim (run clean-4).
+signoff/pending is empty: both revisions pass every sign-off check (rev A run clean-3, rev B run clean-5).
 
 
 ## RTL freeze
@@ -130,9 +134,9 @@ failing test. Coverage runs in CI from the freeze on.
   or obstruction, and checks each clean pass with the router's checker over the whole die with every wire
   regular (in strips, on two grids, keeping only the markers that both find, since the checker also marks its
   tiles' edges), routing again the nets that it names. The check's grids and strips are the route's own
-  choice, not sign-off's; on run clean-4's rev B route it ended at 0 markers after five passes and three
-  checks, and sign-off's routing check agreed (0 violations, 0 shorts, 0 opens). Each check took 3.7 to 4.5 minutes at 12 threads in run
-  clean-4.
+  choice, not sign-off's; on run clean-5's rev B route it ended at 0 markers after seven passes and five
+  checks (91, 13, 6, 3 and 0 markers), and sign-off's routing check agreed (0 violations, 0 shorts, 0 opens). Each check took 4.5 to
+  4.8 minutes at 12 threads in run clean-5.
 - Rev B keeps rev A's clock cells, so nothing levels the tree after rev B's route, and every wire that the
   route lays beside a clock wire moves the clock: on clean-1's second rev B route the trunk kept its wires and
   still came about 3 ps later, through coupling to nets laid on its neighbour tracks, and skew at SS reached
@@ -143,9 +147,9 @@ failing test. Coverage runs in CI from the freeze on.
   markers, 148 in run clean-2) are laid again without one. In run clean-4 the root net ``core_clk`` gained
   3.75 fF on rev B's extraction, 5.9 fF of it coupling to ``eco_net_393``, a net that the patch added; every
   core_clk sink came later at SS (689.8 to 750.6 ps against rev A's 671.7 to 738.6), and skew over every sink
-  read 60.8 ps against rev A's 66.9. Rev B's clock latencies and port budgets are therefore its own
+  read 60.8 ps against rev A's 66.9 (60.8 ps again in run clean-5, not traced there). Rev B's clock latencies and port budgets are therefore its own
   (doc/integration.rst), not rev A's.
-- The block's worst hold at FF is +3.2 ps in rev A (run clean-3) and +3.3 ps in rev B (run clean-4). The sign-off command's notes on closing (its section
+- The block's worst hold at FF is +3.2 ps in rev A (run clean-3) and +3.3 ps in rev B (run clean-5). The sign-off command's notes on closing (its section
   on asap7 at 20,000 cells and more) report that flat timing of a top read hold inside a block 4 to 6 ps
   worse than the block alone; chip integration should time the block flat, or add that margin at the top,
   before relying on the block's hold. This was not measured here.
@@ -167,12 +171,12 @@ failing test. Coverage runs in CI from the freeze on.
   traced in runs/eco_revb_held.rst). Rev B's own sign-off timing covers every path; what does not carry over
   is rev A's timing of a kept path.
 - The link margin (`ECO_LINK_MARGIN`, 15 ps at SS and FF on the global route's estimate) added no buffer in
-  runs clean-1, clean-2 and clean-4 (worst link 21.9, 21.9 and 26.7 ps), so the margin itself is not measured
+  runs clean-1, clean-2, clean-4 and clean-5 (worst link 21.9, 21.9, 26.7 and 26.7 ps), so the margin itself is not measured
   against a routed link yet.
-- Rev B's setup at SS read -30.8 ps on its routed layout in run clean-4 (the clock-gating check at
-  `_92428__level_1/ENA`), against +8.3 ps on the patch's global-route estimate, and is met only through one
-  setup swap on the routed layout, of `head_valid[0]` to SDFHx1 (+7.1 ps on the swap's own timing, +7.1 ps at
-  sign-off); what made that path 39 ps slower after the route was not traced. Rev B's setup swaps judge one
+- Rev B's setup at SS read -27.9 ps on its routed layout in run clean-5 (-30.8 ps in clean-4; the
+  clock-gating check at `_92428__level_1/ENA`), against +8.1 ps on the patch's global-route estimate, and is
+  met only through one setup swap on the routed layout, of `head_valid[0]` to SDFHx1 (+9.7 ps on the swap's
+  own timing, +9.5 ps at sign-off); what made that path 36 ps slower after the route was not traced. Rev B's setup swaps judge one
   corner's setup and the hold near the swapped cell, not a new run of hold repair.
 - The patch moves a new AND2 or OR2 cell to its gate's earliest input on placement estimates at SS alone.
 - The patch's input-buffer step also moves the new registers' scan enables behind scan_en's buffer and logs
