@@ -1,6 +1,43 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of ``rds_scanner`` is the commit that adds these notes. It signs off both revisions of the
+mended RTL (commit 6debe91) and the clock tree that levels the 21 SRAM clock pins with the flops (commits
+ab8f090 and bc0c719): rev A as release 1.3 named it (run clean-3), and rev B from run clean-5. Every file that
+rev B's stamps and sign-off run read is as at commit c2aba06 (the flow's files as at 5f2ebe1, signoff/pending
+emptied at c2aba06); every file that rev A's read is as at bc0c719, and no later commit changed one. The later
+commits change only records, documents and the README.
+
+How rev B was built and signed off. From commit c8a4bba the patch compares rev A and rev B exhaustively as
+well as by random-simulation signatures (flow/eco_equiv.tcl): it found the input of ``ring_dirty``, which the
+signatures had missed in run clean-4, copied rev B's cone for it exactly, and ended with the patched netlist
+equal to rev B's at 24,704 compare points. Run clean-5 (runs/core_reset_sram_skew.rst) is ``make signoff-eco
+RECORD=--record`` in the clone of run clean-4 (a fresh clone whose build/ began empty), pulled to 5f2ebe1, at
+the Makefile's 12 threads, with rev A's layout, as clean-4 rebuilt it line for line from clean-3, and rev B's
+synthesis kept by their stamps:
+
+- The patch added 416 cells and removed 106 (0.56% of the 2% budget); the held route laid 1,545 nets in seven
+  passes and five whole-die checks, 74,466 nets kept every wire of rev A, 0 router and 0 checker markers; no
+  hold repair was needed; one slew swap and one setup swap on the routed layout.
+- Every project check of ``make eco-final-checks`` passes: core_clk skew over every sink 60.8 / 44.4 / 44.7 ps
+  at SS / TT / FF, port registers within 31.7 ps of their mean, clock-pin slew 51.1 ps, utilization, SLVT
+  share, scan shift, four-state, idle power 7.28%, views, budget, and the new comparison with rev B's netlist
+  (24,704 points equal) and its case (rev A's layout fails it at ``ring_dirty``'s input).
+- Rev B's sign-off run (started by hand at c2aba06 after the make's own run was stopped on the pending rows
+  of clean-4, which its equiv check named as no longer failing) ends ``SIGNOFF PASS rds_scanner_eco: 29
+  passed``: equiv, rtl and gatesim (24 of 24) pass, setup +9.5 ps at SS, hold +3.3 ps at FF; ``--record``
+  wrote rev B's rows of runs/signoff.csv.
+- Its release run on the same layout, with the lock in reach (``signoff run signoff/rds_scanner_eco.toml -j 6
+  --release``, 06:59 to 07:46 UTC), ends ``SIGNOFF PASS rds_scanner_eco: 30 passed``, lock 2 of 2 and record 22
+  of 22.
+
+Open in release 1.4: the README's known weaknesses, among them the block's hold at FF of +3.2 ps (rev A) and
++3.3 ps (rev B) against the 4 to 6 ps that flat timing at the top is reported to lose, and rev B's setup met
+only through one setup swap on the routed layout, whose 36 ps loss after the route was not traced.
+
 Release 1.3
 -----------
 
@@ -34,12 +71,12 @@ the SRAM clock pins' slew of 77 to 79 ps at SS (60 ps binds at TT, where they pa
 After release 1.3
 ~~~~~~~~~~~~~~~~~
 
-Release 1.3 stays as named above; no release names a rev B of the mended RTL yet. Run clean-4
+Release 1.3 stays as named above; release 1.4 names a rev B of the mended RTL. Run clean-4
 (runs/core_reset_sram_skew.rst) built rev B on rev A's layout, which it repeated line for line as run
 clean-3 laid it: every project check of rev B passes (core_clk skew over every sink 60.8 ps at SS), but rev
 B's sign-off run ends ``SIGNOFF FAIL rds_scanner_eco (not signed off): 26 passed; failed: gatesim, equiv,
-rtl``, since the patch left out rev B's change to the register ``ring_dirty``. signoff/pending lists the three
-checks.
+rtl``, since the patch left out rev B's change to the register ``ring_dirty``. signoff/pending listed the three
+checks until run clean-5 mended it.
 
 Release 1.2
 -----------

@@ -374,5 +374,14 @@ not judged), mutants (29 of 30, 20 of 20) and goals. ``--record`` wrote rev B's 
 Rev B's integration figures (doc/integration_figures_revb.rst) were written again from this layout by
 scripts/integration_figures.tcl (``RDS_REVISION='rev B'``, 1 thread), PASS at three corners.
 
+Rev B's release run on the same layout (``signoff run signoff/rds_scanner_eco.toml -j 6 --release``, in the
+clone at c2aba06 with the rows that ``--record`` had written, 06:59 to 07:46 UTC, locked limits in reach)::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  gatesim      24 of 24 items passed, 2143 s
+    PASS  rtl          6 of 6 items passed, 2831 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS rds_scanner_eco: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
 A CI run (``.ci/run`` on a fresh clone of commit 5f2ebe1, empty HOME, NUM_CORES=3) ran beside the held route
 from 03:59 UTC: 5 passed, 0 failed, 938 s.

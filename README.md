@@ -46,7 +46,9 @@ Release 1.0 (commit 77ac36e) was named before either revision was signed off, an
 Release 1.1 (commit fb2d093) signs off rev A; release 1.2 signs off both revisions from run clean-2, with the
 RTL and tree before commits 6debe91 and ab8f090; release 1.3 signs off rev A from run clean-3, whose release
 run (`signoff run signoff/rds_scanner.toml --release`, lock in reach) ends `SIGNOFF PASS rds_scanner: 29
-passed` with record 22 of 22. No release names clean-4's rev B, which is not signed off. The releases and their notes are in
+passed` with record 22 of 22. Release 1.4 signs off both revisions of the mended RTL: rev A as release 1.3,
+rev B from run clean-5, whose release run (`signoff run signoff/rds_scanner_eco.toml --release`, lock in reach)
+ends `SIGNOFF PASS rds_scanner_eco: 30 passed` with record 22 of 22. The releases and their notes are in
 doc/release.rst.
 
 ## Targets
