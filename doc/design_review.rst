@@ -117,7 +117,8 @@ and rows 19 to 22 from the review of the retry ECO's design (rev B). Bench runs 
      - medium
      - Age is taken modulo 254, and an expiry pass before each epoch step marks the stamps at the maximum age
        as expired (row 17).
-     - ``test=epoch``: a stamp behind the current epoch across the wrap, against the model
+     - ``test=epoch``: a stamp behind the current epoch across the wrap, against the model, with
+       ``CURRENT_EPOCH`` read at every step of the wrap, which must go from 253 straight to 0
    * - 14
      - A restore through the bulk port has no queue lists to restore.
      - low

@@ -734,7 +734,7 @@ package rds_tests_pkg;
         repeat (12) @(posedge vif.ring_clk);
       end
       check(vif.cycle - since >= 480 * steps,
-            $sformatf("%s: epoch %0d reached %0d cycles after the reset, too soon for %0d expiry passes", where,
+            $sformatf("%s: epoch %0d reached %0d cycles after the start, too soon for %0d expiry passes", where,
                       target, vif.cycle - since, steps));
     endtask
 
@@ -833,6 +833,7 @@ package rds_tests_pkg;
       int block_z;
       int id;
       int passes;
+      longint since;
       watchdog_ns = 650000.0;
       start_run("epoch");
 
@@ -962,8 +963,10 @@ package rds_tests_pkg;
       settle("program K", 1);
       stamps[block_m] = 9;
       preset_stamps(stamps, "stamp 9 at epoch 10");
+      // every step is polled, so the wrap must go from 253 straight to 0
       ring_write(REG_EPOCH, 9);
-      wait_epoch(9, 253 * 700, "253 steps");
+      since = vif.cycle;
+      epoch_steps(10, 9, since, "253 steps");
       for (int e = 11; e != 10; e = (e + 1) % EPOCHS)
         model.epoch_step(e);
       cycles(100);
