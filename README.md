@@ -196,6 +196,11 @@ failing test. Coverage runs in CI from the freeze on.
   holds scan_en at 0; it does not compare scan inputs (the chains differ by design) or the scan enables
   that rev B's netlist lacks, which the scan checks cover. It matches the clones that the late-enable move
   leaves (NAME_level_N) to their gate by name.
+- The bench's `test=epoch` reads CURRENT_EPOCH at every step of its 253-step wrap from commit 46a434b, so
+  a store that stepped 253 to 254 fails it. With that bench the RTL runs pass, and sign-off's gatesim passes
+  on the synthesised netlist (12 of 12 runs, from three random starts and all ones, on a fresh clone of
+  46a434b). The final netlists of rev A and rev B, signed off in runs clean-3 and clean-5 with the earlier
+  bench, have not been simulated with it: no layout was built at that commit.
 - The bench takes an order as free only if every op is granted within 96 cycles of its acceptance, judges a
   merged op around a bulk write or a reset port by port, and checks crossings strictly only between quiet
   points with no erase, bulk write, reset or threshold change. Exact queue order is checked only in drains
